@@ -97,3 +97,7 @@ density = true
 [[goal]]
 figure = "bench_lines_per_s"
 min    = 12200
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6110000                    # outline at RTL freeze: square core at 53% utilization, pad ring and seal ring
