@@ -258,7 +258,7 @@ endef
 
 # $(call run_signoff,VARIANT)  whole sign-off run of one power case
 define run_signoff
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 -D variant=$(1)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$(1) $(SIGNOFF_FLAGS)
 endef
 
 # =============================================================================
