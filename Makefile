@@ -283,6 +283,11 @@ ci-parts: bench place check-layout check-layout-test equiv early
 
 .PHONY: signoff signoff-func signoff-shift signoff-quick
 
+# One whole run at a time, on a fixed core count. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 # whole runs of the two power cases, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
 signoff-func signoff-shift: signoff-%: gds
 	$(call run_signoff,$*)
@@ -294,7 +299,7 @@ signoff-quick: gds
 # lists all that is open. Any failed step fails the target.
 signoff: gds
 	@failed=""; \
-	for step in signoff-func signoff-shift scan-shift check-layout latency \
+	for step in signoff-func signoff-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
 	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
 	done; \
