@@ -15,7 +15,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks spi_sclk]
 # camera crossings
 # The three clocks are asynchronous. Every path between two of them ends at a
 # synchronizer or at data that a synchronized pointer or request qualifies, so
-# it is bounded to one core period and has no hold relation.
+# it is bounded to one core period and has no hold relation. The bounds from
+# cam_clk and spi_sclk also hold the scan paths from a chain section in those
+# domains into the next clk register, which functional mode never loads but
+# the timer still checks.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks clk]
 # FIFO words and write pointer have no hold relation to clk
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks clk]

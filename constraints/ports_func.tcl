@@ -43,7 +43,9 @@ set_multicycle_path -hold 1 -from $valve_register -to $valves
 # asynchronous inputs
 # The reset is asserted asynchronously and released through a synchronizer in
 # each domain, and the encoder inputs are synchronized, so each path from them
-# is bounded to one core period.
+# is bounded to one core period. The clock root's registers take rst_n
+# directly, without a synchronizer, and their state is unused in functional
+# mode, where the gates stay open and the scan enable is held at 0.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n enc_a enc_b}]
 # asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_n enc_a enc_b}]

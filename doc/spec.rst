@@ -500,6 +500,79 @@ writes stay pending while the owning unit is held by PIPE_RESET, and the queue
 accepts no reject. The resets as seen at the pins are given in the interface
 specification, section 10.
 
+10.4 Timing exceptions
+----------------------
+
+Every timing exception of the three sign-off modes is listed below with the
+line in ``constraints/`` that sets it, the endpoints that the timing audit of
+sign-off run ``full2`` counts for it at the slow corner, and its reason.
+
+=======  ====================================  ===========================  =============  ====================================================
+Mode     Exception                             Where                        Endpoints      Reason
+=======  ====================================  ===========================  =============  ====================================================
+func     case analysis, ``test_mode`` = 0      hre_chip_func.sdc:10         (3,681)        muxes pass ``cam_clk`` and ``spi_sclk``, every SE
+                                                                                           pin (3,669) and the 12 chain-head scan inputs held
+                                                                                           at 0
+func     case analysis, ``scan_en`` = 0        hre_chip_func.sdc:12         (1)            no shift, first stage of the scan enable
+                                                                                           synchronizer held at 0
+func     ``cam_clk`` to ``clk``, max delay     clocks_func.tcl:22, 24       73 + 73        FIFO words read behind the synchronized write
+         10 ns and hold cut                                                                pointer (66), write pointer and overflow
+                                                                                           synchronizers (5), scan inputs after two lockup
+                                                                                           latches (2), unused in func
+func     ``clk`` to ``cam_clk``, max delay     clocks_func.tcl:26, 28       6 + 6          read pointer synchronizer (4), camera reset
+         10 ns and hold cut                                                                synchronizer clears (2)
+func     ``spi_sclk`` to ``clk``, max delay    clocks_func.tcl:32, 34       44 + 44        address (7) and write data (32) behind the
+         10 ns and hold cut                                                                synchronized requests, request synchronizers (2),
+                                                                                           scan inputs after a lockup latch or ``miso_q`` (3),
+                                                                                           unused in func
+func     ``clk`` to ``spi_sclk``, max delay    clocks_func.tcl:36, 38       41 + 41        read holding register into the transmit shifter
+         10 ns and hold cut                                                                (32), core reset into the SPI clears (9)
+func     from ``spi_cs_n``, max delay 10 ns    ports_func.tcl:25, 28        11 + 11        asynchronous clear of the SPI logic (9), chip select
+         and hold cut                                                                      synchronizer (1), pad pin (1)
+func     ``valve_q`` to ``valve[15:0]``,       ports_func.tcl:39, 41        16 + 16        register loads on every second ``clk`` edge,
+         multicycle 2, hold 1                                                              assertion ``valve_stable_two_cycles``
+func     from ``rst_n``, ``enc_a``,            ports_func.tcl:49, 51        23 + 23        core reset synchronizer (2), encoder synchronizers
+         ``enc_b``, max delay 10 ns and hold                                               (2), clock root registers that ``rst_n`` clears and
+         cut                                                                               releases directly, unused in func (13), pads, a
+                                                                                           diode and two bypass mux inputs (6)
+func     to ``spi_irq``, max delay 10 ns and   ports_func.tcl:56, 58        1 + 1          interrupt level that the host samples at its own
+         hold cut                                                                          pace
+shift    case analysis, ``test_mode`` = 1      hre_chip_shift.sdc:14        (0)            muxes pass the group clocks
+shift    case analysis, ``scan_en`` = 1        hre_chip_shift.sdc:16        (1)            shift, first stage of the scan enable synchronizer
+                                                                                           held at 1
+shift    ``cam_data[11:3]`` to ``test_clk0``,  hre_chip_shift.sdc:27        9              camera input register ``input_data[11:3]`` loads its
+         false path                                                                        scan input while ``scan_en`` is high
+shift    ``round_phase_q`` to ``valve[12]``,   ports_test.tcl:34, 36        1 + 1          round phase changes on every second ``clk`` edge,
+         multicycle 2, hold 1                                                              assertion ``round_phase_two_cycles``
+shift    from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,298 + 2,298  reset bypass to every register clear that is not
+         hold cut                                                                          tied (2,296), pad pin (1), bypass mux input (1)
+capture  case analysis, ``test_mode`` = 1      hre_chip_capture.sdc:14      (0)            muxes pass the group clocks
+capture  ``round_phase_q`` to ``valve[12]``,   ports_test.tcl:34, 36        1 + 1          as in shift
+         multicycle 2, hold 1
+capture  from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,298 + 2,298  as in shift
+         hold cut
+capture  from ``scan_en``, max delay 10 ns     hre_chip_capture.sdc:23, 25  2 + 2          scan enable synchronizer on ``clk`` (1), pad pin (1)
+         and hold cut
+=======  ====================================  ===========================  =============  ====================================================
+
+The audit counts no endpoints for a case analysis, so a figure in parentheses
+gives the register data pins that it holds constant, which are the pins missing
+from the audit's list of live data pins. Each path exception runs between two
+asynchronous clocks or starts or ends at a port, and the audit of run ``full2``
+finds exactly the same endpoints with and without the path exceptions for every
+pair of one clock (``clk``, ``cam_clk`` and ``spi_sclk`` in func, ``clk`` and
+``test_clk0`` to ``test_clk3`` in shift and capture), so no path between two
+registers of one clock is cut.
+
+The 9,639 excepted endpoints of run ``full2`` are the sum of the counts above
+over the path exceptions (430 in func, 4,607 in shift and 4,602 in capture), in
+which a bound and its hold cut count the same endpoints twice. The data pins
+held by case analysis (3,682 in func, 1 in shift) are neither in that figure
+nor among the 39,498 timed endpoints. The partial run ``exc`` on the layout of
+e482e69 gives the same totals, with 22 endpoints for ``ports_func.tcl:49, 51``
+and 3 for ``hre_chip_capture.sdc:23, 25``, because that layout has an antenna
+diode on the ``scan_en`` input and none on ``enc_a``.
+
 11. Scan and test
 =================
 
