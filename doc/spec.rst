@@ -809,12 +809,161 @@ Signals route on Metal1 to Metal5.
 Static IR drop is limited to 2% of the supply per rail at 1.25 times peak
 power. Static drop is linear in current, so the limit at the simulated power is
 2% / 1.25 = 1.6%. The chip is one level, so the whole 1.6% applies to it. It is
-checked in two cases:
+checked in two cases, each with the activity of a testbench run on the final
+netlist:
 
-* the functional case, with the workload run's activity (a full-rate
-  mixed-material stream with valves firing every slot)
-* the shift case, with random fill on all chains from the scan shift simulation
-  and the four groups' edges staggered by 10 ns
+* the functional case, with the workload run (a full-rate mixed-material
+  stream with valves firing every slot)
+* the shift case, with the shift run, which drives random bits into all twelve
+  chains while the four groups' edges are staggered by 10 ns
+
+14.1 Power windows
+------------------
+
+The limit takes the simulated power as the peak power, so each case counts its
+activity only over its busiest stretch. The testbench prints the start and end
+of each window, and the sign-off power check counts the activity between them.
+The windows are listed below.
+
+==========  ========  ===============================================  =====================
+Case        Run       Window                                           Length
+==========  ========  ===============================================  =====================
+functional  workload  ``busy_line_start_ns`` to ``busy_line_end_ns``,  81.94 us, one line
+                      the period of line 5 of the stream               period (8,194 cycles)
+shift       shift     ``shift_start_ns`` to ``shift_end_ns``, the      47.2 us, 1,180 rounds
+                      whole rounds after the first 320 of the shift
+==========  ========  ===============================================  =====================
+
+The activity over each run was counted on the final netlist of commit e482e69
+in the simulator with the kit's cell models (seed 1), as toggles of every flop
+output and of every net, sampled once a ``clk`` cycle.
+
+In the workload run the table load is followed by nine lines of the stream,
+then by a drain, eight encoder steps and four register reads. The toggles of
+each stretch are listed below. Line 5 has the most flop toggles, and line 3 has
+0.1% more net toggles. Lines 2 to 6 are within 0.5% of line 5, while the
+stretch from the end of the load to the end of the run reaches 91.4% of it.
+
+======================  ======  ============  ===========  ===============
+Stretch                 Cycles  Flop toggles  Net toggles  Flop toggles of
+                                per cycle     per cycle    line 5
+======================  ======  ============  ===========  ===============
+load end to line 1         449           5.3         51.9             2.0%
+line 1                   8,194         261.7      3,800.6            96.4%
+line 2                   8,194         270.3      3,937.0            99.6%
+line 3                   8,194         271.2      3,958.9            99.9%
+line 4                   8,194         270.7      3,947.5            99.7%
+line 5                   8,194         271.5      3,954.6           100.0%
+line 6                   8,194         271.2      3,953.0            99.9%
+line 7                   8,194         267.5      3,888.5            98.5%
+line 8                   8,194         263.3      3,822.8            97.0%
+line 9                   8,194         257.8      3,736.3            95.0%
+after line 9             5,408           6.7         73.9             2.5%
+load end to run end     79,603         248.1      3,608.0            91.4%
+======================  ======  ============  ===========  ===============
+
+In the shift run a reset and a register read in functional mode come before
+6,000 ``clk`` cycles of shift, and a reset and two register reads come after
+it. The chains hold their reset values until the random bits have passed the
+longest chain (308 flops), so the flop toggles rise over the first 308 rounds.
+The window therefore starts at round 320 of the shift and ends at the last
+whole round. The busiest stretch of 100 rounds inside it has 1.3% more flop
+toggles than the window as a whole. The toggles of each stretch are listed
+below.
+
+===============  ===============  ============  ===========
+Stretch          Time (us)        Flop toggles  Net toggles
+                                  per cycle     per cycle
+===============  ===============  ============  ===========
+reset and read   0 to 15.43                6.8         63.0
+chain fill       15.43 to 28.36          243.3      1,637.5
+window           28.36 to 75.56          459.9      3,538.2
+reset and reads  75.56 to 95.76            7.7         69.7
+whole run        0 to 95.76              262.3      1,990.1
+===============  ===============  ============  ===========
+
+The power of each window is compared below with that of the longer stretches,
+from partial runs of the power and drop checks on the layout of commit e482e69
+at the typical corner. The core column is the total less the pads, whose own
+current the drop leaves out.
+
+======================================  ========  ========  ========  ========  ========  ========  ========================
+Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
+======================================  ========  ========  ========  ========  ========  ========  ========================
+workload, line 5                        39.45 mW  0.04 mW   39.41 mW  6.38 mW   0.845 mV  1.64 mV   ``power_func``
+workload, load end to run end           37.80 mW  0.04 mW   37.76 mW  6.39 mW   0.812 mV  1.57 mV   ``power_func_whole``
+shift, rounds after the first 320       34.32 mW  17.64 mW  16.68 mW  1.82 mW   0.421 mV  0.715 mV  ``power_shift``
+shift, whole run                        27.30 mW  9.58 mW   17.71 mW  3.52 mW   0.445 mV  0.767 mV  ``power_shift_whole``
+shift run, reset and read (0 to 15.42)  24.57 mW  0.13 mW   24.44 mW  6.40 mW   0.633 mV  1.07 mV   ``power_shift_before``
+======================================  ========  ========  ========  ========  ========  ========  ========================
+
+The functional window gains 4.4% in power, less than in toggles, because the
+clock draws the same 6.4 mW in both windows. In the shift window the valve
+pads, which carry the chain outputs to a 10 pF load, take half of the power.
+Its core power is below that of the whole shift run, because in shift every
+flop is clocked once a round, while in the functional stretches before and
+after the shift every flop is clocked in every cycle. Those stretches hold the
+logic idle with every clock running (24.44 mW in the core), which the
+functional case covers at full data rate (39.41 mW), so the shift window is the
+peak of the shift activity and not of the run.
+
+14.2 IR results
+---------------
+
+The power and worst static drop of each case at the typical corner are listed
+below, from the partial runs ``power_func`` and ``power_shift`` on the layout
+of commit e482e69. The limit is 1.6% of 1.2 V, or 19.2 mV.
+
+==========  ========  ===========================  ===========================  =================  =================
+Case        Power     Window                       Activity                     Worst drop VDD     Worst drop VSS
+==========  ========  ===========================  ===========================  =================  =================
+functional  39.45 mW  line 5, 81.94 us             workload run, final netlist  0.845 mV (0.070%)  1.64 mV (0.136%)
+shift       34.32 mW  1,180 shift rounds, 47.2 us  shift run, final netlist     0.421 mV (0.035%)  0.715 mV (0.060%)
+==========  ========  ===========================  ===========================  =================  =================
+
+Static drop averages the shift current over the window, so the stagger of the
+group clocks does not show in it. The scan shift simulation therefore counts
+the flop output toggles in each 10 ns slot of a round. The figures below come
+from the scan shift simulation of the final netlist of commit e482e69 (seed 1),
+with the flop loads given as ``+loads``. Shift slots give the mean of the 322 rounds of the first load in which every chain
+holds random bits, and the slot in the worst round of the whole simulation.
+Switched capacitance weighs each toggle with the load on the flop output, the
+wire capacitance that run ``power_shift`` extracted from that layout plus the
+input pin capacitance of the typical Liberty. The 13 clock root flops outside
+the chains are counted too.
+
+==================  =======  =====  =======  =====  ============  ==========
+Slot                Group    Flops  Toggles  Share  Toggles in    Switched
+                    clocked         (mean)          worst round   (mean)
+==================  =======  =====  =======  =====  ============  ==========
+shift, slot 0       0          915    446.5  24.3%           444    15.27 pF
+shift, slot 1       1          913    466.9  25.4%           480    12.75 pF
+shift, slot 2       2          919    473.3  25.7%           487    13.44 pF
+shift, slot 3       3          922    452.1  24.6%           460    16.50 pF
+shift, round        all      3,669  1,838.8                1,871    57.97 pF
+capture, slot 0     all      3,669      821                  821    22.72 pF
+capture, slots 1-3  none                2-3                  2-3     0.09 pF
+==================  =======  =====  =======  =====  ============  ==========
+
+Each shift slot takes 24.3% to 25.7% of the flop toggles, as the stagger
+intends, and 22.0% to 28.5% of their switched capacitance. A capture with a
+random load clocks every group in slot 0 and switches 821 flops, 1.7 times the
+busiest shift slot in toggles and 1.4 times in switched capacitance. The
+busiest single slot of any shift round had 494 toggles.
+
+The logic behind the flops spreads less evenly. In a run of the same
+simulation with every net dumped, and every net weighed with its wire and input
+pin capacitance as above, clock nets included, the shift slots 0 to 3 switch
+67.0, 45.6, 48.9 and 99.3 pF (26%, 17%, 19% and 38% of a 260.7 pF round), and
+slot 0 of a capture switches 131.4 pF. Slot 3 thus switches about 1.5 times the
+capacitance of the mean shift slot. The shift window of the testbench's shift
+run gives the same split (26%, 17%, 19% and 38% of 267.6 pF).
+
+The per-slot flop toggles are printed by every scan shift simulation
+(``make scan-shift``). The toggle counts per stretch in section 14.1, the
+switched capacitance and the all-net split above came from dumps of those
+simulations read by scratch scripts that are not in the repository, so make
+does not rebuild them.
 
 15. Verification plan
 =====================
@@ -831,9 +980,11 @@ Run            Checks
 workload       full-rate mixed-material stream at one camera cycle of blanking, recipe
                loaded in full with distinct words, valves every slot. Labels, rejects and
                valves are checked against the model, and the line rate and largest latency
-               are printed. Its activity after the load is the functional power case.
+               are printed. Its busiest line period is the functional power case.
 shift          test mode on the RTL, with group pulse order, idle rounds, round phase on
-               ``valve[12]``, macro enables off in shift, ``valve[15:13]`` at 0
+               ``valve[12]``, macro enables off in shift, ``valve[15:13]`` at 0, and
+               random bits on all chain inputs. Its shift rounds after the chain fill
+               are the shift power case.
 spi            write and read frames, back-to-back frames at 10 MHz, minimum lead and
                lag, short frames, unmapped addresses, a W1C write in the same cycle as
                its event, a frame during and just after reset
@@ -868,7 +1019,7 @@ floorplan and scan check (CI)       utilization before repair, halos and overlap
                                     orientation, pin sides, routing layers, chain count and
                                     lengths, flops per group, no clock-root flop in a chain
 scan shift simulation               every chain through shift, capture and shift again, group
-                                    pulse counts, idle rounds and round phase, and the shift activity
+                                    pulse counts, idle rounds and round phase, and flop toggles by slot
 reset simulation (four states)      no control output unknown after reset
 hold buffer area                    under 8% of cell area across all modes
 group tree skew                     each group's tree at the fast corner

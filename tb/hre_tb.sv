@@ -12,6 +12,8 @@ module hre_tb;
   localparam int SETTLE = 40;
   localparam int MAX_ERRORS = 20;
   localparam int ROUND_DEPTH = 256;
+  localparam int FILL_ROUNDS = 320;
+  localparam int BUSY_LINE = 5;
 
   // script operations
   localparam logic [7:0] OP_CONFIG = 8'h01;
@@ -221,6 +223,7 @@ module hre_tb;
   int     lines_done = 0;
   logic   measure = 1'b0;
   longint line_start_cycle [$];
+  realtime line_start_time [$];
 
   initial begin
     int offset;
@@ -244,7 +247,10 @@ module hre_tb;
         for (int k = 0; k < 2; k++) if (i == stall_at[k]) cam_skip = stall_periods[k];
         if (i == 0) begin
           lines_started++;
-          if (measure) line_start_cycle.push_back(cycle);
+          if (measure) begin
+            line_start_cycle.push_back(cycle);
+            line_start_time.push_back($realtime);
+          end
         end
         if (i == length / 2) lines_middle++;
       end
@@ -382,12 +388,17 @@ module hre_tb;
   endtask
 
   // In test mode valve[12] is the round phase, high in slots 0 and 1 of every
-  // four-cycle round.
+  // four-cycle round. The shift power window is printed in whole rounds and
+  // starts only after FILL_ROUNDS, when the random fill has passed through the
+  // longest chain (308 flops), because the chains still hold their reset
+  // values before that and toggle less.
   task automatic do_shift(input int cycles);
     int rises = 0;
     int high = 0;
     longint last_rise = -1;
     logic previous = 1'b0;
+    realtime window_start = 0;
+    realtime window_end = 0;
     repeat (16) @(negedge clk) cam_data = 12'($urandom);
     previous = valve[12];
     for (int i = 0; i < cycles; i++) begin
@@ -402,6 +413,8 @@ module hre_tb;
             fail($sformatf("round phase rose after %0d cycles, expected 4", cycle - last_rise));
           last_rise = cycle;
           rises++;
+          if (rises == FILL_ROUNDS) window_start = $realtime - period_ns / 2.0;
+          window_end = $realtime - period_ns / 2.0;
         end
       end else begin
         if (previous === 1'b1 && last_rise >= 0 && high != 2) fail($sformatf("round phase high for %0d cycles, expected 2", high));
@@ -410,6 +423,15 @@ module hre_tb;
       previous = valve[12];
     end
     if (rises < cycles / 4 - 1) fail($sformatf("round phase rose %0d times in %0d cycles", rises, cycles));
+
+    // shift power window
+    if (rises <= FILL_ROUNDS) begin
+      fail($sformatf("%0d shift rounds, too few for a power window after %0d fill rounds", rises, FILL_ROUNDS));
+    end else begin
+      $display("shift window: %0d whole rounds after %0d fill rounds", rises - FILL_ROUNDS, FILL_ROUNDS);
+      $display("FIGURE shift_start_ns %0.0f", window_start);
+      $display("FIGURE shift_end_ns %0.0f", window_end);
+    end
   endtask
 
   // A test-mode frame out of rst_n, played from the round plan: pins driven in
@@ -468,6 +490,15 @@ module hre_tb;
     $display("line period %0.1f clk cycles over %0d lines", period, count);
     $display("FIGURE lines_per_s %0.1f", 1.0e9 / (period * 10.0));
     if (1.0e9 / (period * 10.0) < 12200.0) fail("throughput below 12,200 lines/s");
+
+    // The functional power window is one line period, that of the line that
+    // toggled the most flops in a gate-level run of the workload.
+    if (count <= BUSY_LINE) begin
+      fail($sformatf("%0d lines measured, none after line %0d for the power window", count, BUSY_LINE));
+    end else begin
+      $display("FIGURE busy_line_start_ns %0.0f", line_start_time[BUSY_LINE - 1]);
+      $display("FIGURE busy_line_end_ns %0.0f", line_start_time[BUSY_LINE]);
+    end
   endtask
 
   task automatic run_op(input int index);

@@ -97,18 +97,70 @@ module scan_shift_tb;
   endtask
 
   // ===========================================================================
+  // Flop output toggles
+  // ===========================================================================
+
+  int  errors;
+  int  toggles;
+  real switched_ff;
+  bit  weighted;
+  real load_table [string];
+  int  missing_loads;
+  int  counters;
+
+  // capacitance a flop output drives, one "instance fF" line each
+  task automatic read_loads(string path);
+    int file;
+    string line;
+    string name;
+    real load_ff;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open the load file %s", path);
+    while ($fgets(line, file)) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%s %f", name, load_ff) != 2) $fatal(1, "unreadable line in %s: %s", path, line);
+      load_table[name] = load_ff;
+    end
+    $fclose(file);
+    weighted = 1'b1;
+  endtask
+
+  function automatic void flop_toggled(real load_ff);
+    toggles++;
+    switched_ff += load_ff;
+  endfunction
+
+  // path of the counter bound into the flop: scan_shift_tb.dut.NAME.u_toggles
+  function automatic real flop_load(string path);
+    string name;
+    name = path.substr(18, path.len() - 11);
+    if (!weighted) return 0.0;
+    if (!load_table.exists(name)) begin
+      missing_loads++;
+      if (missing_loads <= 4) $error("no load given for flop %s", name);
+      return 0.0;
+    end
+    return load_table[name];
+  endfunction
+
+  // ===========================================================================
   // Rounds
   // ===========================================================================
 
-  int slot;
-  int round_count;
-  int errors;
-  int pulse_count [GROUPS][3];
+  int  slot;
+  int  round_count;
+  int  pulse_count [GROUPS][3];
+  int  slot_toggles;
+  real slot_switched_ff;
 
   // one strobe a clk cycle, STROBE after the edge that opens the slot
   task automatic strobe();
     @(posedge clk);
     #(STROBE);
+    slot_toggles = toggles;
+    slot_switched_ff = switched_ff;
+    toggles = 0;
+    switched_ff = 0.0;
     slot = (slot + 1) % 4;
     if (slot == 0) round_count++;
     if (valve[12] !== (slot <= 1)) begin
@@ -137,21 +189,58 @@ module scan_shift_tb;
     pulse_seen = '0;
   endtask
 
+  // toggles by slot: rounds with random fill in every chain, the worst
+  // shift round of the run, and the captures
+  int    fill_rounds;
+  int    fill_toggles [4];
+  real   fill_switched_ff [4];
+  int    worst_total = -1;
+  int    worst_toggles [4];
+  string worst_phase;
+  int    worst_slot_toggles;
+  int    round_toggles [4];
+  real   round_switched_ff [4];
+  int    captures;
+  int    capture_toggles [2][4];
+  real   capture_switched_ff [2][4];
+
+  function automatic void tally_round(string phase, bit fill);
+    int total = 0;
+    for (int s = 0; s < 4; s++) begin
+      total += round_toggles[s];
+      if (round_toggles[s] > worst_slot_toggles) worst_slot_toggles = round_toggles[s];
+      if (fill) begin
+        fill_toggles[s] += round_toggles[s];
+        fill_switched_ff[s] += round_switched_ff[s];
+      end
+    end
+    if (fill) fill_rounds++;
+    if (total > worst_total) begin
+      worst_total = total;
+      worst_toggles = round_toggles;
+      worst_phase = phase;
+    end
+  endfunction
+
   // Shift rounds: after group g's edge the chains of group g are sampled at
   // their valve pins and take their next scan bit. scan_en falls in slot 2
-  // of fall_round, two rounds before the last shift round.
-  task automatic shift_rounds(int rounds, ref bit stream [CHAINS][$], ref logic sample [CHAINS][$],
-                              input int fall_round);
+  // of fall_round, two rounds before the last shift round. Rounds from
+  // fill_from up to fall_round hold random bits in every chain.
+  task automatic shift_rounds(string phase, int rounds, ref bit stream [CHAINS][$],
+                              ref logic sample [CHAINS][$], input int fall_round, input int fill_from);
     for (int r = 0; r < rounds; r++) begin
       for (int s = 0; s < 4; s++) begin
         strobe();
         check_pulses(SHIFT);
+        round_toggles[slot] = slot_toggles;
+        round_switched_ff[slot] = slot_switched_ff;
         for (int c = 3 * slot; c < 3 * slot + 3; c++) begin
           sample[c].push_back(valve[c]);
           if (r + 1 < stream[c].size()) cam_data[c] = stream[c][r + 1];
         end
         if (r == fall_round && slot == 2) scan_en = 1'b0;
       end
+      tally_round(phase, fill_from >= 0 && r >= fill_from && r < fall_round);
     end
   endtask
 
@@ -159,8 +248,13 @@ module scan_shift_tb;
     for (int s = 0; s < 4; s++) begin
       strobe();
       check_pulses(kind);
+      if (kind == CAPTURE && captures < 2) begin
+        capture_toggles[captures][slot] = slot_toggles;
+        capture_switched_ff[captures][slot] = slot_switched_ff;
+      end
       if (raise_scan_en && slot == 2) scan_en = 1'b1;
     end
+    if (kind == CAPTURE) captures++;
   endtask
 
   // first scan bit of every chain, after the last edge of the round before
@@ -205,6 +299,47 @@ module scan_shift_tb;
     end
   endtask
 
+  // Slot s of a shift round is group s's edge. Switched capacitance is the
+  // sum of the loads of the flops that toggled, given only with +loads.
+  task automatic report_toggles();
+    int  flops;
+    int  round_mean;
+    real mean;
+    string switched;
+    flops = 0;
+    for (int c = 0; c < CHAINS; c++) flops += length[c];
+    if (counters < flops) begin
+      errors++;
+      $error("toggle counters on %0d flops, fewer than the %0d chain flops", counters, flops);
+    end
+    if (fill_rounds == 0) begin
+      errors++;
+      $error("no shift round with random fill in every chain was counted");
+      return;
+    end
+    round_mean = 0;
+    for (int s = 0; s < 4; s++) round_mean += fill_toggles[s];
+    $display("group  slot  flops  toggles  share  worst  switched  (shift, mean of %0d rounds with random fill; worst round of %s)",
+             fill_rounds, worst_phase);
+    for (int g = 0; g < GROUPS; g++) begin
+      flops = 0;
+      for (int c = 3 * g; c < 3 * g + 3; c++) flops += length[c];
+      mean = real'(fill_toggles[g]) / fill_rounds;
+      switched = weighted ? $sformatf("%6.2f pF", fill_switched_ff[g] / fill_rounds / 1000.0) : "     -";
+      $display("group  %4d  %5d  %7.1f  %4.1f%%  %5d  %s", g, flops, mean,
+               100.0 * fill_toggles[g] / round_mean, worst_toggles[g], switched);
+    end
+    $display("group  round        %7.1f         %5d  %s", real'(round_mean) / fill_rounds, worst_total,
+             weighted ? $sformatf("%6.2f pF", (fill_switched_ff[0] + fill_switched_ff[1] + fill_switched_ff[2]
+                                               + fill_switched_ff[3]) / fill_rounds / 1000.0) : "     -");
+    $display("group  worst single slot %0d toggles, over all shift rounds", worst_slot_toggles);
+    for (int s = 0; s < 4; s++) begin
+      $display("capture  slot %0d  toggles %5d, %5d%s", s, capture_toggles[0][s], capture_toggles[1][s],
+               weighted ? $sformatf("  switched %6.2f pF, %6.2f pF", capture_switched_ff[0][s] / 1000.0,
+                                    capture_switched_ff[1][s] / 1000.0) : "");
+    end
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -230,6 +365,7 @@ module scan_shift_tb;
 
     if (!$value$plusargs("chains=%s", path)) path = "build/flow/scan_chains.txt";
     read_chains(path);
+    if ($value$plusargs("loads=%s", path)) read_loads(path);
     rounds = 2 * longest + MARGIN;
     $display("chains from %s, longest %0d, %0d rounds a load", path, longest, rounds);
 
@@ -275,7 +411,7 @@ module scan_shift_tb;
     first_bits(stream_a);
 
     // load, capture, unload with the same load again, capture, unload
-    shift_rounds(rounds, stream_a, sample_a, rounds - 2);
+    shift_rounds("load 1", rounds, stream_a, sample_a, rounds - 2, longest);
     other_round(IDLE, 1'b1);
     other_round(CAPTURE, 1'b0);
     for (int s = 0; s < 4; s++) begin
@@ -286,7 +422,7 @@ module scan_shift_tb;
         first_bits(stream_c);
       end
     end
-    shift_rounds(rounds, stream_c, sample_c, rounds - 2);
+    shift_rounds("load 2", rounds, stream_c, sample_c, rounds - 2, -1);
     other_round(IDLE, 1'b1);
     other_round(CAPTURE, 1'b0);
     for (int s = 0; s < 4; s++) begin
@@ -297,7 +433,7 @@ module scan_shift_tb;
         first_bits(stream_e);
       end
     end
-    shift_rounds(longest + MARGIN, stream_e, sample_e, -1);
+    shift_rounds("unload", longest + MARGIN, stream_e, sample_e, -1, -1);
 
     // ==========================================================================
     check_stream("load 1", stream_a, sample_a, 0);
@@ -344,9 +480,48 @@ module scan_shift_tb;
       end
     end
 
+    report_toggles();
+    errors += missing_loads;
+
     if (errors == 0) $display("PASS scan shift: %0d chains, %0d rounds", CHAINS, round_count);
     else $error("FAIL scan shift: %0d errors", errors);
     $finish;
   end
 
 endmodule
+
+// =============================================================================
+// Flop output toggle counter, bound into every flip-flop cell
+// =============================================================================
+
+module scan_toggle_counter (input logic q);
+
+  logic last = 1'bx;
+  bit   weighed = 1'b0;
+  real  load_ff = 0.0;
+
+  initial scan_shift_tb.counters++;
+
+  // only a change between known levels counts
+  always @(q) begin
+    if ((q === 1'b0 || q === 1'b1) && last === ~q) begin
+      if (!weighed) begin
+        load_ff = scan_shift_tb.flop_load($sformatf("%m"));
+        weighed = 1'b1;
+      end
+      scan_shift_tb.flop_toggled(load_ff);
+    end
+    last = q;
+  end
+
+endmodule
+
+bind sg13g2_dfrbp_1 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_dfrbp_2 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_dfrbpq_1 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_dfrbpq_2 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_sdfbbp_1 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_sdfrbp_1 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_sdfrbp_2 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_sdfrbpq_1 scan_toggle_counter u_toggles (.q(Q));
+bind sg13g2_sdfrbpq_2 scan_toggle_counter u_toggles (.q(Q));
