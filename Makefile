@@ -316,14 +316,20 @@ HANDOFF_SDC     := $(foreach mode,func shift capture,constraints/$(TOP)_$(mode).
 HANDOFF_PIECES  := $(sort $(shell sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $(HANDOFF_SDC)))
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef)
 HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(corner).lib)
+HANDOFF_TABLES  := $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/scan_chains.rst $(HANDOFF_DIR)/scan_chains.txt
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
                    $(HANDOFF_SPEF) $(HANDOFF_LIB) $(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC) $(HANDOFF_PIECES)) \
-                   $(HANDOFF_DIR)/pins.csv $(HANDOFF_DIR)/scan_chains.txt
+                   $(HANDOFF_DIR)/pins.csv $(HANDOFF_TABLES)
 PAD_LEFS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
                    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
+# The sign-off run compares the committed tables in doc/ with these.
+signoff-func signoff-shift: $(HANDOFF_TABLES)
+
 # The drop results come from the last whole sign-off runs and must be newer
-# than the final DEF, so that they belong to this layout.
+# than the final DEF, so that they belong to this layout. Every view must be
+# newer than the final DEF too, which the copies of the GDS and the netlists
+# keep from their sources.
 handoff: gds $(HANDOFF_VIEWS)
 	@for variant in func shift; do \
 	    ir=$(SIGNOFF_DIR)/$(TOP)-$$variant/ir; \
@@ -335,17 +341,25 @@ handoff: gds $(HANDOFF_VIEWS)
 	    fi; \
 	    rm -rf $(HANDOFF_DIR)/ir/$$variant && mkdir -p $(HANDOFF_DIR)/ir && cp -r $$ir $(HANDOFF_DIR)/ir/$$variant; \
 	done
+	python3 scripts/ir_summary.py --case func=$(SIGNOFF_DIR)/$(TOP)-func --case shift=$(SIGNOFF_DIR)/$(TOP)-shift \
+	    --def $(FLOW_DIR)/final.def --out $(HANDOFF_DIR)/ir
+	@for view in $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_supplies.v; do \
+	    if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; exit 1; fi; \
+	    if [ ! $$view -nt $(FLOW_DIR)/final.def ]; then \
+	        echo "handoff: $$view is older than $(FLOW_DIR)/final.def"; exit 1; \
+	    fi; \
+	done
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
-	cp $< $@
+	cp -p $< $@
 
 # The finish stage writes both netlists ahead of the GDS.
 $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/$(TOP)_supplies.v $(HANDOFF_DIR)/$(TOP)_supplies.v
-	cp $(FLOW_DIR)/$(TOP).v $@
+	cp -p $(FLOW_DIR)/$(TOP)_supplies.v $(HANDOFF_DIR)/$(TOP)_supplies.v
+	cp -p $(FLOW_DIR)/$(TOP).v $@
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEF) &: $(FLOW_DIR)/6_eco.odb flow/handoff.tcl $(LAYOUT_COMMON)
 	$(call run_handoff_views)
@@ -354,16 +368,23 @@ $(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_DIR)/spef/$(TOP)_%.spef flow/timing_m
         $(HANDOFF_SDC) $(HANDOFF_PIECES) $(LAYOUT_COMMON)
 	$(call run_timing_model,$*)
 
-$(HANDOFF_DIR)/sdc/constraints/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
+# copied again with every layout, so that the whole set is newer than it
+$(HANDOFF_DIR)/sdc/constraints/%: constraints/% $(FLOW_DIR)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
 # final.def is written with the database, and has no rule of its own.
-$(HANDOFF_DIR)/pins.csv: $(FLOW_DIR)/6_eco.odb scripts/pin_table.py doc/interface.rst
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/6_eco.odb ;
+
+$(HANDOFF_DIR)/pins.csv $(HANDOFF_DIR)/pins.rst &: $(FLOW_DIR)/final.def scripts/pin_table.py \
+        doc/interface.rst doc/spec.rst
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(PAD_LEFS)) \
-	    --interface doc/interface.rst --csv $@ --rst $(HANDOFF_DIR)/pins.rst
+	    --interface doc/interface.rst --spec doc/spec.rst \
+	    --csv $(HANDOFF_DIR)/pins.csv --rst $(HANDOFF_DIR)/pins.rst
+
+$(HANDOFF_DIR)/scan_chains.rst $(HANDOFF_DIR)/scan_chains.txt &: $(FLOW_DIR)/final.def \
+        $(FLOW_DIR)/scan_chains.txt scripts/scan_table.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_table.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt \
+	    --rst $(HANDOFF_DIR)/scan_chains.rst --order $(HANDOFF_DIR)/scan_chains.txt

@@ -1,24 +1,31 @@
-==============================
+==========================
 hre_chip Integration Notes
-==============================
+==========================
 
-1. Package and pins
-===================
+1. Design
+=========
 
-hre_chip is a square die of 2,470 um with 59 pads (41 signal pads and 18
-supply pads), with a seal ring and metal fill around and over it. The camera
-port is on the west side, the valves on the east, clock, reset, SPI and encoder
-on the north, and the two test pins on the south, as on the previous board.
-Every signal pin, its pad cell, its role in functional and test mode and its
-timing budget are given in the interface specification, section 1, and the pad
-order along each side is in the pin table delivered with the layout.
+hre_chip is a square die of 2,470 um with 59 pads, 41 for signals and 18 for
+supplies, and a seal ring and metal fill around and over it. The camera port
+is on the west side, the valves on the east, clock, reset, SPI and encoder on
+the north, and the two test pins on the south. The order, cell and position of
+every pad, with its role and timing budget in each mode, are given in the
+hre_chip Pad Ring table, and the order of every scan chain in the hre_chip Scan
+Chains table. Both are generated from the final layout. The ports, registers
+and frames are given in the interface specification.
+
+The figures of power, drop and slack below come from two whole sign-off runs
+on the layout of commit d7e0a72, which precedes the final layout. Run
+``full2`` is the functional power case and run ``shift2`` the scan shift power
+case. These figures are to be renewed from the sign-off runs of the final
+layout.
 
 2. Supplies
 ===========
 
-The core runs at 1.2 V and is timed down to 1.08 V at the slow corner. The I/O
-ring runs at 3.3 V. The supply pads are placed as listed below, and every one
-of them must be connected on the board.
+The core runs at 1.2 V and is timed down to 1.08 V at the slow corner. The
+I/O ring runs at 3.3 V. Every supply pad must be connected on the board. The
+supply pads are placed as listed below.
 
 =======  ==================  =================
 Side     Core pairs (1.2 V)  I/O pairs (3.3 V)
@@ -29,99 +36,273 @@ north    2                   1
 south    1                   1
 =======  ==================  =================
 
-Core pairs use ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, I/O pairs
+Core pairs use ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, and I/O pairs
 ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The grid is designed for a
-static drop of at most 2% per rail at 1.25 times peak power, which assumes that
-the board holds every supply pad at its nominal voltage.
+static drop of at most 2% per rail at 1.25 times peak power, which is 1.6% at
+the simulated power. The power of the two cases, at the typical corner, is
+listed below.
 
-3. Clocks
-=========
+=====================  ========  ==========  ============================  ================================
+Case                   Run       Power (mW)  Pad cells' share (mW)         Activity
+=====================  ========  ==========  ============================  ================================
+functional             full2     37.91       0.04                          workload run, 1,140,120 to
+                                                                           1,936,150 ns
+scan shift             shift2    27.35       9.60                          shift run, 0 to 95,760 ns
+=====================  ========  ==========  ============================  ================================
 
-The board supplies three clocks, all asynchronous to each other inside the
-chip:
+The activity comes from simulations without cell delays, so glitch power is
+not included. The worst static drop of each core rail is listed below.
 
-* ``clk``, 100 MHz, frequency-locked to twice ``cam_clk``. Its phase against
-  ``cam_clk`` may be anything, but its frequency must track, because the camera
-  crossing is balanced only on average.
-* ``cam_clk``, 50 MHz, forwarded by the camera with its data.
-* ``spi_sclk``, at most 10 MHz, running only inside a frame.
+=====================  ========  ====  =========  ========  ======================  ==================
+Case                   Run       Rail  Drop (mV)  Drop (%)  Worst at                Position (um)
+=====================  ========  ====  =========  ========  ======================  ==================
+functional             full2     VDD   0.803      0.067     clkbuf_0_u_core__1495_  1,279.92, 1,066.47
+functional             full2     VSS   1.604      0.134     clkbuf_0_u_core__1495_  1,279.92, 1,069.35
+scan shift             shift2    VDD   0.424      0.035     clkbuf_8_0__f__036_     1,366.63, 945.28
+scan shift             shift2    VSS   0.776      0.065     clkbuf_0_u_core__1495_  1,279.92, 1,069.35
+=====================  ========  ====  =========  ========  ======================  ==================
 
-The valve driver board's 50 MHz sampling clock is derived from the source of
-``clk``, so that its phase against ``clk`` is known (section 5).
+The drop is static, with every core supply pad held at its nominal voltage by
+the board, and leaves out the current of the pad cells themselves. The I/O
+rails were not analysed, because they feed no logic cell or macro. No figure of
+board or package drop exists.
 
-4. Reset
-========
-
-``rst_n`` is active low and must stay low for at least 200 ns with ``clk`` and
-``cam_clk`` running. To give the valve outputs a known phase, the board
-releases ``rst_n`` between 2 and 6 ns after a rising ``clk`` edge at the chip's
-pins, best from a flop on the board's clock. After release the chip clears its
-valve timeline for 1,024 core cycles (about 10 us), during which the receiver
-stays disabled. The first SPI frame may start 100 ns after release.
-
-5. Valve driver
+3. Board timing
 ===============
 
-The driver board samples ``valve[15:0]`` with a 50 MHz clock whose rising edges
-coincide with the chip's load edges. If the rising ``clk`` edge before release
-is E0, the load edges are at E0 + 40 ns + k x 20 ns. Each output is valid at
-most 12 ns after its load edge into 10 pF and holds until the next load edge,
-so the board has 8 ns of setup. Valve v covers pixels 8v to 8v+7 of the camera
-line. All valves are 0 during reset and while the chip clears its timeline or
-runs its memory test.
+3.1 Clocks
+----------
 
-6. SPI
-======
+The board supplies three clocks, asynchronous to each other inside the chip,
+as listed below.
 
-The host uses SPI mode 0 at up to 10 MHz, with at least 50 ns from ``spi_cs_n``
-falling to the first rising ``spi_sclk``, 50 ns from the last rising edge to
-``spi_cs_n`` rising, and 100 ns of ``spi_cs_n`` high between frames. Frames,
-register map and table loading are in the interface specification, sections 2
-to 5. ``spi_miso`` is always driven, so the chip needs its own MISO line.
-``spi_irq`` is an active-high level.
+==============  ==========  ==================================================
+Clock           Frequency   Source
+==============  ==========  ==================================================
+``clk``         100 MHz     board, frequency-locked to twice ``cam_clk``
+``cam_clk``     50 MHz      camera, forwarded with its data
+``spi_sclk``    10 MHz max  host, running only inside a frame
+==============  ==========  ==================================================
 
-7. Scan test
+The phase of ``clk`` against ``cam_clk`` may be anything, but its frequency
+must track, because the camera crossing is balanced only on average.
+
+3.2 Camera
+----------
+
+``cam_lval`` and ``cam_data`` change 0 to 9 ns after a rising ``cam_clk`` edge
+at the pins and are sampled on the next rising edge. A line is 4,096 edges with
+``cam_lval`` high, followed by at least one edge low. At one edge of blanking
+the workload run of ``full2`` measured a line period of 8,194 core cycles, or
+12,204 lines/s.
+
+3.3 SPI
+-------
+
+The host uses SPI mode 0. The timing at the pins is listed below.
+
+==================================================  ==========
+Parameter                                           Value
+==================================================  ==========
+``spi_sclk`` period                                 100 ns min
+``spi_cs_n`` falling to first rising ``spi_sclk``   50 ns min
+last rising ``spi_sclk`` to ``spi_cs_n`` rising     50 ns min
+``spi_cs_n`` high between frames                    100 ns min
+MOSI after falling ``spi_sclk``                     0 to 20 ns
+MISO after falling ``spi_sclk``                     30 ns max
+==================================================  ==========
+
+``spi_miso`` is always driven, so the chip needs its own MISO line.
+``spi_irq`` is an active-high level. The sign-off reports give only the worst
+path of each mode and corner, and in run ``full2`` no camera or SPI input path
+was among them, so no slack of these ports is quoted here.
+
+3.4 Valves
+----------
+
+Every output drives the board's 10 pF. This load is above the capacitance limit
+of the pad cell ``sg13g2_IOPadOut30mA`` but inside its delay tables, and the
+cell drives it in 4.1 ns at the slow corner. A larger load is not covered by
+the sign-off timing.
+
+The valve register loads every second core cycle. Its load edges are fixed by
+the release of ``rst_n``, which the board makes 2 to 6 ns after a rising
+``clk`` edge E0 at the pins, best from a flop on the board's clock. The load
+edges then fall at E0 + 40 ns + k x 20 ns. Each valve output is valid at most 12
+ns after its load edge into 10 pF and holds until the next load edge, so the
+driver board samples ``valve[15:0]`` on its 50 MHz clock, whose rising edges
+coincide with the load edges, with 8 ns of setup. If ``rst_n`` is released
+outside that window the valves still change only every second edge, but their
+phase is not fixed. The sign-off margins of the valve outputs are listed
+below.
+
+=============  =====  ===============  ==========  =============
+Check          Run    Corner           Slack (ns)  Port
+=============  =====  ===============  ==========  =============
+output setup   full2  slow_1p08V_125C  3.275       ``valve[14]``
+output hold    full2  fast_1p32V_m40C  2.433       ``valve[4]``
+=============  =====  ===============  ==========  =============
+
+Valve v covers pixels 8v to 8v+7 of the camera line. All valves are 0 during
+reset, while the chip clears its timeline (INIT_BUSY) and while it runs its
+memory BIST.
+
+4. Resets
+=========
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each clock domain. The resets are listed below with their
+minimum length and what they clear.
+
+==============  ===================================  ================================================
+Reset           Minimum length                       Clears
+==============  ===================================  ================================================
+``rst_n``       200 ns, with ``clk`` and             every register of every domain, tables keep
+                ``cam_clk`` running                  their contents, then INIT_BUSY for 1,024 cycles
+``spi_cs_n``    100 ns high between frames           SPI bit counter, request and read shifter
+RX_RESET        one SPI frame, held by the register  both sides of the receiver, FIFO and framing
+PIPE_RESET      one SPI frame, held by the register  correction, projection, scorer, object merge and
+                                                     reject queue, then INIT_BUSY for 1,024 cycles
+==============  ===================================  ================================================
+
+After ``rst_n`` the valves stay at 0 and the receiver stays disabled for the
+1,024 core cycles (10.24 us) of the timeline clear. A SPI frame is accepted
+when ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A camera line is
+accepted once the camera side has seen ``cam_lval`` low after the release.
+PIPE_RESET drops scheduled valve firings, because the timeline is cleared
+after it. RX_RESET and PIPE_RESET leave the SPI slave, the registers, the
+encoder and the slot counter unchanged.
+
+5. Memory BIST over SPI
+=======================
+
+The eight SRAM macros are tested in parallel by March C- at 100 MHz. The host
+runs the test with the register sequence below.
+
+#. Write CONTROL (0x01) with RX_ENABLE = 0 and wait at least two line times
+   (164 us), so that the current line passes through the pipeline.
+#. Write BIST (0x0C) with bit 0 = 1. The start is refused, with
+   STATUS.BIST_REFUSED, unless the receiver issues no line, the pipeline has
+   drained, no table write is pending, and INIT_BUSY and BIST_BUSY are 0.
+#. Wait for STATUS.BIST_DONE, or for ``spi_irq`` with IRQ_ENABLE (0x03) bit 9
+   set. A run ends within 12,000 core cycles (120 us).
+#. Read BIST for the result, then write 1 to STATUS bit 9 to clear the event.
+#. Wait for STATUS.INIT_BUSY to fall and load all three tables again, because
+   BIST leaves every macro holding zeros.
+
+The 12,000 cycles are the bound of the specification. The length of a run was
+not measured by itself in any sign-off run. The bist run of the testbench in
+``full2`` polls STATUS until BIST_BUSY falls, without timing it, and passed.
+The result bits are listed below.
+
+==============  ============  ==============================================================
+Register, bits  Name          Meaning
+==============  ============  ==============================================================
+BIST [0]        BUSY          run in progress
+BIST [1]        DONE          the last run has ended, cleared when a start is accepted
+BIST [2]        FAIL          the last run saw a mismatch
+BIST [15:8]     MACRO_FAIL    one bit per macro, 8 ``u_ct0``, 9 ``u_ct1``, 10 ``u_weights``,
+                              11 ``u_coeffs``, 12 ``u_ot0``, 13 ``u_ot1``, 14 ``u_runs`` and
+                              15 ``u_timeline``
+STATUS [9]      BIST_DONE     end of a run, cleared by writing 1
+STATUS [10]     BIST_FAIL     end of a run with a mismatch in any macro, cleared by writing 1
+STATUS [11]     BIST_REFUSED  a start refused, cleared by writing 1
+STATUS [13]     BIST_BUSY     run in progress, read only
+==============  ============  ==============================================================
+
+The result stays until the next accepted start. The valves stay at 0 from the
+start until the end of the timeline clear that follows the run.
+
+6. Scan test
 ============
 
-Test mode is entered with ``test_mode`` = 1, held static, and ``rst_n`` held
-high. ``cam_clk`` and ``spi_sclk`` are held low and ``clk`` runs at 100 MHz.
-The chip divides ``clk`` into four group clocks that shift at 25 MHz, group g
-on the ``clk`` edge that starts slot g of each four-cycle round.
+6.1 Set-up
+----------
 
-Chain i (0 to 11) runs from ``cam_data[i]`` to ``valve[i]`` and belongs to
-group i / 3. Its input is driven within 10 ns after its group's edge, and its
-output is valid 30 ns after that edge and strobed before the group's next edge.
-``valve[12]`` is 1 during slots 0 and 1 of every round (the round phase), and
-``valve[15:13]`` are 0.
+Test mode is entered with ``test_mode`` = 1, set before the clocks start and
+held for the whole test. ``cam_clk`` and ``spi_sclk`` are held low and ``clk``
+runs at 100 MHz. The chip divides ``clk`` into rounds of four cycles, slots 0
+to 3. In shift, group g is clocked on the ``clk`` edge that starts slot g, so
+each group shifts at 25 MHz with the groups' edges 10 ns apart. In capture
+every group is clocked on the edge that starts slot 0.
 
-``scan_en`` is changed only in slot 2 or slot 3, the two cycles before
-``valve[12]`` rises. The chip samples it at the start of slot 1 of the next
-round, applies a change at the round boundary after that, and leaves that round
-idle, without pulses. The round after the idle round is the first in the new
-mode, and with the applied enable low every round gives one capture pulse to
-all groups. The exact sequence is in the specification, section 11.2. The chain
-order file lists each chain's flops from input to output and its length, and
-the tester shifts the longest chain's length, padding the shorter chains at
-their input. To return to functional mode, set ``test_mode`` = 0 and
-``scan_en`` = 0 and assert ``rst_n``.
+``valve[12]`` carries the round phase, which is 1 during slots 0 and 1 of every
+round. The tester changes ``scan_en``, ``spi_mosi`` and ``spi_cs_n`` only in
+slot 2 or slot 3, the two cycles while ``valve[12]`` is low. The chip samples
+``scan_en`` at the start of slot 1 and applies a change at the next round
+boundary. That round is idle, with no pulse, so the scan enable net settles and
+every capture path has at least 40 ns after the last shift edge. In test mode
+``rst_n`` reaches the flops directly and is held high through shift and
+capture. In the sign-off timing of ``full2`` the round phase output has a
+worst setup slack of 1.337 ns (shift, slow corner).
 
-8. Hand-off views
+6.2 Chains
+----------
+
+Chain i (0 to 11) is shifted in at ``cam_data[i]`` and out at ``valve[i]`` and
+belongs to group i / 3. Its input is timed 0 to 10 ns after its group's edge,
+and its output is valid 30 ns after that edge, before the group's next one.
+``valve[15:13]`` are 0 in test mode. The chains of the final layout are listed
+below.
+
+=====  =======  ===============
+Group  Chains   Lengths (flops)
+=====  =======  ===============
+0      0 to 2   305, 305, 305
+1      3 to 5   305, 304, 304
+2      6 to 8   307, 306, 306
+3      9 to 11  308, 307, 307
+=====  =======  ===============
+
+The tester shifts the longest chain's 308 flops in every load and pads the
+shorter chains at their input. Five lockup latches join the camera and SPI
+parts of chains 1, 2, 9, 10 and 11 to their group trees, and they add no shift
+cycle.
+
+6.3 Shift and capture sequence
+------------------------------
+
+The tester sets ``scan_en`` = 1 before it releases ``rst_n``. The round in which
+``rst_n`` rises is idle, and the first shift pulse of group 0 comes at the 4th
+``clk`` edge after the release and that of group 3 at the 7th. From then on
+every round shifts each group once.
+
+For one capture the tester lowers ``scan_en`` in slot 2 or 3 of a round R and
+raises it again in slot 2 or 3 of round R+2. The rounds then run as listed
+below.
+
+=========  ===============  ==============================
+Round      Applied enable   Group pulses
+=========  ===============  ==============================
+R          1                all groups shift
+R+1        1                all groups shift
+R+2        0                none, idle
+R+3        0                all groups capture at slot 0
+R+4        1                none, idle
+R+5        1                all groups shift
+=========  ===============  ==============================
+
+Each further round with the applied enable at 0 gives one more capture pulse.
+To return to functional mode, the tester sets ``test_mode`` = 0 and
+``scan_en`` = 0 and asserts ``rst_n``.
+
+7. Hand-off views
 =================
 
-The views delivered for chip integration are listed below. None of them exists
-at this time. The Makefile's hand-off target produces them from the final
-routed layout.
+``make handoff`` builds the views listed below from the final layout, and fails
+when a view cannot be made or is older than the final DEF.
 
-==============================  ==================================================
-View                            Content
-==============================  ==================================================
-GDS                             layout with seal ring and metal fill
-netlist                         final Verilog netlist with scan chains
-LEF                             abstract of the die and its pads
-Liberty                         timing model at the slow and fast corners
-SPEF                            extracted parasitics
-SDC                             constraints of the func, shift and capture modes
-pin table                       pads in order along each side, with ports and cells
-chain order                     the flops of each of the twelve chains, in order
-IR results                      static IR drop in the functional and shift cases
-==============================  ==================================================
+===================  ===============================================================
+View                 Content
+===================  ===============================================================
+GDS                  layout with seal ring and metal fill
+netlists             final Verilog netlist with scan chains, with and without supply
+                     pins
+LEF                  abstract of the die and its pads
+Liberty              timing model at the slow, typical and fast corners, func mode
+SPEF                 extracted parasitics at each corner
+SDC                  constraints of the func, shift and capture modes
+pin table            every pad with side, order, cell, position, role and budget
+chain order          the flops of each chain in order, with the lockup latches
+IR results           power and static drop of both cases, with a drop map of each
+===================  ===============================================================

@@ -179,6 +179,19 @@ reason = "the camera data are synchronous to cam_clk, with an input delay of 0 t
 [decks]
 extra_rules = false
 
+# ---------------------------------------------------------------- hand-off tables
+[[rebuilt]]
+committed = "doc/pins.rst"
+built     = "build/handoff/pins.rst"
+
+[[rebuilt]]
+committed = "doc/scan_chains.rst"
+built     = "build/handoff/scan_chains.rst"
+
+[[rebuilt]]
+committed = "doc/scan_chains.txt"
+built     = "build/handoff/scan_chains.txt"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
