@@ -201,6 +201,19 @@ hold-area-test: $(FINAL_DEF)
 	@grep -q "not closed" $(VERIFY_DIR)/hold_area_test/short.log
 	@echo "hold-area-test: the check fails on too much hold buffer area and on a cut DEF, as it must"
 
+# Metal fill is not in final.def, which the sign-off extraction reads. The
+# report extracts the layout twice, the second time with every fill shape of
+# FILL_GDS as grounded metal, and times each mode from both. The GDS is not
+# a prerequisite, so that the report never starts a layout run.
+FILL_GDS        ?= $(FLOW_DIR)/$(TOP).gds
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
+
+.PHONY: fill-timing
+
+fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
+	@test -f $(FILL_GDS) || { echo "no GDS $(FILL_GDS)"; exit 1; }
+	$(call run_fill_timing,$(FILL_GDS),$(FILL_TIMING_DIR))
+
 # =============================================================================
 # Scan and layout checks
 # =============================================================================

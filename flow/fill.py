@@ -4,6 +4,7 @@
 
 import multiprocessing
 import os
+import re
 import sys
 import time
 
@@ -34,6 +35,7 @@ NBULAY       = 32
 EDGESEAL     = 39
 PWELL        = 46
 NOMETFILLER  = 160
+TOPMETAL1    = 126
 
 # keep-outs in um
 SEAL_MARGIN  = 6.0     # Seal.b asks 4.9 of Activ
@@ -45,6 +47,12 @@ TRANS_SPACE  = 1.1     # AFil.e 1.0, GFil.f 1.1
 PBLOCK_SPACE = 1.5     # AFil.i
 METAL_SPACE  = 0.42    # MFil.c, MFil.b
 METAL_TRANS  = 1.0     # MFil.d
+
+# Metal fill keeps further from clock wires, on their own layer and on the
+# layers above and below, because timing is extracted without fill, and
+# fill that loads a capture clock more than its data costs hold margin.
+CLOCK_SPACE  = 1.5
+CLOCK_SIDE   = 0.5
 
 # Activ fill with GatPoly across it, as in the kit's own pattern. The poly
 # runs 0.2 past the Activ in x (GFil.j 0.18); the steps keep Activ fill 0.6
@@ -111,6 +119,74 @@ def grid(frame, size, step):
     for line in range(count_y):
         tiles += row.moved(0, frame.bottom + um(line * step))
     return tiles
+
+
+# =============================================================================
+# Clock wires
+# =============================================================================
+
+# The GDS holds no net names, so the clock wires come from the DEF that it
+# was made from. Nets marked USE CLOCK are the trees and the clock ports.
+def_path = os.path.join(results_dir, "final.def")
+clock_nets = set()
+with open(def_path) as handle:
+    in_nets = False
+    for line in handle:
+        if line.startswith(("NETS ", "SPECIALNETS ")):
+            in_nets = True
+        elif line.startswith(("END NETS", "END SPECIALNETS")):
+            in_nets = False
+        elif in_nets:
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net_name = match.group(1)
+            if "+ USE CLOCK" in line:
+                clock_nets.add(net_name)
+if not clock_nets:
+    log("no clock net in %s" % def_path)
+    sys.exit(1)
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+technology = db.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.join(platform, "sg13g2.map")
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+lefdef.lef_files = [
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef"),
+    os.path.join(platform, "lef", "bondpad_70x70.lef"),
+] + [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in (
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_1024x16_c2_bm_bist")]
+lefdef.read_lef_with_def = False
+lefdef.net_property_name = "net"
+lefdef.produce_special_routing = False
+lefdef.produce_pins = False
+lefdef.produce_cell_outlines = False
+lefdef.produce_placement_blockages = False
+lefdef.produce_obstructions = False
+routing = db.Layout()
+routing.read(def_path, options)
+if abs(routing.dbu - dbu) > 1e-12:
+    log("DEF unit %g differs from the GDS unit %g" % (routing.dbu, dbu))
+    sys.exit(1)
+routing_top = routing.top_cell()
+
+clock_wires = {}
+for index in routing.layer_indexes():
+    info = routing.get_info(index)
+    if info.datatype != 0:
+        continue
+    region = clock_wires.setdefault(info.layer, db.Region())
+    for shape in routing_top.shapes(index).each():
+        if shape.property("net") in clock_nets:
+            region.insert(shape.polygon)
+    region.merge()
+log("clock wires: %d nets, %.0f um2" % (
+    len(clock_nets), sum(region.area() for region in clock_wires.values()) * dbu ** 2))
 
 
 # =============================================================================
@@ -184,6 +260,9 @@ log("activ and poly: %d units, %.0f um2 of Activ, %.0f um2 of GatPoly" % (
 # =============================================================================
 
 gaps = grid(frame, GAP_SIZE, GAP_STEP)
+stack = [layer for _, layer, _ in METALS] + [TOPMETAL1]
+neighbours = {layer: stack[max(0, place - 1):place] + stack[place + 1:place + 2]
+              for place, layer in enumerate(stack)}
 
 
 def metal_fill(job):
@@ -193,6 +272,9 @@ def metal_fill(job):
     near = free.sized(um(1.0))
     free -= (shapes(layer, 0, near) + shapes(layer, 2, near)).sized(um(METAL_SPACE))
     free -= shapes(layer, NOFILL, near) + shapes(NOMETFILLER, 0, near)
+    free -= clock_wires.get(layer, db.Region()).sized(um(CLOCK_SPACE))
+    for other in neighbours[layer]:
+        free -= clock_wires.get(other, db.Region()).sized(um(CLOCK_SIDE))
     free -= shapes(TRANS, 0, near).sized(um(METAL_TRANS))
 
     # Wide space takes the sparse squares; the rest, the gaps between
