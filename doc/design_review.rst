@@ -115,3 +115,41 @@ The findings are listed below.
 |      | scorer is still on pixel 127 as          |          | reads that recipe's coefficients (section 3).        |                                      |
 |      | projection starts the next line.         |          |                                                      |                                      |
 +------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+
+2. Review of the implementation
+===============================
+
+A reading of the implementation at commit d97c1a5, with the layout of commit
+e482e69 and the whole runs on the layout of d7e0a72, found the cases below.
+Each has its fix or the reason for none and the run that covers it.
+
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                              | Covered by                           |
++======+==========================================+==========+======================================================+======================================+
+| L1   | The own fill puts metal 0.42 um from     | major    | Extracted with every fill shape as grounded metal,   | make fill-timing, run record 10,     |
+|      | signal wires, and the extraction reads   |          | the fill at 0.42 um cut shift hold at the fast       | closing runs drc                     |
+|      | the DEF, which holds no fill. Fill that  |          | corner from 27 to 3 ps. Fill now keeps 1.5 um from   |                                      |
+|      | loads a capture clock more than its data |          | clock wires and 0.5 um on the layers next to them,   |                                      |
+|      | eats the fast-corner hold margin unseen. |          | which raises hold in every mode, and density still   |                                      |
+|      |                                          |          | passes (run record 10).                              |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| L2   | The functional run counts 28 exceptions  | major    | Specification section 10.4 lists every exception by  | sign-off exceptions audit,           |
+|      | and 9,639 excepted endpoints against     |          | mode with its endpoints and reason. The figure is    | flow/exceptions.tcl                  |
+|      | 39,498 timed, with no table that shows   |          | the sum of the path exceptions' counts, mostly the   |                                      |
+|      | what each covers or that no path inside  |          | test-mode reset bound. Every same-clock pair keeps   |                                      |
+|      | one clock is cut.                        |          | all its endpoints, and no exception needed           |                                      |
+|      |                                          |          | narrowing.                                           |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| L3   | The drop limit takes the simulated power | major    | Each case now takes its busiest stretch: the         | closing runs power and ir,           |
+|      | as peak power, but both windows held     |          | workload's busiest line and the whole shift rounds   | specification section 14             |
+|      | idle stretches (the shift case's whole   |          | after the chain fill. Power and drop are given per   |                                      |
+|      | run included resets and register reads). |          | rail (section 14).                                   |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| L4   | The README's picture and results came    | minor    | Both are renewed from the closing runs, and each     | README                               |
+|      | from the layout of d7e0a72, which was no |          | figure names its run and commit.                     |                                      |
+|      | longer the design.                       |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| L5   | No worst setup and hold path of each     | minor    | The closing run record names the worst setup and     | closing run record                   |
+|      | mode was named, so the margin left and   |          | hold path of each mode at its corner, what limits    |                                      |
+|      | the next step were unknown.              |          | it, and what would be tried next.                    |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+

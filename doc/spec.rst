@@ -505,7 +505,8 @@ specification, section 10.
 
 Every timing exception of the three sign-off modes is listed below with the
 line in ``constraints/`` that sets it, the endpoints that the timing audit of
-sign-off run ``full2`` counts for it at the slow corner, and its reason.
+the closing sign-off run ``close-func`` counts for it at the slow corner, and
+its reason.
 
 =======  ====================================  ===========================  =============  ====================================================
 Mode     Exception                             Where                        Endpoints      Reason
@@ -531,10 +532,10 @@ func     from ``spi_cs_n``, max delay 10 ns    ports_func.tcl:25, 28        11 +
          and hold cut                                                                      synchronizer (1), pad pin (1)
 func     ``valve_q`` to ``valve[15:0]``,       ports_func.tcl:39, 41        16 + 16        register loads on every second ``clk`` edge,
          multicycle 2, hold 1                                                              assertion ``valve_stable_two_cycles``
-func     from ``rst_n``, ``enc_a``,            ports_func.tcl:49, 51        23 + 23        core reset synchronizer (2), encoder synchronizers
+func     from ``rst_n``, ``enc_a``,            ports_func.tcl:49, 51        22 + 22        core reset synchronizer (2), encoder synchronizers
          ``enc_b``, max delay 10 ns and hold                                               (2), clock root registers that ``rst_n`` clears and
-         cut                                                                               releases directly, unused in func (13), pads, a
-                                                                                           diode and two bypass mux inputs (6)
+         cut                                                                               releases directly, unused in func (13), pads and
+                                                                                           two bypass mux inputs (5)
 func     to ``spi_irq``, max delay 10 ns and   ports_func.tcl:56, 58        1 + 1          interrupt level that the host samples at its own
          hold cut                                                                          pace
 shift    case analysis, ``test_mode`` = 1      hre_chip_shift.sdc:14        (0)            muxes pass the group clocks
@@ -551,27 +552,27 @@ capture  ``round_phase_q`` to ``valve[12]``,   ports_test.tcl:34, 36        1 + 
          multicycle 2, hold 1
 capture  from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,298 + 2,298  as in shift
          hold cut
-capture  from ``scan_en``, max delay 10 ns     hre_chip_capture.sdc:23, 25  2 + 2          scan enable synchronizer on ``clk`` (1), pad pin (1)
-         and hold cut
+capture  from ``scan_en``, max delay 10 ns     hre_chip_capture.sdc:23, 25  3 + 3          scan enable synchronizer on ``clk`` (1), pad pin (1),
+         and hold cut                                                                      antenna diode (1)
 =======  ====================================  ===========================  =============  ====================================================
 
 The audit counts no endpoints for a case analysis, so a figure in parentheses
 gives the register data pins that it holds constant, which are the pins missing
 from the audit's list of live data pins. Each path exception runs between two
-asynchronous clocks or starts or ends at a port, and the audit of run ``full2``
-finds exactly the same endpoints with and without the path exceptions for every
-pair of one clock (``clk``, ``cam_clk`` and ``spi_sclk`` in func, ``clk`` and
-``test_clk0`` to ``test_clk3`` in shift and capture), so no path between two
-registers of one clock is cut.
+asynchronous clocks or starts or ends at a port. The audits of runs ``full2``
+and ``close-func`` find exactly the same endpoints with and without the path
+exceptions for every pair of one clock (``clk``, ``cam_clk`` and ``spi_sclk``
+in func, ``clk`` and ``test_clk0`` to ``test_clk3`` in shift and capture), so no
+path between two registers of one clock is cut.
 
-The 9,639 excepted endpoints of run ``full2`` are the sum of the counts above
-over the path exceptions (430 in func, 4,607 in shift and 4,602 in capture), in
-which a bound and its hold cut count the same endpoints twice. The data pins
-held by case analysis (3,682 in func, 1 in shift) are neither in that figure
-nor among the 39,498 timed endpoints. The partial run ``exc`` on the layout of
-e482e69 gives the same totals, with 22 endpoints for ``ports_func.tcl:49, 51``
-and 3 for ``hre_chip_capture.sdc:23, 25``, because that layout has an antenna
-diode on the ``scan_en`` input and none on ``enc_a``.
+The 9,639 excepted endpoints of run ``close-func`` are the sum of the counts
+above over the path exceptions (428 in func, 4,607 in shift and 4,604 in
+capture), in which a bound and its hold cut count the same endpoints twice.
+The data pins held by case analysis (3,682 in func, 1 in shift) are neither in
+that figure nor among the 39,498 timed endpoints. Run ``full2``, on the layout
+of commit d7e0a72, gave the same totals with 23 endpoints for
+``ports_func.tcl:49, 51`` and 2 for ``hre_chip_capture.sdc:23, 25``, because
+its antenna diode sat on ``enc_a`` and not on the ``scan_en`` input.
 
 11. Scan and test
 =================
