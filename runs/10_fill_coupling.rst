@@ -80,8 +80,8 @@ capture  fast      3.100    3.047    3.061    0.027    0.003    0.037
 =======  ======  =======  =======  =======  =======  =======  =======
 
 The kit's density deck (``run_drc.py --density_only``, run ``density`` in
-``build/fillcap``) passed on the GDS with the new fill with no marker, no
-window rule included. The table below gives its global densities against
+``build/fillcap``) passed on the GDS with the new fill with no marker, the
+window rules included. The table below gives its global densities against
 those of run record 09.
 
 =========  ======  ======  =========
@@ -95,6 +95,10 @@ Metal3     47.71%  47.33%  35 to 60%
 Metal4     51.23%  50.55%  35 to 60%
 Metal5     49.76%  49.56%  35 to 60%
 =========  ======  ======  =========
+
+``make fill-timing`` on the GDS of the closing build (commit 3587071, run
+record 11) gave the same slack figures to the picosecond and the same growth
+of the net capacitance (12.95% over all nets, 6.01% over the clock nets).
 
 By the scratch estimate, the worst 800 um window is 30.1% on Metal1, 33.6%
 on Metal2 and over 36% on Metal3 to Metal5.
@@ -115,8 +119,9 @@ still moves by far more than a few ps under that bound, on the valve output
 paths, and stays at more than 1 ns of slack. Only the slow and fast corners
 were timed. The sign-off run itself still extracts without fill, so these
 figures stand beside it and are not part of it. DRC other than the density
-deck, and LVS, were not run on the new fill, and the whole GDS stage was not
-rerun in ``build/flow``. A scratch run with the same keep-backs but fewer
+deck, and LVS, were not run on the new fill in this run. The closing run
+``close-func`` (run record 11) later passed the whole DRC deck and LVS on the
+GDS with this fill. A scratch run with the same keep-backs but fewer
 fill threads drew about 200,000 um2 less Metal4 and Metal5 fill in the
 centre of the die than the run in the table. The cause was not found. Both
 keep every fill shape outside the clock keep-backs.

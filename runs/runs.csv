@@ -9,3 +9,7 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 07,07_first_signoff,GDS,4e7824b,0.00,0.00,0.064,0,"density, NW.b1",536450,"whole sign-off: 25 checks pass, 5 fail; setup +0.825 ns"
 08,08_second_signoff,GDS,d7e0a72,0.00,0.00,0.061,0,"density, NW.b1",535419,"whole sign-off: 28 checks pass, drc fails; setup +0.763 ns"
 09,08_second_signoff,GDS,d7e0a72,0.00,0.00,0.061,0,"density, NW.b1",535419,"whole run of the shift case: 28 checks pass, drc open, record missing; drop 0.065%"
+10,09_own_fill,GDS,e482e69,,,,0,0,,"drc2, DRC only: every rule passes with the own fill and the corner halos"
+11,10_fill_coupling,GDS,e482e69,0.00,0.00,0.027,0,,,"fill as grounded metal: fill at 0.42 um cuts shift hold to 0.003 ns; kept 1.5 um from clocks, hold 0.037 ns, density passes"
+12,11_closing_signoff,GDS,3587071,0.00,0.00,0.028,0,0,537159,"close-func, whole sign-off of the functional case: SIGNOFF PASS, setup +0.980 ns, drop 0.136% at 39.45 mW"
+13,11_closing_signoff,GDS,3587071,0.00,0.00,0.028,0,0,537159,"close-shift, whole sign-off of the shift case: SIGNOFF PASS, drop 0.060% at 34.32 mW over 1,180 shift rounds"
