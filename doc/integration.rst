@@ -15,10 +15,10 @@ Chains table. Both are generated from the final layout. The ports, registers
 and frames are given in the interface specification.
 
 The figures of power, drop and slack below come from two whole sign-off runs
-on the layout of commit d7e0a72, which precedes the final layout. Run
-``full2`` is the functional power case and run ``shift2`` the scan shift power
-case. These figures are to be renewed from the sign-off runs of the final
-layout.
+on the final layout, built from commit 3587071. Run ``close-func`` is the
+functional power case and run ``close-shift`` the scan shift power case. The
+two runs report identical slack, and the slack figures below name
+``close-func``.
 
 2. Supplies
 ===========
@@ -39,28 +39,30 @@ south    1                   1
 Core pairs use ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, and I/O pairs
 ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The grid is designed for a
 static drop of at most 2% per rail at 1.25 times peak power, which is 1.6% at
-the simulated power. The power of the two cases, at the typical corner, is
-listed below.
+the simulated power. Each case counts its activity only over the window given
+in the specification (section 14.1). The power of the two cases, at the
+typical corner, is listed below.
 
-=====================  ========  ==========  ============================  ================================
-Case                   Run       Power (mW)  Pad cells' share (mW)         Activity
-=====================  ========  ==========  ============================  ================================
-functional             full2     37.91       0.04                          workload run, 1,140,120 to
-                                                                           1,936,150 ns
-scan shift             shift2    27.35       9.60                          shift run, 0 to 95,760 ns
-=====================  ========  ==========  ============================  ================================
+==========  ===========  ==========  =====================  ==========================
+Case        Run          Power (mW)  Pad cells' share (mW)  Activity
+==========  ===========  ==========  =====================  ==========================
+functional  close-func   39.45       0.04                   workload run, 1,472,375 to
+                                                            1,554,315 ns
+scan shift  close-shift  34.32       17.64                  shift run, 28,360 to
+                                                            75,560 ns
+==========  ===========  ==========  =====================  ==========================
 
 The activity comes from simulations without cell delays, so glitch power is
 not included. The worst static drop of each core rail is listed below.
 
-=====================  ========  ====  =========  ========  ======================  ==================
-Case                   Run       Rail  Drop (mV)  Drop (%)  Worst at                Position (um)
-=====================  ========  ====  =========  ========  ======================  ==================
-functional             full2     VDD   0.803      0.067     clkbuf_0_u_core__1495_  1,279.92, 1,066.47
-functional             full2     VSS   1.604      0.134     clkbuf_0_u_core__1495_  1,279.92, 1,069.35
-scan shift             shift2    VDD   0.424      0.035     clkbuf_8_0__f__036_     1,366.63, 945.28
-scan shift             shift2    VSS   0.776      0.065     clkbuf_0_u_core__1495_  1,279.92, 1,069.35
-=====================  ========  ====  =========  ========  ======================  ==================
+==========  ===========  ====  =========  ========  ======================  ==================
+Case        Run          Rail  Drop (mV)  Drop (%)  Worst at                Position (um)
+==========  ===========  ====  =========  ========  ======================  ==================
+functional  close-func   VDD   0.845      0.070     fanout9622              911.97, 1,428.67
+functional  close-func   VSS   1.636      0.136     clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+scan shift  close-shift  VDD   0.421      0.035     clkbuf_leaf_5__036_     1,398.79, 952.28
+scan shift  close-shift  VSS   0.715      0.060     clkbuf_leaf_9__036_     1,381.32, 941.60
+==========  ===========  ====  =========  ========  ======================  ==================
 
 The drop is static, with every core supply pad held at its nominal voltage by
 the board, and leaves out the current of the pad cells themselves. The I/O
@@ -93,8 +95,8 @@ must track, because the camera crossing is balanced only on average.
 ``cam_lval`` and ``cam_data`` change 0 to 9 ns after a rising ``cam_clk`` edge
 at the pins and are sampled on the next rising edge. A line is 4,096 edges with
 ``cam_lval`` high, followed by at least one edge low. At one edge of blanking
-the workload run of ``full2`` measured a line period of 8,194 core cycles, or
-12,204 lines/s.
+the workload run of ``close-func`` measured a line period of 8,194 core cycles,
+or 12,204 lines/s.
 
 3.3 SPI
 -------
@@ -113,17 +115,35 @@ MISO after falling ``spi_sclk``                     30 ns max
 ==================================================  ==========
 
 ``spi_miso`` is always driven, so the chip needs its own MISO line.
-``spi_irq`` is an active-high level. The sign-off reports give only the worst
-path of each mode and corner, and in run ``full2`` no camera or SPI input path
-was among them, so no slack of these ports is quoted here.
+``spi_irq`` is an active-high level.
+
+The sign-off margins of the camera and SPI ports are listed below. Each is the
+least slack, over the three corners, of the reported paths that start or end
+at the port.
+
+============  ==========  ===========  ===============  ==========  ================
+Check         Run         Mode         Corner           Slack (ns)  Port
+============  ==========  ===========  ===============  ==========  ================
+input setup   close-func  func         slow_1p08V_125C  6.159       ``cam_data[10]``
+input setup   close-func  func         slow_1p08V_125C  23.785      ``spi_mosi``
+output setup  close-func  func         slow_1p08V_125C  18.306      ``spi_miso``
+input hold    close-func  shift and    fast_1p32V_m40C  0.028       ``spi_cs_n``
+                          capture
+============  ==========  ===========  ===============  ==========  ================
+
+The timing reports list only the five worst paths of each path group, and no
+other path of the camera and SPI ports is among them. The hold margins of these
+ports in the functional mode and every margin of ``cam_lval`` are therefore not
+known from the sign-off runs.
 
 3.4 Valves
 ----------
 
 Every output drives the board's 10 pF. This load is above the capacitance limit
 of the pad cell ``sg13g2_IOPadOut30mA`` but inside its delay tables, and the
-cell drives it in 4.1 ns at the slow corner. A larger load is not covered by
-the sign-off timing.
+cell drives it in 4.56 to 4.65 ns at the slow corner (rising output, in the
+timing reports of ``close-func``). A larger load is not covered by the sign-off
+timing.
 
 The valve register loads every second core cycle. Its load edges are fixed by
 the release of ``rst_n``, which the board makes 2 to 6 ns after a rising
@@ -136,12 +156,12 @@ outside that window the valves still change only every second edge, but their
 phase is not fixed. The sign-off margins of the valve outputs are listed
 below.
 
-=============  =====  ===============  ==========  =============
-Check          Run    Corner           Slack (ns)  Port
-=============  =====  ===============  ==========  =============
-output setup   full2  slow_1p08V_125C  3.275       ``valve[14]``
-output hold    full2  fast_1p32V_m40C  2.433       ``valve[4]``
-=============  =====  ===============  ==========  =============
+=============  ==========  ===============  ==========  =============
+Check          Run         Corner           Slack (ns)  Port
+=============  ==========  ===============  ==========  =============
+output setup   close-func  slow_1p08V_125C  3.160       ``valve[15]``
+output hold    close-func  fast_1p32V_m40C  2.429       ``valve[4]``
+=============  ==========  ===============  ==========  =============
 
 Valve v covers pixels 8v to 8v+7 of the camera line. All valves are 0 during
 reset, while the chip clears its timeline (INIT_BUSY) and while it runs its
@@ -192,8 +212,8 @@ runs the test with the register sequence below.
 
 The 12,000 cycles are the bound of the specification. The length of a run was
 not measured by itself in any sign-off run. The bist run of the testbench in
-``full2`` polls STATUS until BIST_BUSY falls, without timing it, and passed.
-The result bits are listed below.
+``close-func`` polls STATUS until BIST_BUSY falls, without timing it, and
+passed. The result bits are listed below.
 
 ==============  ============  ==============================================================
 Register, bits  Name          Meaning
@@ -233,8 +253,8 @@ slot 2 or slot 3, the two cycles while ``valve[12]`` is low. The chip samples
 boundary. That round is idle, with no pulse, so the scan enable net settles and
 every capture path has at least 40 ns after the last shift edge. In test mode
 ``rst_n`` reaches the flops directly and is held high through shift and
-capture. In the sign-off timing of ``full2`` the round phase output has a
-worst setup slack of 1.337 ns (shift, slow corner).
+capture. In the sign-off timing of ``close-func`` the round phase output has a
+worst setup slack of 1.689 ns (shift and capture, slow corner).
 
 6.2 Chains
 ----------

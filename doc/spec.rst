@@ -912,15 +912,18 @@ peak of the shift activity and not of the run.
 ---------------
 
 The power and worst static drop of each case at the typical corner are listed
-below, from the partial runs ``power_func`` and ``power_shift`` on the layout
-of commit e482e69. The limit is 1.6% of 1.2 V, or 19.2 mV.
+below, from the whole sign-off runs ``close-func`` and ``close-shift`` on the
+layout built from commit 3587071. The activity of each case comes from its
+testbench run on the final netlist. The limit is 1.6% of 1.2 V, or 19.2 mV.
 
-==========  ========  ===========================  ===========================  =================  =================
-Case        Power     Window                       Activity                     Worst drop VDD     Worst drop VSS
-==========  ========  ===========================  ===========================  =================  =================
-functional  39.45 mW  line 5, 81.94 us             workload run, final netlist  0.845 mV (0.070%)  1.64 mV (0.136%)
-shift       34.32 mW  1,180 shift rounds, 47.2 us  shift run, final netlist     0.421 mV (0.035%)  0.715 mV (0.060%)
-==========  ========  ===========================  ===========================  =================  =================
+==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
+Case        Run          Power     Window                 Activity      Rail  Worst drop         Worst at                Position (um)
+==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
+functional  close-func   39.45 mW  line 5, 81.94 us       workload run  VDD   0.845 mV (0.070%)  fanout9622              911.97, 1,428.67
+functional  close-func                                                  VSS   1.636 mV (0.136%)  clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+shift       close-shift  34.32 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
+shift       close-shift                                                 VSS   0.715 mV (0.060%)  clkbuf_leaf_9__036_     1,381.32, 941.60
+==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
 
 Static drop averages the shift current over the window, so the stagger of the
 group clocks does not show in it. The scan shift simulation therefore counts
