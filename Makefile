@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/activity.mk
 
 TOP       := hre_chip
 BUILD     := build
@@ -318,6 +319,79 @@ signoff: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# =============================================================================
+# Activity figures
+# =============================================================================
+
+# Toggle counts of the workload and shift runs of the testbench and of the
+# scan shift simulation, on the final netlist, with each net weighed by its
+# extracted wire capacitance and the input pin capacitance of the typical
+# Liberty. No layout product is a prerequisite, so that the figures never
+# start a layout run. The input stamp reruns the simulations when the
+# netlist, the chains or the parasitics change.
+ACTIVITY_NETLIST ?= $(FLOW_DIR)/$(TOP).v
+ACTIVITY_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
+ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)-shift/parasitics/typ_1p20V_25C.spef
+ACTIVITY_DIR     ?= $(BUILD)/activity
+ACTIVITY_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ACTIVITY_LIBS    := $(ACTIVITY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(ACTIVITY_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                    $(foreach size,1024x64 256x64 64x64 1024x16,\
+                        $(ACTIVITY_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+
+.PHONY: activity activity-test
+
+activity: $(ACTIVITY_DIR)/workload.log $(ACTIVITY_DIR)/shift.log $(ACTIVITY_DIR)/scan/scan_shift.log \
+        $(ACTIVITY_DIR)/net_loads.txt scripts/activity_figures.py
+	@python3 scripts/activity_figures.py --dir $(ACTIVITY_DIR) --netlist $(ACTIVITY_NETLIST) \
+	    --spef $(ACTIVITY_SPEF) > $(ACTIVITY_DIR)/activity.rpt \
+	    || { cat $(ACTIVITY_DIR)/activity.rpt; exit 1; }
+	@cat $(ACTIVITY_DIR)/activity.rpt
+
+# a cycle line cut short, and a missing net dump, each in a copy of the
+# results of make activity
+ACTIVITY_TEST := $(ACTIVITY_DIR)/test
+
+activity-test:
+	@for file in workload.log workload_cycles.txt shift.log shift_cycles.txt shift_nets.vcd net_loads.txt \
+	        scan/scan_shift.log scan/scan_nets.vcd; do \
+	    test -f $(ACTIVITY_DIR)/$$file || { echo "no $(ACTIVITY_DIR)/$$file; run make activity first"; exit 1; }; \
+	done
+	@rm -rf $(ACTIVITY_TEST) && mkdir -p $(ACTIVITY_TEST)/scan
+	@for file in workload.log shift.log shift_cycles.txt shift_nets.vcd net_loads.txt scan/scan_shift.log; do \
+	    ln -s $(abspath $(ACTIVITY_DIR))/$$file $(ACTIVITY_TEST)/$$file; \
+	done
+	@sed '1000s/ [01x]$$//' $(ACTIVITY_DIR)/workload_cycles.txt > $(ACTIVITY_TEST)/workload_cycles.txt
+	@! python3 scripts/activity_figures.py --dir $(ACTIVITY_TEST) --netlist $(ACTIVITY_NETLIST) \
+	    --spef $(ACTIVITY_SPEF) > $(ACTIVITY_TEST)/cut.log
+	@grep -q "workload_cycles.txt:1000: unreadable line" $(ACTIVITY_TEST)/cut.log
+	@ln -sf $(abspath $(ACTIVITY_DIR))/workload_cycles.txt $(ACTIVITY_TEST)/workload_cycles.txt
+	@! python3 scripts/activity_figures.py --dir $(ACTIVITY_TEST) --netlist $(ACTIVITY_NETLIST) \
+	    --spef $(ACTIVITY_SPEF) > $(ACTIVITY_TEST)/missing.log
+	@grep -q "No such file .*scan_nets.vcd" $(ACTIVITY_TEST)/missing.log
+	@echo "activity-test: the figures fail on a cut cycle line and on a missing dump, as they must"
+
+$(ACTIVITY_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ -t "$(SEED)" $(ACTIVITY_NETLIST) $(ACTIVITY_CHAINS) $(ACTIVITY_SPEF)
+
+$(ACTIVITY_DIR)/probe.sv: $(ACTIVITY_DIR)/inputs.stamp scripts/activity_probe.py
+	python3 scripts/activity_probe.py $(ACTIVITY_NETLIST) $@
+
+$(ACTIVITY_DIR)/workload.log: $(ACTIVITY_DIR)/probe.sv tb/hre_tb.sv $(wildcard tests/cases/workload/*) tools/activity.mk
+	$(call run_activity_bench,workload,$(ACTIVITY_NETLIST),$(ACTIVITY_DIR))
+
+$(ACTIVITY_DIR)/shift.log: $(ACTIVITY_DIR)/probe.sv tb/hre_tb.sv $(wildcard tests/cases/shift/*) tools/activity.mk
+	$(call run_activity_bench,shift,$(ACTIVITY_NETLIST),$(ACTIVITY_DIR),$(ACTIVITY_DIR)/shift_nets.vcd)
+
+$(ACTIVITY_DIR)/net_loads.txt $(ACTIVITY_DIR)/flop_loads.txt &: $(ACTIVITY_DIR)/inputs.stamp scripts/activity_loads.py
+	python3 scripts/activity_loads.py --netlist $(ACTIVITY_NETLIST) --spef $(ACTIVITY_SPEF) \
+	    $(addprefix --lib ,$(ACTIVITY_LIBS)) --nets $(ACTIVITY_DIR)/net_loads.txt \
+	    --flops $(ACTIVITY_DIR)/flop_loads.txt
+
+$(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shift_tb.sv tb/scan_activity.sv \
+        tools/activity.mk
+	$(call run_activity_scan,$(ACTIVITY_NETLIST),$(ACTIVITY_CHAINS),$(ACTIVITY_DIR)/flop_loads.txt,$(ACTIVITY_DIR)/scan)
 
 # =============================================================================
 # Hand-off

@@ -835,9 +835,11 @@ shift       shift     ``shift_start_ns`` to ``shift_end_ns``, the      47.2 us, 
                       whole rounds after the first 320 of the shift
 ==========  ========  ===============================================  =====================
 
-The activity over each run was counted on the final netlist of commit e482e69
+The activity of each run is counted by ``make activity`` on the final netlist
 in the simulator with the kit's cell models (seed 1), as toggles of every flop
-output and of every net, sampled once a ``clk`` cycle.
+output and of every net, sampled once a ``clk`` cycle. The toggle counts below
+come from run ``close-activity`` on the layout built from commit 3587071, whose
+final netlist and DEF are identical to those of commit e482e69.
 
 In the workload run the table load is followed by nine lines of the stream,
 then by a drain, eight encoder steps and four register reads. The toggles of
@@ -876,8 +878,8 @@ below.
 Stretch          Time (us)        Flop toggles  Net toggles
                                   per cycle     per cycle
 ===============  ===============  ============  ===========
-reset and read   0 to 15.43                6.8         63.0
-chain fill       15.43 to 28.36          243.3      1,637.5
+reset and read   0 to 15.42                6.8         63.0
+chain fill       15.42 to 28.36          243.3      1,637.5
 window           28.36 to 75.56          459.9      3,538.2
 reset and reads  75.56 to 95.76            7.7         69.7
 whole run        0 to 95.76              262.3      1,990.1
@@ -885,8 +887,9 @@ whole run        0 to 95.76              262.3      1,990.1
 
 The power of each window is compared below with that of the longer stretches,
 from partial runs of the power and drop checks on the layout of commit e482e69
-at the typical corner. The core column is the total less the pads, whose own
-current the drop leaves out.
+at the typical corner. These runs were not repeated on the layout of commit
+3587071, and ``make activity`` does not rebuild them. The core column is the
+total less the pads, whose own current the drop leaves out.
 
 ======================================  ========  ========  ========  ========  ========  ========  ========================
 Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
@@ -928,13 +931,14 @@ shift       close-shift                                                 VSS   0.
 Static drop averages the shift current over the window, so the stagger of the
 group clocks does not show in it. The scan shift simulation therefore counts
 the flop output toggles in each 10 ns slot of a round. The figures below come
-from the scan shift simulation of the final netlist of commit e482e69 (seed 1),
-with the flop loads given as ``+loads``. Shift slots give the mean of the 322 rounds of the first load in which every chain
-holds random bits, and the slot in the worst round of the whole simulation.
-Switched capacitance weighs each toggle with the load on the flop output, the
-wire capacitance that run ``power_shift`` extracted from that layout plus the
-input pin capacitance of the typical Liberty. The 13 clock root flops outside
-the chains are counted too.
+from the scan shift simulation of run ``close-activity`` (seed 1), on the final
+netlist of the layout built from commit 3587071, with the flop loads given as
+``+loads``. Shift slots give the mean of the 322 rounds of the first load in
+which every chain holds random bits, and the slot in the worst round of the
+whole simulation. Switched capacitance weighs each toggle with the load on the
+flop output, the wire capacitance that run ``close-shift`` extracted at the
+typical corner plus the input pin capacitance of the typical Liberty. The 13
+clock root flops outside the chains are counted too.
 
 ==================  =======  =====  =======  =====  ============  ==========
 Slot                Group    Flops  Toggles  Share  Toggles in    Switched
@@ -955,19 +959,21 @@ random load clocks every group in slot 0 and switches 821 flops, 1.7 times the
 busiest shift slot in toggles and 1.4 times in switched capacitance. The
 busiest single slot of any shift round had 494 toggles.
 
-The logic behind the flops spreads less evenly. In a run of the same
-simulation with every net dumped, and every net weighed with its wire and input
-pin capacitance as above, clock nets included, the shift slots 0 to 3 switch
-67.0, 45.6, 48.9 and 99.3 pF (26%, 17%, 19% and 38% of a 260.7 pF round), and
-slot 0 of a capture switches 131.4 pF. Slot 3 thus switches about 1.5 times the
-capacitance of the mean shift slot. The shift window of the testbench's shift
-run gives the same split (26%, 17%, 19% and 38% of 267.6 pF).
+The logic behind the flops spreads less evenly. The same simulation dumps
+every net inside the pads, and each toggle is weighed with the net's wire and
+input pin capacitance as above, clock nets and every memory input bit
+included. The shift slots 0 to 3 switch 66.9, 45.4, 48.9 and 99.4 pF (26%, 17%,
+19% and 38% of a 260.6 pF round), and slot 0 of a capture switches 131.8 pF.
+Slot 3 thus switches about 1.5 times the capacitance of the mean shift slot.
+The shift window of the testbench's shift run in ``close-activity`` gives the
+same split (26%, 17%, 19% and 38% of 266.6 pF).
 
 The per-slot flop toggles are printed by every scan shift simulation
-(``make scan-shift``). The toggle counts per stretch in section 14.1, the
-switched capacitance and the all-net split above came from dumps of those
-simulations read by scratch scripts that are not in the repository, so make
-does not rebuild them.
+(``make scan-shift``). ``make activity`` rebuilds the toggle counts per stretch
+of section 14.1, the switched capacitance and the all-net split above from a
+built layout into ``build/activity/`` and prints them as tables. It is no step
+of the layout flow or of ``make signoff``. Run ``close-activity`` took 18
+minutes on four simulator threads, 15 of them in the workload run.
 
 15. Verification plan
 =====================

@@ -356,6 +356,7 @@ module scan_shift_tb;
 
   initial begin
     string path;
+    string load_path;
     int rounds;
     int changed;
     int unknown;
@@ -365,7 +366,7 @@ module scan_shift_tb;
 
     if (!$value$plusargs("chains=%s", path)) path = "build/flow/scan_chains.txt";
     read_chains(path);
-    if ($value$plusargs("loads=%s", path)) read_loads(path);
+    if ($value$plusargs("loads=%s", load_path)) read_loads(load_path);
     rounds = 2 * longest + MARGIN;
     $display("chains from %s, longest %0d, %0d rounds a load", path, longest, rounds);
 
