@@ -18,7 +18,8 @@ The figures of power, drop and slack below come from two whole sign-off runs
 on the final layout, built from commit 3587071. Run ``close-func`` is the
 functional power case and run ``close-shift`` the scan shift power case. The
 two runs report identical slack, and the slack figures below name
-``close-func``.
+``close-func``. The release runs ``rel-func`` and ``rel-shift`` of release 1.0
+(commit 87539c0) rebuilt the same layout and gave the same figures.
 
 2. Supplies
 ===========

@@ -13,3 +13,8 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 11,10_fill_coupling,GDS,e482e69,0.00,0.00,0.027,0,,,"fill as grounded metal: fill at 0.42 um cuts shift hold to 0.003 ns; kept 1.5 um from clocks, hold 0.037 ns, density passes"
 12,11_closing_signoff,GDS,3587071,0.00,0.00,0.028,0,0,537159,"close-func, whole sign-off of the functional case: SIGNOFF PASS, setup +0.980 ns, drop 0.136% at 39.45 mW"
 13,11_closing_signoff,GDS,3587071,0.00,0.00,0.028,0,0,537159,"close-shift, whole sign-off of the shift case: SIGNOFF PASS, drop 0.060% at 34.32 mW over 1,180 shift rounds"
+14,12_activity_figures,GDS,06e2602,,,,,,,"close-activity, make activity on the layout of 3587071: toggle tables unchanged, all-net shift split 26/17/19/38% of 260.6 pF"
+15,13_release,GDS,8a2b098,0.00,0.00,0.028,0,0,537159,"rel-func-8a2b098, first release run of the functional case: SIGNOFF PASS, 31 checks, figures as close-func"
+16,13_release,GDS,8a2b098,0.00,0.00,0.028,0,0,537159,"rel-shift-8a2b098, first release run of the shift case: SIGNOFF PASS, 31 checks, figures as close-shift"
+17,13_release,GDS,87539c0,0.00,0.00,0.028,0,0,537159,"rel-func, release 1.0: SIGNOFF PASS at the release bars, 31 checks, size bar 46,500 cells, drop 0.136% at 39.45 mW"
+18,13_release,GDS,87539c0,0.00,0.00,0.028,0,0,537159,"rel-shift, release 1.0: SIGNOFF PASS at the release bars, 31 checks, drop 0.060% at 34.32 mW"
