@@ -1,7 +1,7 @@
 # Hyperspectral reject engine: the specification's sign-off limits
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                       # ceiling: twice the planned 31,000
+cells = 31000                       # planned size; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 1.6                   # 2% at 1.25 x peak power; static drop scales with current

@@ -19,11 +19,6 @@ synth = "$syn/hre_chip.v"
 def   = "$layout/final.def"
 gds   = "$layout/hre_chip.gds"
 
-# The planned size is 31,000 cells, and the locked cells = 62000 is twice
-# that. A size ratio of 0.75 restores the bar of 1.5 times the plan.
-[limits]
-size_ratio = 0.75
-
 # ---------------------------------------------------------------- kit views
 # The pad cells and bond pads come beside the kit's standard cells.
 [platform]
