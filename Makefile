@@ -265,14 +265,54 @@ ifneq ($(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v)
 endif
 
 # =============================================================================
+# Release 1.1: valve mask ECO
+# =============================================================================
+
+# The released RTL, testbenches, model and scripts stay as they are. The
+# change is a patch that is applied to a copy under $(ECO_DIR), where the
+# test cases are generated again, and a script that edits the routed
+# database of release 1.0.
+ECO_DIR    := $(BUILD)/eco
+ECO_PATCH  := eco/valve_mask/valve_mask.patch
+ECO_SCRIPT := eco/valve_mask/eco.tcl
+ECO_SYN    := $(ECO_DIR)/syn
+ECO_FLOW   := $(ECO_DIR)/flow
+ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json
+ECO_RTL     = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+
+.PHONY: eco-copy eco-synth eco
+
+eco-copy: $(ECO_DIR)/design.json
+eco-synth: $(ECO_SYN)/$(TOP).v
+
+$(ECO_DIR)/copy.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(ECO_SOURCES)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/copy.stamp
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_DIR)
+	@cp -r rtl tb model design.json $(ECO_DIR)/
+	patch -p1 -s -d $(ECO_DIR) < $(ECO_PATCH)
+	python3 $(ECO_DIR)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log
+
+$(ECO_SYN)/inputs.stamp: $(ECO_DIR)/design.json FORCE
+	@$(STAMP) $@ $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+$(ECO_SYN)/$(TOP).v: private SYN_DIR := $(ECO_SYN)
+$(ECO_SYN)/$(TOP).v: private RTL_FILES = $(ECO_RTL)
+$(ECO_SYN)/$(TOP).v: $(ECO_SYN)/inputs.stamp
+	$(call run_synth)
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 CI_JOBS        ?= 3
 
-.PHONY: early bench ci ci-parts
+.PHONY: early bench eco-bench ci ci-parts
 
 # constraints and taps of the placed chip
 early: $(FLOW_DIR)/3_place.def
@@ -281,6 +321,10 @@ early: $(FLOW_DIR)/3_place.def
 # Coverage is in the list from the RTL freeze on.
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_bench
+
+# the same checks on the patched copy of release 1.1
+eco-bench: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_eco_bench
 
 # The bench and mutants run beside the layout. Any failed part fails ci.
 ci:
