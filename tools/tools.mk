@@ -43,6 +43,19 @@ define run_stage
 	    $(FLOW_DIR)/logs/$(1).log || true
 endef
 
+# $(call run_eco,SCRIPT,BASE_DIR,RESULTS_DIR)  ECO script on a routed database
+define run_eco
+	@mkdir -p $(3)/logs
+	@echo "ECO $(1) on $(2)"
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(3) BASE_DIR=$(2) FLOW_SDC=$(FLOW_SDC) \
+	    $(PNR) -exit $(1) > $(3)/logs/eco.log 2>&1 \
+	    || { tail -40 $(3)/logs/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s"
+	@grep -E "^(WARNING: |valve mask|mask bit|release 1.0|hold buffers|[a-z_]+ (slow|fast) |supply pins)" \
+	    $(3)/logs/eco.log || true
+endef
+
 # $(call run_picture,DEF,PNG)  layout picture; the place-and-route tool draws none
 define run_picture
 	@QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
