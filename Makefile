@@ -278,7 +278,7 @@ ECO_SCRIPT := eco/valve_mask/eco.tcl
 ECO_SYN    := $(ECO_DIR)/syn
 ECO_FLOW   := $(ECO_DIR)/flow
 ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json
-ECO_RTL     = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_RTL    := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 
 .PHONY: eco-copy eco-synth eco
 
@@ -299,9 +299,37 @@ $(ECO_SYN)/inputs.stamp: $(ECO_DIR)/design.json FORCE
 	@$(STAMP) $@ $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
 $(ECO_SYN)/$(TOP).v: private SYN_DIR := $(ECO_SYN)
-$(ECO_SYN)/$(TOP).v: private RTL_FILES = $(ECO_RTL)
+$(ECO_SYN)/$(TOP).v: private RTL_FILES := $(ECO_RTL)
 $(ECO_SYN)/$(TOP).v: $(ECO_SYN)/inputs.stamp
 	$(call run_synth)
+
+# The ECO script starts from the routed database of release 1.0, the one
+# that its GDS is written from, and writes the database of release 1.1
+# under the same stage name, so that the finish and GDS steps serve both.
+$(ECO_FLOW)/eco.stamp: $(FLOW_DIR)/6_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/scan_chains.txt $(ECO_SCRIPT) flow/scan_common.tcl \
+	    $(SDC_FILES) $(LAYOUT_COMMON)
+
+$(ECO_FLOW)/6_eco.odb: $(ECO_FLOW)/eco.stamp
+	$(call run_eco,$(ECO_SCRIPT),$(FLOW_DIR),$(ECO_FLOW))
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/scan_chains.txt: $(ECO_FLOW)/6_eco.odb ;
+
+$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/6_eco.odb FORCE
+	@$(STAMP) $@ $(ECO_FLOW)/eco.stamp flow/finish.tcl flow/gds.py flow/fill.py $(LAYOUT_COMMON)
+
+$(ECO_FLOW)/$(TOP).gds: private FLOW_DIR := $(ECO_FLOW)
+$(ECO_FLOW)/$(TOP).gds: $(ECO_FLOW)/gds.stamp
+	$(call run_stage,finish)
+	$(call run_gds)
+
+$(ECO_FLOW)/$(TOP).v: $(ECO_FLOW)/$(TOP).gds ;
+
+$(ECO_FLOW)/routed.png: private FLOW_DIR := $(ECO_FLOW)
+$(ECO_FLOW)/routed.png: $(ECO_FLOW)/6_eco.odb flow/picture.tcl
+	$(call run_picture,$(ECO_FLOW)/final.def,$@)
+
+eco: eco-copy eco-synth $(ECO_FLOW)/$(TOP).gds $(ECO_FLOW)/routed.png
 
 # =============================================================================
 # Continuous integration

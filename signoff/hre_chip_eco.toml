@@ -18,3 +18,24 @@ layout  = "build/eco/flow"
 synth = "$syn/hre_chip.v"
 def   = "$layout/final.def"
 gds   = "$layout/hre_chip.gds"
+
+# ---------------------------------------------------------------- frozen
+# The start is the routed database of release 1.0, as its DEF. The mask
+# flops are new sinks of their group trees, and a new leaf buffer stands
+# where every nearby leaf already drives eight sinks.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_core/u_registers/valve_mask_q*", "valve_mask_clock_leaf_*"]
+reason = "the 16 VALVE_MASK flops join the clock trees of groups 0 to 2 as new sinks, and a new leaf buffer feeds some of them where the nearby leaves are full"
+
+# ---------------------------------------------------------------- goals
+# The estimate is 92 logic cells and one buffer for each of the 34 nets
+# that cross from the register file to the valve register, 126 cells.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 189
