@@ -199,7 +199,7 @@ define run_latency
 	$(call copy_cell_models,$(2))
 	@echo "latency simulation in $(2)"
 	@$(SIM) sim --threads 4 -nospecify +define+FUNCTIONAL --top latency_tb --seed $(SEED) \
-	    $(1) $(call sim_models,$(2)) tb/latency_tb.sv > $(2)/latency.log 2>&1 \
+	    $(1) $(call sim_models,$(2)) $(LATENCY_TB) > $(2)/latency.log 2>&1 \
 	    || { grep -E "ERROR|FAIL|^phase|^FIGURE" $(2)/latency.log | head -30; exit 1; }
 	@grep -E "^(phase|FIGURE|BENCH)" $(2)/latency.log
 endef
@@ -209,7 +209,7 @@ define run_xcheck
 	$(call copy_cell_models,$(2))
 	@echo "four-state reset simulation of $(if $(findstring rtl/,$(1)),the RTL,$(1))"
 	@$(SIM) sim --threads 4 -nospecify +define+FUNCTIONAL --top xprop_tb --seed $(SEED) \
-	    $(1) $(call sim_models,$(2)) tb/xprop_tb.sv > $(2)/xprop.log 2>&1 \
+	    $(1) $(call sim_models,$(2)) $(XCHECK_TB) > $(2)/xprop.log 2>&1 \
 	    || { grep -E "ERROR|FAIL" $(2)/xprop.log | head -30; exit 1; }
 	@grep -E "^([0-9]+ cycles|XCHECK)" $(2)/xprop.log
 endef
@@ -300,9 +300,9 @@ define run_quick_signoff
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,electrical,clocks --out $(1)
 endef
 
-# $(call run_signoff,VARIANT)  whole sign-off run of one power case
+# $(call run_signoff,VARIANT,CONFIG)  whole sign-off run of one power case
 define run_signoff
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$(1) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(2) -j $(SIGNOFF_JOBS) -D variant=$(1) $(SIGNOFF_FLAGS)
 endef
 
 # =============================================================================
