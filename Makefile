@@ -127,9 +127,11 @@ doc/layout.png: $(FLOW_DIR)/routed.png
 VERIFY_DIR     := $(BUILD)/verify
 SEED           ?= 1
 LATENCY_RTL    ?= $(RTL_FILES)
+LATENCY_TB     ?= tb/latency_tb.sv
 LATENCY_DIR    ?= $(VERIFY_DIR)/latency
 XCHECK_NETLIST ?=
 XCHECK_RTL     ?= $(RTL_FILES)
+XCHECK_TB      ?= tb/xprop_tb.sv
 XCHECK_DIR     ?= $(VERIFY_DIR)/xcheck$(if $(XCHECK_NETLIST),_$(notdir $(basename $(XCHECK_NETLIST))))
 TREE_DB        ?= $(FLOW_DIR)/6_eco.odb
 TREES_REPORT   ?= $(FLOW_DIR)/reports/trees.rpt
@@ -137,7 +139,7 @@ FINAL_DEF      ?= $(FLOW_DIR)/final.def
 
 .PHONY: latency latency-test xcheck xcheck-test trees trees-test hold-area hold-area-test
 
-latency: tb/latency_tb.sv $(LATENCY_RTL)
+latency: $(LATENCY_TB) $(LATENCY_RTL)
 	$(call run_latency,$(LATENCY_RTL),$(LATENCY_DIR))
 
 # labels held back by 12 cycles in a copy of the scorer
@@ -153,7 +155,7 @@ latency-test:
 	@echo "latency-test: the check fails on labels 12 cycles late, as it must"
 
 # RTL unless XCHECK_NETLIST names a netlist, e.g. $(SYN_DIR)/$(TOP).v or $(FLOW_DIR)/$(TOP).v
-xcheck: tb/xprop_tb.sv $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(XCHECK_RTL))
+xcheck: $(XCHECK_TB) $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(XCHECK_RTL))
 	$(call run_xcheck,$(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(XCHECK_RTL)),$(XCHECK_DIR))
 
 # valve register and its load phase without reset in a copy of the scheduler
@@ -225,11 +227,12 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.txt: $(FLO
 
 SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_SIM_DIR ?= $(BUILD)/dft/sim
 
 .PHONY: scan-shift scan-groups check-layout check-layout-test
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv
-	$(call run_scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),$(BUILD)/dft/sim)
+	$(call run_scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_SIM_DIR))
 
 scan-groups: $(SYN_DIR)/$(TOP).v
 	python3 scripts/scan_groups.py --report-only $<
@@ -367,30 +370,75 @@ ci-parts: bench place check-layout check-layout-test equiv early
 # Sign-off
 # =============================================================================
 
-.PHONY: signoff signoff-func signoff-shift signoff-quick
+.PHONY: signoff signoff-func signoff-shift signoff-1.0 signoff-1.0-func signoff-1.0-shift signoff-quick
 
 # One whole run at a time, on a fixed core count. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# whole runs of the two power cases, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
-signoff-func signoff-shift: signoff-%: gds
-	$(call run_signoff,$*)
+# whole runs of the two power cases of release 1.1, into
+# $(SIGNOFF_DIR)/$(TOP)_eco-func and -shift
+signoff-func signoff-shift: signoff-%: eco
+	$(call run_signoff,$*,$(ECO_CONFIG))
+
+# the same for release 1.0, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
+signoff-1.0-func signoff-1.0-shift: signoff-1.0-%: gds
+	$(call run_signoff,$*,$(SIGNOFF_CONFIG))
 
 signoff-quick: gds
 	$(call run_quick_signoff,$(BUILD)/flow_signoff/handoff)
 
 # Every step runs even after an earlier one has failed, so that one call
-# lists all that is open. Any failed step fails the target.
-signoff: gds
+# lists all that is open. Any failed step fails the target. make signoff
+# builds release 1.0, applies the ECO and signs off release 1.1; make
+# signoff-1.0 signs off release 1.0 alone.
+ECO_OWN_CHECKS := eco-scan-shift eco-check-layout eco-latency eco-xcheck eco-trees eco-hold-area
+
+signoff: eco
 	@failed=""; \
-	for step in signoff-func signoff-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
-	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	for step in signoff-func signoff-shift $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+signoff-1.0: gds
+	@failed=""; \
+	for step in signoff-1.0-func signoff-1.0-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
+	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.0: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-1.0: every step passed"
+
+# own checks of release 1.1, on the patched RTL and testbenches or on the
+# ECO layout and netlist
+.PHONY: $(ECO_OWN_CHECKS)
+
+eco-scan-shift: eco
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW)/$(TOP).v \
+	    SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/dft/sim
+
+# The utilisation is that of the floorplan of release 1.0, which the ECO
+# keeps; the rest is judged on the ECO layout.
+eco-check-layout: eco
+	python3 scripts/check_layout.py --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --placed $(ECO_FLOW)/final.def --chains $(ECO_FLOW)/scan_chains.txt
+
+eco-latency: eco-copy
+	$(MAKE) --no-print-directory latency LATENCY_RTL="$(ECO_RTL)" LATENCY_TB=$(ECO_DIR)/tb/latency_tb.sv \
+	    LATENCY_DIR=$(ECO_DIR)/verify/latency
+
+eco-xcheck: eco
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_FLOW)/$(TOP).v XCHECK_TB=$(ECO_DIR)/tb/xprop_tb.sv \
+	    XCHECK_DIR=$(ECO_DIR)/verify/xcheck
+
+eco-trees: eco
+	$(MAKE) --no-print-directory trees TREE_DB=$(ECO_FLOW)/6_eco.odb TREES_REPORT=$(ECO_FLOW)/reports/trees.rpt
+
+eco-hold-area: eco
+	$(MAKE) --no-print-directory hold-area FINAL_DEF=$(ECO_FLOW)/final.def
 
 # =============================================================================
 # Activity figures
@@ -470,80 +518,95 @@ $(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shif
 # =============================================================================
 
 HANDOFF_DIR     := $(BUILD)/handoff
+ECO_HANDOFF     := $(ECO_DIR)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC     := $(foreach mode,func shift capture,constraints/$(TOP)_$(mode).sdc)
 HANDOFF_PIECES  := $(sort $(shell sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $(HANDOFF_SDC)))
-HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef)
-HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(corner).lib)
-HANDOFF_TABLES  := $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/scan_chains.rst $(HANDOFF_DIR)/scan_chains.txt
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
-                   $(HANDOFF_SPEF) $(HANDOFF_LIB) $(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC) $(HANDOFF_PIECES)) \
-                   $(HANDOFF_DIR)/pins.csv $(HANDOFF_TABLES)
 PAD_LEFS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
                    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
-# The sign-off run compares the committed tables in doc/ with these.
-signoff-func signoff-shift: $(HANDOFF_TABLES)
+# views of one layout in one folder
+handoff_tables = $(1)/pins.rst $(1)/scan_chains.rst $(1)/scan_chains.txt
+handoff_views  = $(1)/$(TOP).gds $(1)/$(TOP).v $(1)/$(TOP).lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(1)/spef/$(TOP)_$(corner).spef $(1)/lib/$(TOP)_$(corner).lib) \
+                 $(addprefix $(1)/sdc/,$(HANDOFF_SDC) $(HANDOFF_PIECES)) $(1)/pins.csv $(call handoff_tables,$(1))
 
+# $(call handoff_rules,TARGET,FLOW,HANDOFF,RUN)  hand-off views of the layout
+# in FLOW, collected in HANDOFF, with the drop results of the sign-off runs
+# RUN-func and RUN-shift.
+#
 # The drop results come from the last whole sign-off runs and must be newer
 # than the final DEF, so that they belong to this layout. Every view must be
 # newer than the final DEF too, which the copies of the GDS and the netlists
 # keep from their sources.
-handoff: gds $(HANDOFF_VIEWS)
+define handoff_rules
+$(1): $(2)/$(TOP).gds $(call handoff_views,$(3))
 	@for variant in func shift; do \
-	    ir=$(SIGNOFF_DIR)/$(TOP)-$$variant/ir; \
-	    if [ ! -d $$ir ] || [ -z "$$(ls -A $$ir)" ]; then \
-	        echo "handoff: no IR results in $$ir; run make signoff first"; exit 1; \
+	    ir=$(SIGNOFF_DIR)/$(4)-$$$$variant/ir; \
+	    if [ ! -d $$$$ir ] || [ -z "$$$$(ls -A $$$$ir)" ]; then \
+	        echo "$(1): no IR results in $$$$ir; run the sign-off first"; exit 1; \
 	    fi; \
-	    if [ ! $$ir -nt $(FLOW_DIR)/final.def ]; then \
-	        echo "handoff: the IR results in $$ir are older than $(FLOW_DIR)/final.def; run make signoff again"; exit 1; \
+	    if [ ! $$$$ir -nt $(2)/final.def ]; then \
+	        echo "$(1): the IR results in $$$$ir are older than $(2)/final.def; run the sign-off again"; exit 1; \
 	    fi; \
-	    rm -rf $(HANDOFF_DIR)/ir/$$variant && mkdir -p $(HANDOFF_DIR)/ir && cp -r $$ir $(HANDOFF_DIR)/ir/$$variant; \
+	    rm -rf $(3)/ir/$$$$variant && mkdir -p $(3)/ir && cp -r $$$$ir $(3)/ir/$$$$variant; \
 	done
-	python3 scripts/ir_summary.py --case func=$(SIGNOFF_DIR)/$(TOP)-func --case shift=$(SIGNOFF_DIR)/$(TOP)-shift \
-	    --def $(FLOW_DIR)/final.def --out $(HANDOFF_DIR)/ir
-	@for view in $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_supplies.v; do \
-	    if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; exit 1; fi; \
-	    if [ ! $$view -nt $(FLOW_DIR)/final.def ]; then \
-	        echo "handoff: $$view is older than $(FLOW_DIR)/final.def"; exit 1; \
+	python3 scripts/ir_summary.py --case func=$(SIGNOFF_DIR)/$(4)-func --case shift=$(SIGNOFF_DIR)/$(4)-shift \
+	    --def $(2)/final.def --out $(3)/ir
+	@for view in $(call handoff_views,$(3)) $(3)/$(TOP)_supplies.v; do \
+	    if [ ! -s $$$$view ]; then echo "$(1): $$$$view is missing or empty"; exit 1; fi; \
+	    if [ ! $$$$view -nt $(2)/final.def ]; then \
+	        echo "$(1): $$$$view is older than $(2)/final.def"; exit 1; \
 	    fi; \
 	done
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@echo "$(1): views in $(3)"
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp -p $< $@
+$(3)/$(TOP).gds: $(2)/$(TOP).gds
+	@mkdir -p $$(@D)
+	cp -p $$< $$@
 
 # The finish stage writes both netlists ahead of the GDS.
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp -p $(FLOW_DIR)/$(TOP)_supplies.v $(HANDOFF_DIR)/$(TOP)_supplies.v
-	cp -p $(FLOW_DIR)/$(TOP).v $@
+$(3)/$(TOP).v: $(2)/$(TOP).gds
+	@mkdir -p $$(@D)
+	cp -p $(2)/$(TOP)_supplies.v $(3)/$(TOP)_supplies.v
+	cp -p $(2)/$(TOP).v $$@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEF) &: $(FLOW_DIR)/6_eco.odb flow/handoff.tcl $(LAYOUT_COMMON)
-	$(call run_handoff_views)
+$(3)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/spef/$(TOP)_$(corner).spef) &: private FLOW_DIR := $(2)
+$(3)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/spef/$(TOP)_$(corner).spef) &: private HANDOFF_DIR := $(3)
+$(3)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/spef/$(TOP)_$(corner).spef) &: \
+        $(2)/6_eco.odb flow/handoff.tcl $(LAYOUT_COMMON)
+	$$(call run_handoff_views)
 
-$(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_DIR)/spef/$(TOP)_%.spef flow/timing_model.tcl \
-        $(HANDOFF_SDC) $(HANDOFF_PIECES) $(LAYOUT_COMMON)
-	$(call run_timing_model,$*)
+$(3)/lib/$(TOP)_%.lib: private FLOW_DIR := $(2)
+$(3)/lib/$(TOP)_%.lib: private HANDOFF_DIR := $(3)
+$(3)/lib/$(TOP)_%.lib: $(3)/spef/$(TOP)_%.spef flow/timing_model.tcl $(HANDOFF_SDC) $(HANDOFF_PIECES) \
+        $(LAYOUT_COMMON)
+	$$(call run_timing_model,$$*)
 
 # copied again with every layout, so that the whole set is newer than it
-$(HANDOFF_DIR)/sdc/constraints/%: constraints/% $(FLOW_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $< $@
+$(3)/sdc/constraints/%: constraints/% $(2)/final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/pins.csv $(3)/pins.rst &: $(2)/final.def scripts/pin_table.py doc/interface.rst doc/spec.rst
+	@mkdir -p $$(@D)
+	python3 scripts/pin_table.py --def $(2)/final.def $(addprefix --lef ,$(PAD_LEFS)) \
+	    --interface doc/interface.rst --spec doc/spec.rst --csv $(3)/pins.csv --rst $(3)/pins.rst
+
+$(3)/scan_chains.rst $(3)/scan_chains.txt &: $(2)/final.def $(2)/scan_chains.txt scripts/scan_table.py
+	@mkdir -p $$(@D)
+	python3 scripts/scan_table.py --def $(2)/final.def --chains $(2)/scan_chains.txt \
+	    --rst $(3)/scan_chains.rst --order $(3)/scan_chains.txt
+endef
+
+.PHONY: handoff handoff-1.0
 
 # final.def is written with the database, and has no rule of its own.
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_eco.odb ;
 
-$(HANDOFF_DIR)/pins.csv $(HANDOFF_DIR)/pins.rst &: $(FLOW_DIR)/final.def scripts/pin_table.py \
-        doc/interface.rst doc/spec.rst
-	@mkdir -p $(@D)
-	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(PAD_LEFS)) \
-	    --interface doc/interface.rst --spec doc/spec.rst \
-	    --csv $(HANDOFF_DIR)/pins.csv --rst $(HANDOFF_DIR)/pins.rst
+$(eval $(call handoff_rules,handoff-1.0,$(FLOW_DIR),$(HANDOFF_DIR),$(TOP)))
+$(eval $(call handoff_rules,handoff,$(ECO_FLOW),$(ECO_HANDOFF),$(TOP)_eco))
 
-$(HANDOFF_DIR)/scan_chains.rst $(HANDOFF_DIR)/scan_chains.txt &: $(FLOW_DIR)/final.def \
-        $(FLOW_DIR)/scan_chains.txt scripts/scan_table.py
-	@mkdir -p $(@D)
-	python3 scripts/scan_table.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt \
-	    --rst $(HANDOFF_DIR)/scan_chains.rst --order $(HANDOFF_DIR)/scan_chains.txt
+# The sign-off runs compare the committed tables in doc/ with these.
+signoff-1.0-func signoff-1.0-shift: $(call handoff_tables,$(HANDOFF_DIR))
+signoff-func signoff-shift: $(call handoff_tables,$(ECO_HANDOFF))

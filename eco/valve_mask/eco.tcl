@@ -277,6 +277,11 @@ dict for {chain rows} $chain_rows {
 # the same register, the same cell and the same stored polarity as synthesis
 set mask_flop_master sg13g2_sdfrbpq_1
 
+# A leaf of release 1.0 takes at most two new sinks, so that its delay and
+# the group's skew change little.
+set leaf_taken [dict create]
+set new_leaves [dict create 0 {} 1 {} 2 {} 3 {}]
+
 set used_links {}
 set inserted   [dict create]
 set mask_nets  {}
@@ -319,7 +324,69 @@ for {set bit 0} {$bit < 16} {incr bit} {
             }
         }
     }
-    set xy $anchor
+
+    # Clock: the leaf of the group tree nearest that place with room under
+    # the fanout limit of 8. The flop then stands beside the leaf's nearest
+    # sink, so that its clock wire is short and the leaf's delay barely
+    # moves. Where no such leaf lies within 200 um, a new leaf buffer with
+    # the nearest leaf's master is hung on the net that feeds that leaf, and
+    # the flop stands beside it.
+    set leaf ""
+    set leaf_cost ""
+    set nearest_leaf ""
+    set nearest_leaf_cost ""
+    dict for {row_chain row_list} $chain_rows {
+        foreach row $row_list {
+            lassign $row name row_group tree
+            if {$row_group != $group || $tree ne "group"} {
+                continue
+            }
+            set flop [register [lindex [split $name "\$"] 0]]
+            set flop_xy [centre $flop]
+            set cost [distance $flop_xy $anchor]
+            if {$cost > 200.0} {
+                continue
+            }
+            set clock_net [pin_net $flop CLK]
+            set taken [expr {[dict exists $leaf_taken [$clock_net getName]]
+                ? [dict get $leaf_taken [$clock_net getName]] : 0}]
+            if {[sink_count $clock_net] < 8 && $taken < 2 && ($leaf_cost eq "" || $cost < $leaf_cost)} {
+                set leaf $clock_net
+                set leaf_cost $cost
+                set xy $flop_xy
+            }
+            if {$nearest_leaf_cost eq "" || $cost < $nearest_leaf_cost} {
+                set nearest_leaf $clock_net
+                set nearest_leaf_cost $cost
+            }
+        }
+    }
+    foreach {net leaf_xy} [dict get $new_leaves $group] {
+        set cost [distance $leaf_xy $anchor]
+        if {[sink_count $net] < 8 && $cost <= 200.0 && ($leaf_cost eq "" || $cost < $leaf_cost)} {
+            set leaf $net
+            set leaf_cost $cost
+            set xy $leaf_xy
+        }
+    }
+    if {$leaf eq ""} {
+        if {$nearest_leaf eq ""} {
+            error "eco: no group $group clock leaf within 200 um of mask bit $bit at $anchor"
+        }
+        set leaf_driver [[scan::driver $nearest_leaf] getInst]
+        set trunk [pin_net $leaf_driver A]
+        if {[sink_count $trunk] >= 8} {
+            error "eco: the net above [scan::plain [$leaf_driver getName]] has no room for another leaf"
+        }
+        set xy [centre $leaf_driver]
+        set buffer [new_cell [[$leaf_driver getMaster] getName] valve_mask_clock_leaf_$bit $xy]
+        link $buffer A $trunk
+        set leaf [new_net valve_mask_clock_leaf_${bit}_out]
+        $leaf setSigType CLOCK
+        link $buffer X $leaf
+        dict lappend new_leaves $group $leaf $xy
+    }
+    dict incr leaf_taken [$leaf getName]
 
     # chain: the link nearest the flop between two flops of the group tree
     set best ""
@@ -350,36 +417,18 @@ for {set bit 0} {$bit < 16} {incr bit} {
     lappend used_links "$chain $index"
     dict incr chain_lengths $chain
 
-    # Clock: the leaf of the group tree with the most room under the fanout
-    # limit of 8. Reset and scan enable come from the nearest nets with
-    # room, or else from the nearest, which repair then splits.
-    set leaf ""
+    # Reset and scan enable come from the nearest nets with room, or else
+    # from the nearest, which repair then splits.
     set reset ""
     set enable ""
-    set leaf_cost ""
-    set nearest_leaf ""
-    set nearest_leaf_cost ""
     set reset_cost ""
     set enable_cost ""
     dict for {row_chain row_list} $chain_rows {
         foreach row $row_list {
-            lassign $row name row_group tree
-            set flop [register [lindex [split $name "\$"] 0]]
+            set flop [register [lindex [split [lindex $row 0] "\$"] 0]]
             set cost [distance [centre $flop] $xy]
             if {$cost > 200.0} {
                 continue
-            }
-            set clock_net [pin_net $flop CLK]
-            set sinks [sink_count $clock_net]
-            if {$row_group == $group && $tree eq "group" && $sinks < 8
-                    && ($leaf_cost eq "" || [list $sinks $cost] < $leaf_cost)} {
-                set leaf $clock_net
-                set leaf_cost [list $sinks $cost]
-            }
-            if {$row_group == $group && $tree eq "group"
-                    && ($nearest_leaf_cost eq "" || $cost < $nearest_leaf_cost)} {
-                set nearest_leaf $clock_net
-                set nearest_leaf_cost $cost
             }
             set enable_net [pin_net $flop SCE]
             set full [expr {[sink_count $enable_net] >= 8}]
@@ -396,22 +445,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
             }
         }
     }
-    # Where every leaf nearby is full, a new leaf buffer is hung on the net
-    # that feeds the nearest one.
-    if {$leaf eq "" && $nearest_leaf ne ""} {
-        set leaf_driver [[scan::driver $nearest_leaf] getInst]
-        set trunk [pin_net $leaf_driver A]
-        if {[sink_count $trunk] >= 8} {
-            error "eco: the net above [scan::plain [$leaf_driver getName]] has no room for another leaf"
-        }
-        set buffer [new_cell [[$leaf_driver getMaster] getName] valve_mask_clock_leaf_$bit $xy]
-        link $buffer A $trunk
-        set leaf [new_net valve_mask_clock_leaf_${bit}_out]
-        $leaf setSigType CLOCK
-        link $buffer X $leaf
-    }
-    foreach {what net} [list "group $group clock leaf" $leaf "core reset net" $reset \
-            "scan enable net" $enable] {
+    foreach {what net} [list "core reset net" $reset "scan enable net" $enable] {
         if {$net eq ""} {
             error "eco: no $what within 200 um of mask bit $bit at $xy"
         }
