@@ -153,3 +153,48 @@ Each has its fix or the reason for none and the run that covers it.
 |      | mode was named, so the margin left and   |          | hold path of each mode at its corner, what limits    |                                      |
 |      | the next step were unknown.              |          | it, and what would be tried next.                    |                                      |
 +------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+
+3. Review of the release 1.1 change
+===================================
+
+The plan of release 1.1 (specification, section 16) was reviewed once before
+the change was made, by a reviewer who had only the requirements, the plan and
+the documents and sources of release 1.0. The timing of the mask, the
+old-or-new rule at a load edge, the reset values and the chain arithmetic
+(3,685 flops, tolerance 304.0 to 310.2) were worked through and held. No
+finding was critical. The findings are listed below.
+
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                              | Covered by                           |
++======+==========================================+==========+======================================================+======================================+
+| E1   | The 1.0 testbench reads its cases from   | major    | The patched testbench reads the cases that are       | sign-off bench of release 1.1 passes |
+|      | ``tests/cases/`` under the project root, |          | generated again in the patched copy, and the patched | on the patched design and fails on a |
+|      | so a patched bench would read the 1.0    |          | design description names that folder.                | copy without the mask gate (fault    |
+|      | cases: its SPI and reset runs expect ID  |          |                                                      | ``mask_gate_removed``)               |
+|      | 0x48524531, fail on 0x48524532, and no   |          |                                                      |                                      |
+|      | new case runs.                           |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| E2   | The latency and four-state benches also  | major    | Both benches are in the patch, and the own checks of | make signoff: latency on the patched |
+|      | require ID 0x48524531, so the four-state |          | release 1.1 use the patched RTL and testbenches and  | RTL, four-state reset on the ECO     |
+|      | check fails on the ECO netlist, and the  |          | the ECO netlist.                                     | netlist                              |
+|      | latency check on ``rtl/`` checks 1.0.    |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| E3   | The locked ``cells`` is now the planned  | major    | The lock was taken again and the size ratio dropped. | sign-off size check of both          |
+|      | 31,000. With the 1.0 configuration's     |          | The default ratio of 1.5 gives the same bar of       | configurations                       |
+|      | size ratio of 0.75 the bar becomes       |          | 46,500 cells, and the README says so.                |                                      |
+|      | 23,250 and the size check fails at       |          |                                                      |                                      |
+|      | 28,764 logic cells.                      |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| E4   | The 1.0 SPI case reads and writes 0x11   | minor    | Address 0x11 leaves the unmapped set and reads       | spi run of the patched bench         |
+|      | as an unmapped address and expects 0.    |          | 0x0000FFFF from reset. The unmapped check moves to   |                                      |
+|      | With VALVE_MASK there, the check would   |          | 0x12, and the reset-value loop reaches 0x12.         |                                      |
+|      | silently become a read-write check, and  |          |                                                      |                                      |
+|      | "exactly as 1.0" would be false.         |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| E5   | The identity is folded into the read     | minor    | The cell estimate counts the edit of bits 0 and 1    | sign-off frozen and equiv checks of  |
+|      | multiplexer, so changing it is a logic   |          | (specification, section 16.3) and was confirmed on   | release 1.1, cells_added goal        |
+|      | edit of existing cells (the address-0    |          | the 1.0 database. The edit masks the old term of bit |                                      |
+|      | term moves from bit 0 to bit 1), not two |          | 0 and adds it to bit 1, so no 1.0 cell is removed.   |                                      |
+|      | tie cells, and may remove 1.0 cells that |          |                                                      |                                      |
+|      | the frozen check then reports.           |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+

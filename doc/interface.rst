@@ -189,7 +189,7 @@ which the write is taken (section 2.1). The register map is listed below.
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | Address | Name             | Access    | Reset      | Content                                                      |
 +=========+==================+===========+============+==============================================================+
-| 0x00    | ID               | RO        | 0x48524531 | chip identity ("HRE1")                                       |
+| 0x00    | ID               | RO        | 0x48524532 | chip identity ("HRE2")                                       |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | 0x01    | CONTROL          | RW        | 0          | enables, recipe and soft resets (table below)                |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
@@ -228,6 +228,14 @@ which the write is taken (section 2.1). The register map is listed below.
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | 0x10    | OBJECT_COUNT     | RO        | 0          | [15:0] objects closed, wraps                                 |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
+| 0x11    | VALVE_MASK       | RW        | 0x0000FFFF | [15:0] bit v enables ``valve[v]`` (section 8), [31:16] read  |
+|         |                  |           |            | 0                                                            |
++---------+------------------+-----------+------------+--------------------------------------------------------------+
+
+This is release 1.1 of the chip. Release 1.0 differs only in two addresses:
+its ID reads 0x48524531 ("HRE1"), and it has no VALVE_MASK, so address 0x11
+is unmapped there, reads 0 and ignores writes. Apart from these, release 1.1
+behaves exactly as release 1.0 from reset until the host writes VALVE_MASK.
 
 The CONTROL fields are listed below.
 
@@ -437,6 +445,15 @@ whose rising edges coincide with the load edges. If ``rst_n`` is released
 outside that window the valves still change only every second edge, but the
 phase is not fixed.
 
+Each valve is gated by its VALVE_MASK bit. The valve register loads the slot
+word AND VALVE_MASK[15:0] wherever it would load the slot word, so a masked
+valve stays 0. Its firings are dropped, never deferred: the timeline is read
+and cleared, rejects are queued and REJECT_COUNT counts exactly as with the
+valve enabled. A write to VALVE_MASK takes effect at the ``clk`` edge at which
+it is taken (section 3). A load edge that coincides with that edge still uses
+the old mask, and every later load edge uses the new one. In test mode the
+valve pads carry the chain tails, on which the mask has no effect.
+
 A slot's word appears at a load edge within 6 core cycles after SLOT changes
 and holds until the next slot's word appears. The valves are 0 while ``rst_n``
 is low, while INIT_BUSY is 1, while BIST runs, and while CONTROL.VALVE_ENABLE
@@ -485,6 +502,9 @@ PIPE_RESET    one SPI frame (held by the     Pixels, open objects and queued rej
                                              valves at 0.
 ============  =============================  =======================================================
 
+VALVE_MASK is set to 0x0000FFFF by ``rst_n`` alone. RX_RESET, PIPE_RESET, a
+BIST run and ``spi_cs_n`` leave it as it is.
+
 A reset of one domain alone is described in the specification, section 10.3. An
 access in the first cycle after a reset ends is handled as in any other cycle,
 with the acceptance rules of sections 2.3 and 7.
@@ -522,4 +542,6 @@ RECIPE or RX_ENABLE write and a line   Takes effect at the next line start after
 two SPI frames                         In order. A read after a write returns the written value.
 SPI frame and ``rst_n``                As given in section 2.3.
 new reject and full queue              Dropped, with REJECT_DROPPED.
+VALVE_MASK write and a valve load      A load edge at the edge where the write is taken uses the old
+                                       mask, every later one the new mask (section 8).
 =====================================  ================================================================

@@ -367,8 +367,11 @@ is free, and the target fires in that slot or is skipped.
 The valve register ``valve_q[15:0]`` loads only on the load phase. A phase flop
 is cleared by the core reset and toggles on every core cycle after it, and the
 register loads at the end of each cycle in which the phase is 1. It loads the
-latest slot word, or 0 while CONTROL.VALVE_ENABLE is 0, INIT_BUSY is 1 or BIST
-is running. Every valve output therefore changes only on a load edge and holds
+latest slot word AND VALVE_MASK[15:0], or 0 while CONTROL.VALVE_ENABLE is 0,
+INIT_BUSY is 1 or BIST is running. The mask gates only the register's input, so
+a masked valve's firings are dropped while the timeline, the reject queue and
+REJECT_COUNT work as for an enabled valve. A load edge at the edge where a
+VALVE_MASK write is taken still uses the old mask. Every valve output therefore changes only on a load edge and holds
 for two core cycles at least, which makes the valve ports two-cycle paths. An
 assertion checks that the register never loads outside the load phase. The load
 edges as seen at the pins are given in the interface specification, section 8.
@@ -471,6 +474,9 @@ RX_RESET         both sides of the receiver, FIFO, framing        held by the re
 PIPE_RESET       correction, projection, scorer, object merge,    held by the register,     at once, then INIT_BUSY (1,024 cycles)
                  reject queue                                     one SPI frame at least
 ===============  ===============================================  ========================  ==============================================
+
+VALVE_MASK is set to 0x0000FFFF by ``rst_n`` and is left as it is by
+RX_RESET, PIPE_RESET, BIST and ``spi_cs_n``.
 
 The minimum length of ``rst_n`` is long enough for the asynchronous clear to
 reach every flop and for both synchronizer chains and both FIFO pointer
@@ -599,17 +605,23 @@ whose clocks they take in test. Any RTL change that moves flops must be
 followed by a new count (``make scan-groups``), because the chain tolerance is
 only about three flops.
 
-=====  ====================================================================================================  =====
-Group  Registers                                                                                             Flops
-=====  ====================================================================================================  =====
-0      receiver (both sides), correction, u_ct0, u_ct1, projection control, lanes 0 and 1, u_weights           915
-1      object merge, class 0 MAC                                                                               913
-2      projection lane 2, class 1 to 3 MACs, u_ot0, u_ot1, u_runs, valve scheduler, encoder, u_timeline        919
-3      projection lane 3, class 4 MAC, scorer pair multiplier and sequencer, u_coeffs, registers, SPI, BIST    922
-=====  ====================================================================================================  =====
+=====  ====================================================================================================  =====  =====
+Group  Registers                                                                                             1.0    1.1
+=====  ====================================================================================================  =====  =====
+0      receiver (both sides), correction, u_ct0, u_ct1, projection control, lanes 0 and 1, u_weights,          915    921
+       VALVE_MASK bits 0 to 5
+1      object merge, class 0 MAC, VALVE_MASK bits 6 to 13                                                      913    921
+2      projection lane 2, class 1 to 3 MACs, u_ot0, u_ot1, u_runs, valve scheduler, encoder, u_timeline,       919    921
+       VALVE_MASK bits 14 and 15
+3      projection lane 3, class 4 MAC, scorer pair multiplier and sequencer, u_coeffs, registers, SPI, BIST    922    922
+=====  ====================================================================================================  =====  =====
 
-The counts are those of the synthesis of this assignment (3,669 scan flops,
-mean chain 305.75, tolerance 302.69 to 308.81).
+The 1.0 counts are those of the synthesis of this assignment (3,669 scan flops,
+mean chain 305.75, tolerance 302.69 to 308.81). Release 1.1 adds the 16
+VALVE_MASK flops (3,685 scan flops, mean chain 307.08, tolerance 304.01 to
+310.15). The 1.0 chains hold 304 to 308 flops, so group 1, whose chains 4 and
+5 hold 304, must take at least one new flop in each. The split of 6, 8 and 2
+brings every group to 921 or 922.
 
 11.2 Shift and capture sequencing
 ---------------------------------
@@ -1055,3 +1067,90 @@ The RTL was frozen at commit 754deb9, once the testbench, coverage and the
 mutant bars passed and the first routed layout had been timed. A later RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and is recorded in ``runs/``.
+
+16. Release 1.1
+===============
+
+16.1 Change
+-----------
+
+Release 1.1 adds the VALVE_MASK register at address 0x11 and reads ID
+0x48524532 (interface specification, sections 3 and 8). The mask lets a sorter
+run on with a stuck or leaking valve taken out of service, without a change of
+the reject settings. In the RTL the 16 mask flops belong to ``hre_registers``
+and take the group clocks of section 11.1, and ``valve_scheduler`` gates the
+valve register's input with them. The RTL, testbenches, model and scripts of
+release 1.0 are unchanged. The change is a patch that is applied to a copy of
+them, with its own test cases generated in that copy.
+
+16.2 ECO on the routed database
+-------------------------------
+
+Release 1.1 is made by a script on the routed database of release 1.0, the
+database that its GDS is written from. The fill cells are taken out, every
+cell of release 1.0 is locked, and the new cells are placed in free sites next
+to the logic that they serve. The address decode stands at the address
+register, each read-back gate at its bit of the read holding register, and
+each valve gate at its bit of the valve register. Repair may add, size and move
+only new cells and may buffer only new nets and nets whose pins the edit
+changed. Those nets are routed again incrementally, in one round for the new
+logic and a second round for setup and hold of the new paths on extracted
+wires. Fill, antenna check and GDS follow as in release 1.0. Release 1.0 has
+no spare cells, so the change is one of the base layers.
+
+Each mask flop is placed as follows. Of the flops of its group's tree, the
+one nearest the way from the host data register ``access_data_q`` to the
+valve register sets the place. The flop takes the nearest leaf of its group's
+tree that drives fewer than eight sinks and has taken fewer than two new ones,
+and stands beside that leaf's nearest sink, so that the leaf's delay and the
+group's skew move little. Where no such leaf lies within 200 um, a new leaf
+buffer with the master of the nearest leaf is hung on the net that feeds that
+leaf. The flop joins the nearest link between two flops of its group's tree
+in a chain of its group that holds at most one flop more than the group's
+shortest chain. No link after a synchronizer's first stage or ahead of a
+lockup latch is used. Reset and scan enable come from the nearest nets of the
+core reset and of the scan enable tree, and repair splits a net that the new
+pin takes over the fanout limit of 8.
+
+The identity is folded into the read multiplexer's logic. The edit keeps the
+gates of release 1.0 and changes the read holding register's inputs: bit 0
+drops its address-0 term and bit 1 takes it. No cell of release 1.0 is
+removed, and the gates that form the old bit-0 term remain in place, with
+their result masked at address 0.
+
+16.3 Cell estimate
+------------------
+
+The estimate below was counted from the 1.0 netlist before the ECO ran, and the
+script counts the cells of its edit again on the 1.0 database. It sets the
+goal of at most 1.5 times the estimate for the cells that the ECO adds.
+
+=========================================  =====  =======================================================
+Cells                                      Count  Use
+=========================================  =====  =======================================================
+mask flops (``sg13g2_sdfrbpq_1``)          16     store the complement, as synthesis does for a bit that
+                                                  resets to 1
+next-state gates (``sg13g2_a22oi_1``)      16     write data or hold
+mask inverters                             16     the stored complement back to the mask
+valve gates (``sg13g2_and2_1``)            16     slot word AND mask ahead of the valve register
+read-back, bits 2 to 15                    14     mask at address 0x11 into the read holding register
+read-back and identity, bits 0 and 1       4      bit 0 drops and bit 1 takes the address-0 term
+address decode and strobes                 10     0x11 and 0, write and its inverse, two read strobes
+new clock leaf buffers                     2      where the leaves nearby are full
+buffers on long nets                       34     one for each net that crosses from the register file
+                                                  towards the valve register
+total                                      128    goal: at most 192 cells added
+=========================================  =====  =======================================================
+
+16.4 Sign-off of the ECO
+------------------------
+
+Release 1.1 has its own sign-off configuration with the same limits and both
+power cases. Its design is the patched copy, so that bench, gate simulation,
+coverage and mutants run on the changed design and equivalence proves the ECO
+netlist equal to the synthesized patched RTL. A frozen table compares the ECO
+layout with the routed layout of release 1.0: placement, pins, pin order,
+outline, ports and the clock tree must be unchanged, apart from the mask flops
+as new sinks and the new leaf buffers. No cell of release 1.0 may move. The own
+checks of section 15 run on the patched RTL and testbenches or on the ECO
+netlist and layout.

@@ -156,12 +156,6 @@ to     = ["u_core/u_receiver/input_data"]
 modes  = ["func"]
 reason = "the camera data are synchronous to cam_clk, with an input delay of 0 to 9 ns against it; the functional constraints cut only their paths to the chain heads' scan data pins, which functional mode never loads, and that cut is what marks the pins asynchronous here"
 
-# ---------------------------------------------------------------- decks
-# The kit's extra rules run on one core and take over an hour on this die;
-# a release leaves them out above 10,000 cells, and so does every run here.
-[decks]
-extra_rules = false
-
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"

@@ -2,7 +2,8 @@
 # hre_chip.toml  sign-off configuration of release 1.0
 # -----------------------------------------------------------------------------
 
-include = ["signoff/hre_chip.limits.toml", "signoff/variant_$variant.toml", "signoff/chip_common.toml"]
+include = ["signoff/hre_chip.limits.toml", "signoff/variant_$variant.toml", "signoff/chip_common.toml",
+           "signoff/rules_$rules.toml"]
 name    = "hre_chip-$variant"
 design  = "design.json"
 patience = 2
@@ -11,6 +12,7 @@ patience = 2
 # and -D layout=... judge a copy of the results while the flow runs on.
 [vars]
 variant = "func"
+rules   = "main"
 syn     = "build/syn"
 layout  = "build/flow"
 
