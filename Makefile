@@ -364,7 +364,7 @@ ci:
 	echo "ci: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-parts: bench place check-layout check-layout-test equiv early
+ci-parts: bench eco-bench place check-layout check-layout-test equiv early
 
 # =============================================================================
 # Sign-off

@@ -451,8 +451,10 @@ valve stays 0. Its firings are dropped, never deferred: the timeline is read
 and cleared, rejects are queued and REJECT_COUNT counts exactly as with the
 valve enabled. A write to VALVE_MASK takes effect at the ``clk`` edge at which
 it is taken (section 3). A load edge that coincides with that edge still uses
-the old mask, and every later load edge uses the new one. In test mode the
-valve pads carry the chain tails, on which the mask has no effect.
+the old mask, and every later load edge uses the new one. A valve whose bit is
+set again shows the current slot's word from the next load edge, as with
+VALVE_ENABLE. In test mode the valve pads carry the chain tails, on which the
+mask has no effect.
 
 A slot's word appears at a load edge within 6 core cycles after SLOT changes
 and holds until the next slot's word appears. The valves are 0 while ``rst_n``
