@@ -166,7 +166,12 @@ output hold    close-func  fast_1p32V_m40C  2.429       ``valve[4]``
 
 Valve v covers pixels 8v to 8v+7 of the camera line. All valves are 0 during
 reset, while the chip clears its timeline (INIT_BUSY) and while it runs its
-memory BIST.
+memory BIST. A valve taken out of service on the sorter is masked by clearing
+its bit of VALVE_MASK (0x11), which reads 0x0000FFFF after ``rst_n``. Its
+firings are then dropped while rejects are scheduled and counted as before, so
+the reject settings need no change. RX_RESET, PIPE_RESET and BIST keep the
+mask, and only ``rst_n`` sets it back, so the host writes it again after each
+``rst_n``. Release 1.0 reads ID 0x48524531 and has no mask.
 
 4. Resets
 =========
@@ -327,3 +332,13 @@ pin table            every pad with side, order, cell, position, role and budget
 chain order          the flops of each chain in order, with the lockup latches
 IR results           power and static drop of both cases, with a drop map of each
 ===================  ===============================================================
+
+8. Later changes
+================
+
+Release 1.1 was made as an ECO on the routed database of release 1.0, with
+every cell of release 1.0 in its place (specification, section 16). Release
+1.0 holds no spare cells, so the ECO placed new cells in the free sites and
+changed the base layers as well as the metal. Any later change will do the
+same: a metal-only change is not possible on this die, and each change needs
+new masks for every layer.

@@ -1142,7 +1142,46 @@ buffers on long nets                       34     one for each net that crosses 
 total                                      128    goal: at most 192 cells added
 =========================================  =====  =======================================================
 
-16.4 Sign-off of the ECO
+16.4 Tests of the change
+------------------------
+
+The testbench of release 1.1 keeps every check of release 1.0 within its
+twelve runs and adds the checks below. Its cases are generated again in the
+patched copy, and the model masks the valve word and reads the new identity.
+Throughout every run, a masked valve must stay 0 outside test mode, with the
+old and the new mask both allowed for 12 cycles after a write.
+
+=============  ==========================================================================
+Run            Added checks
+=============  ==========================================================================
+workload       VALVE_MASK = 0x5A5A written in line 5, after the power window, while
+               valves fire in every slot: masked valves stay 0 and the others equal the
+               model; read-back at the end
+spi            reset values of 0x00 to 0x12, VALVE_MASK and ID read back, VALVE_MASK in
+               the write and read-back patterns (bits 31:16 read 0), the unmapped check
+               at 0x12
+resets         the mask cleared before ``rst_n`` in mid-line and 0x0000FFFF as the first
+               read after it; the mask kept across RX_RESET and PIPE_RESET and read back
+               first after each; a write to 0x11 cut before its last edge changes
+               nothing; a mask write as the first frame after ``rst_n`` at three release
+               phases; 0x0000FFFF after all resets together
+bist           the mask kept across BIST and read back first after it; four writes
+               timed to be taken on a valve load edge or on the edge before one, on a
+               slot word with every valve set, so that each bit rises and falls at both
+               positions, with the old-or-new outcome of the interface specification,
+               section 8
+shift          the mask cleared before test mode: the round phase still shows on
+               ``valve[12]``; 0x0000FFFF after ``rst_n``
+capture        VALVE_MASK read in a second test-mode frame out of ``rst_n``
+=============  ==========================================================================
+
+The latency and four-state benches expect the identity 0x48524532, and the
+four-state bench also reads VALVE_MASK after reset and expects exactly
+0x0000FFFF, so that an unknown mask flop is seen. A fault in the sign-off
+configuration removes the mask gate from the patched RTL, and the bench must
+fail on it.
+
+16.5 Sign-off of the ECO
 ------------------------
 
 Release 1.1 has its own sign-off configuration with the same limits and both
