@@ -113,9 +113,7 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/6_eco.odb flow/picture.tcl
 	$(call run_picture,$(FLOW_DIR)/final.def,$@)
 
-# the README's picture, a reduced copy of the routed layout picture
-doc/layout.png: $(FLOW_DIR)/routed.png
-	convert $< -resize 640x640 $@
+
 
 # =============================================================================
 # Own checks
@@ -339,6 +337,11 @@ $(ECO_FLOW)/routed.png: $(ECO_FLOW)/6_eco.odb flow/picture.tcl
 	$(call run_picture,$(ECO_FLOW)/final.def,$@)
 
 eco: eco-copy eco-synth $(ECO_FLOW)/$(TOP).gds $(ECO_FLOW)/routed.png
+
+# the README's picture, a reduced copy of the routed layout picture of
+# release 1.1
+doc/layout.png: $(ECO_FLOW)/routed.png
+	convert $< -resize 640x640 $@
 
 # =============================================================================
 # Continuous integration

@@ -14,12 +14,13 @@ hre_chip Pad Ring table, and the order of every scan chain in the hre_chip Scan
 Chains table. Both are generated from the final layout. The ports, registers
 and frames are given in the interface specification.
 
-The figures of power, drop and slack below come from two whole sign-off runs
-on the final layout, built from commit 3587071. Run ``close-func`` is the
-functional power case and run ``close-shift`` the scan shift power case. The
-two runs report identical slack, and the slack figures below name
-``close-func``. The release runs ``rel-func`` and ``rel-shift`` of release 1.0
-(commit 87539c0) rebuilt the same layout and gave the same figures.
+These notes describe release 1.1. The figures of power, drop and slack below
+come from two whole sign-off runs on its final layout, built from commit
+f30b87e by one ``make signoff`` from a clean clone. Run ``eco-func`` is the
+functional power case and run ``eco-shift`` the scan shift power case. The two
+runs report identical slack, and the slack figures below name ``eco-func``.
+Release 1.0 differs only in the ID and in VALVE_MASK (section 3.4); its own
+figures stand in its run records.
 
 2. Supplies
 ===========
@@ -47,10 +48,10 @@ typical corner, is listed below.
 ==========  ===========  ==========  =====================  ==========================
 Case        Run          Power (mW)  Pad cells' share (mW)  Activity
 ==========  ===========  ==========  =====================  ==========================
-functional  close-func   39.45       0.04                   workload run, 1,472,375 to
+functional  eco-func     39.55       0.04                   workload run, 1,472,375 to
                                                             1,554,315 ns
-scan shift  close-shift  34.32       17.64                  shift run, 28,360 to
-                                                            75,560 ns
+scan shift  eco-shift    34.97       17.97                  shift run, 32,480 to
+                                                            79,680 ns
 ==========  ===========  ==========  =====================  ==========================
 
 The activity comes from simulations without cell delays, so glitch power is
@@ -59,10 +60,10 @@ not included. The worst static drop of each core rail is listed below.
 ==========  ===========  ====  =========  ========  ======================  ==================
 Case        Run          Rail  Drop (mV)  Drop (%)  Worst at                Position (um)
 ==========  ===========  ====  =========  ========  ======================  ==================
-functional  close-func   VDD   0.845      0.070     fanout9622              911.97, 1,428.67
-functional  close-func   VSS   1.636      0.136     clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-scan shift  close-shift  VDD   0.421      0.035     clkbuf_leaf_5__036_     1,398.79, 952.28
-scan shift  close-shift  VSS   0.715      0.060     clkbuf_leaf_9__036_     1,381.32, 941.60
+functional  eco-func     VDD   0.847      0.071     fanout9622              911.97, 1,428.67
+functional  eco-func     VSS   1.64       0.137     clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+scan shift  eco-shift    VDD   0.419      0.035     clkbuf_leaf_5__036_     1,398.79, 952.28
+scan shift  eco-shift    VSS   0.727      0.061     clkbuf_leaf_9__036_     1,381.32, 941.60
 ==========  ===========  ====  =========  ========  ======================  ==================
 
 The drop is static, with every core supply pad held at its nominal voltage by
@@ -96,7 +97,7 @@ must track, because the camera crossing is balanced only on average.
 ``cam_lval`` and ``cam_data`` change 0 to 9 ns after a rising ``cam_clk`` edge
 at the pins and are sampled on the next rising edge. A line is 4,096 edges with
 ``cam_lval`` high, followed by at least one edge low. At one edge of blanking
-the workload run of ``close-func`` measured a line period of 8,194 core cycles,
+the workload run of ``eco-func`` measured a line period of 8,194 core cycles,
 or 12,204 lines/s.
 
 3.3 SPI
@@ -125,10 +126,10 @@ at the port.
 ============  ==========  ===========  ===============  ==========  ================
 Check         Run         Mode         Corner           Slack (ns)  Port
 ============  ==========  ===========  ===============  ==========  ================
-input setup   close-func  func         slow_1p08V_125C  6.159       ``cam_data[10]``
-input setup   close-func  func         slow_1p08V_125C  23.785      ``spi_mosi``
-output setup  close-func  func         slow_1p08V_125C  18.306      ``spi_miso``
-input hold    close-func  shift and    fast_1p32V_m40C  0.028       ``spi_cs_n``
+input setup   eco-func    func         slow_1p08V_125C  6.159       ``cam_data[10]``
+input setup   eco-func    func         slow_1p08V_125C  23.777      ``spi_mosi``
+output setup  eco-func    func         slow_1p08V_125C  18.303      ``spi_miso``
+input hold    eco-func    shift and    fast_1p32V_m40C  0.026       ``spi_cs_n``
                           capture
 ============  ==========  ===========  ===============  ==========  ================
 
@@ -143,7 +144,7 @@ known from the sign-off runs.
 Every output drives the board's 10 pF. This load is above the capacitance limit
 of the pad cell ``sg13g2_IOPadOut30mA`` but inside its delay tables, and the
 cell drives it in 4.56 to 4.65 ns at the slow corner (rising output, in the
-timing reports of ``close-func``). A larger load is not covered by the sign-off
+timing reports of ``eco-func``). A larger load is not covered by the sign-off
 timing.
 
 The valve register loads every second core cycle. Its load edges are fixed by
@@ -160,8 +161,8 @@ below.
 =============  ==========  ===============  ==========  =============
 Check          Run         Corner           Slack (ns)  Port
 =============  ==========  ===============  ==========  =============
-output setup   close-func  slow_1p08V_125C  3.160       ``valve[15]``
-output hold    close-func  fast_1p32V_m40C  2.429       ``valve[4]``
+output setup   eco-func    slow_1p08V_125C  3.151       ``valve[15]``
+output hold    eco-func    fast_1p32V_m40C  2.432       ``valve[4]``
 =============  ==========  ===============  ==========  =============
 
 Valve v covers pixels 8v to 8v+7 of the camera line. All valves are 0 during
@@ -218,7 +219,7 @@ runs the test with the register sequence below.
 
 The 12,000 cycles are the bound of the specification. The length of a run was
 not measured by itself in any sign-off run. The bist run of the testbench in
-``close-func`` polls STATUS until BIST_BUSY falls, without timing it, and
+``eco-func`` polls STATUS until BIST_BUSY falls, without timing it, and
 passed. The result bits are listed below.
 
 ==============  ============  ==============================================================
@@ -259,8 +260,8 @@ slot 2 or slot 3, the two cycles while ``valve[12]`` is low. The chip samples
 boundary. That round is idle, with no pulse, so the scan enable net settles and
 every capture path has at least 40 ns after the last shift edge. In test mode
 ``rst_n`` reaches the flops directly and is held high through shift and
-capture. In the sign-off timing of ``close-func`` the round phase output has a
-worst setup slack of 1.689 ns (shift and capture, slow corner).
+capture. In the sign-off timing of ``eco-func`` the round phase output has a
+worst setup slack of 1.678 ns (shift and capture, slow corner).
 
 6.2 Chains
 ----------
@@ -274,9 +275,9 @@ below.
 =====  =======  ===============
 Group  Chains   Lengths (flops)
 =====  =======  ===============
-0      0 to 2   305, 305, 305
-1      3 to 5   305, 304, 304
-2      6 to 8   307, 306, 306
+0      0 to 2   308, 307, 306
+1      3 to 5   306, 307, 308
+2      6 to 8   307, 308, 306
 3      9 to 11  308, 307, 307
 =====  =======  ===============
 

@@ -897,11 +897,31 @@ reset and reads  75.56 to 95.76            7.7         69.7
 whole run        0 to 95.76              262.3      1,990.1
 ===============  ===============  ============  ===========
 
-The power of each window is compared below with that of the longer stretches,
-from partial runs of the power and drop checks on the layout of commit e482e69
-at the typical corner. These runs were not repeated on the layout of commit
-3587071, and ``make activity`` does not rebuild them. The core column is the
-total less the pads, whose own current the drop leaves out.
+The power of each window is compared below with that of the longer stretches
+at the typical corner, on the layout of release 1.1 built from commit f30b87e.
+The two windows of the sign-off cases come from its whole runs ``eco-func``
+and ``eco-shift``, the others from partial runs of the power and drop checks
+with the configuration variants ``func_whole``, ``shift_whole`` and
+``shift_before``. In the shift run of release 1.1 a VALVE_MASK write comes
+ahead of test mode, which moves the shift and its window 4.12 us later; the
+stretch before it therefore ends at 19.54 us. The core column is the total
+less the pads, whose own current the drop leaves out.
+
+======================================  ========  ========  ========  ========  ========  ========  ========================
+Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
+======================================  ========  ========  ========  ========  ========  ========  ========================
+workload, line 5                        39.55 mW  0.04 mW   39.51 mW  6.42 mW   0.847 mV  1.64 mV   ``eco-func``
+workload, load end to run end           37.79 mW  0.04 mW   37.75 mW  6.42 mW   0.811 mV  1.58 mV   ``power_func_whole``
+shift, rounds after the first 320       34.97 mW  17.97 mW  17.00 mW  1.83 mW   0.419 mV  0.727 mV  ``eco-shift``
+shift, whole run                        27.44 mW  9.40 mW   18.04 mW  3.66 mW   0.444 mV  0.780 mV  ``power_shift_whole``
+shift run, reset and read (0 to 19.54)  24.16 mW  0.11 mW   24.05 mW  6.44 mW   0.624 mV  1.07 mV   ``power_shift_before``
+======================================  ========  ========  ========  ========  ========  ========  ========================
+
+The same windows of release 1.0 are listed below, from partial runs of the
+power and drop checks on the layout of commit e482e69, whose final netlist and
+DEF are those of release 1.0. Release 1.1 draws 0.10 mW more in the
+functional window and 0.65 mW more in the shift window, 0.33 mW of it in the
+valve pads. The parts of the rise were not analysed further.
 
 ======================================  ========  ========  ========  ========  ========  ========  ========================
 Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
@@ -927,18 +947,27 @@ peak of the shift activity and not of the run.
 ---------------
 
 The power and worst static drop of each case at the typical corner are listed
-below, from the whole sign-off runs ``close-func`` and ``close-shift`` on the
-layout built from commit 3587071. The activity of each case comes from its
-testbench run on the final netlist. The limit is 1.6% of 1.2 V, or 19.2 mV.
+below, from the whole sign-off runs ``eco-func`` and ``eco-shift`` of release
+1.1 (commit f30b87e) and ``close-func`` and ``close-shift`` of release 1.0
+(commit 3587071, the layout of release 1.0). The activity of each case comes
+from its testbench run on the final netlist. The limit is 1.6% of 1.2 V, or
+19.2 mV.
 
 ==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
 Case        Run          Power     Window                 Activity      Rail  Worst drop         Worst at                Position (um)
 ==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
+functional  eco-func     39.55 mW  line 5, 81.94 us       workload run  VDD   0.847 mV (0.071%)  fanout9622              911.97, 1,428.67
+functional  eco-func                                                    VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+shift       eco-shift    34.97 mW  1,180 rounds, 47.2 us  shift run     VDD   0.419 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
+shift       eco-shift                                                   VSS   0.727 mV (0.061%)  clkbuf_leaf_9__036_     1,381.32, 941.60
 functional  close-func   39.45 mW  line 5, 81.94 us       workload run  VDD   0.845 mV (0.070%)  fanout9622              911.97, 1,428.67
 functional  close-func                                                  VSS   1.636 mV (0.136%)  clkbuf_0_u_core__1495_  1,182.48, 1,069.35
 shift       close-shift  34.32 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
 shift       close-shift                                                 VSS   0.715 mV (0.060%)  clkbuf_leaf_9__036_     1,381.32, 941.60
 ==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
+
+The toggle tables of section 14.1 and the slot figures below were made on
+release 1.0 (run ``close-activity``) and were not made again on release 1.1.
 
 Static drop averages the shift current over the window, so the stagger of the
 group clocks does not show in it. The scan shift simulation therefore counts

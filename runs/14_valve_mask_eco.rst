@@ -132,8 +132,56 @@ is a write to ID and not to THRESHOLD. They still test that a cut frame
 changes nothing, but on a read-only address. The new cut write to VALVE_MASK
 aligns its bits.
 
+Whole sign-off runs
+===================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+f30b87e, with an empty build folder beside the folder of the locked limits,
+rebuilt release 1.0, applied the ECO, ran the sign-off command on release 1.1
+in the functional power case (run ``eco-func``) and the shift power case (run
+``eco-shift``) one after the other on eight cores, and then the own checks. It
+took 52 minutes. The ECO's final DEF equals the one that the development
+runs were judged on (sha256 adc54320...)::
+
+    SIGNOFF PASS hre_chip_eco-func: 32 passed; not applicable: levels, record
+    SIGNOFF PASS hre_chip_eco-shift: 32 passed; not applicable: levels, record
+    PASS scan shift: 12 chains, 1598 rounds
+    PASS chain_lengths: mean 307.08, lengths 0:308, 1:307, 2:306, 3:306, 4:307, 5:308, 6:307, 7:308, 8:306, 9:308, 10:307, 11:307
+    FIGURE latency_cycles_max 70
+    XCHECK PASS
+    FIGURE group_skew_ps_max 59.0
+    PASS hold area: 2.30 % (under 8 %)
+    signoff: every step passed
+
+The frozen, goals and faults checks of the ECO configuration report::
+
+    pass cells_moved 0 (at most 0)
+    pass cells_added 124 (at most 192)
+    pass mask_gate_removed caught by bench:run/test=workload: ... valve 3133 with mask 5a5a: a masked valve fires
+
+The record check had nothing to compare, since the runs recorded their
+figures, now in ``runs/signoff.csv``. The main figures are listed below.
+
+==============================  ==============  ==============
+Figure                          eco-func        eco-shift
+==============================  ==============  ==============
+worst setup slack               +0.976 ns       +0.976 ns
+worst hold slack                +0.026 ns       +0.026 ns
+logic cells (size check)        28,738          28,738
+cells in synthesis              30,469          30,469
+cell area                       539,142 um2     539,142 um2
+die area                        6,100,900 um2   6,100,900 um2
+power (window)                  39.55 mW        34.97 mW
+worst drop VDD                  0.847 mV        0.419 mV
+worst drop VSS                  1.64 mV         0.727 mV
+drop against 1.6%               0.137%          0.061%
+DRC markers (591 rules)         0               0
+==============================  ==============  ==============
+
 Not checked
 ===========
 
 The new cells were placed and routed in one pass of the script; no other
-placement of the mask flops was tried.
+placement of the mask flops was tried. DRC and LVS read the macros and pad
+cells as black boxes. The activity tables of specification section 14 were
+not made again on release 1.1.

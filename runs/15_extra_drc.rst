@@ -1,6 +1,6 @@
-====================================
+======================================
 Run 15: DRC with the kit's extra rules
-====================================
+======================================
 
 The kit's extra DRC rules had never run on this chip, because a sign-off run
 at the release bars leaves them out above 10,000 cells and every configuration

@@ -18,3 +18,7 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 16,13_release,GDS,8a2b098,0.00,0.00,0.028,0,0,537159,"rel-shift-8a2b098, first release run of the shift case: SIGNOFF PASS, 31 checks, figures as close-shift"
 17,13_release,GDS,87539c0,0.00,0.00,0.028,0,0,537159,"rel-func, release 1.0: SIGNOFF PASS at the release bars, 31 checks, size bar 46,500 cells, drop 0.136% at 39.45 mW"
 18,13_release,GDS,87539c0,0.00,0.00,0.028,0,0,537159,"rel-shift, release 1.0: SIGNOFF PASS at the release bars, 31 checks, drop 0.060% at 34.32 mW"
+19,14_valve_mask_eco,GDS,3048235,0.00,0.00,0.026,0,,539142,"try_partial, partial sign-off of the valve mask ECO: 18 checks pass, 124 cells added, none of release 1.0 moved"
+20,15_extra_drc,GDS,3048235,,,,0,0,,"eco_extra_drc, DRC with the kit's extra rules on release 1.1: 863 rules, no marker"
+21,14_valve_mask_eco,GDS,f30b87e,0.00,0.00,0.026,0,0,539142,"eco-func, whole sign-off of release 1.1, functional case: SIGNOFF PASS, 32 checks, drop 0.137% at 39.55 mW"
+22,14_valve_mask_eco,GDS,f30b87e,0.00,0.00,0.026,0,0,539142,"eco-shift, whole sign-off of release 1.1, shift case: SIGNOFF PASS, 32 checks, drop 0.061% at 34.97 mW"

@@ -41,3 +41,45 @@ hre_chip-shift,setup_slack_ns,0.979592
 hre_chip-shift,synth_cells,30386
 hre_chip-shift,timed_endpoints,39498
 hre_chip-shift,wire_length_um,1.93944e+06
+hre_chip_eco-func,bench_busy_line_end_ns,1.55432e+06
+hre_chip_eco-func,bench_busy_line_start_ns,1.47238e+06
+hre_chip_eco-func,bench_cycles,194105
+hre_chip_eco-func,bench_lines_per_s,12204.1
+hre_chip_eco-func,bench_load_end_ns,1.14012e+06
+hre_chip_eco-func,bench_shift_end_ns,79680
+hre_chip_eco-func,bench_shift_start_ns,32480
+hre_chip_eco-func,cell_area_um2,539142
+hre_chip_eco-func,core_area_um2,2.85566e+06
+hre_chip_eco-func,die_area_um2,6.1009e+06
+hre_chip_eco-func,excepted_endpoints,9703
+hre_chip_eco-func,exceptions,28
+hre_chip_eco-func,hold_slack_ns,0.026364
+hre_chip_eco-func,max_delays_ns,10
+hre_chip_eco-func,multicycles,3
+hre_chip_eco-func,period_ns,10
+hre_chip_eco-func,power_mw,39.5517
+hre_chip_eco-func,setup_slack_ns,0.975776
+hre_chip_eco-func,synth_cells,30469
+hre_chip_eco-func,timed_endpoints,39674
+hre_chip_eco-func,wire_length_um,1.98101e+06
+hre_chip_eco-shift,bench_busy_line_end_ns,1.55432e+06
+hre_chip_eco-shift,bench_busy_line_start_ns,1.47238e+06
+hre_chip_eco-shift,bench_cycles,9987
+hre_chip_eco-shift,bench_lines_per_s,12204.1
+hre_chip_eco-shift,bench_load_end_ns,1.14012e+06
+hre_chip_eco-shift,bench_shift_end_ns,79680
+hre_chip_eco-shift,bench_shift_start_ns,32480
+hre_chip_eco-shift,cell_area_um2,539142
+hre_chip_eco-shift,core_area_um2,2.85566e+06
+hre_chip_eco-shift,die_area_um2,6.1009e+06
+hre_chip_eco-shift,excepted_endpoints,9703
+hre_chip_eco-shift,exceptions,28
+hre_chip_eco-shift,hold_slack_ns,0.026364
+hre_chip_eco-shift,max_delays_ns,10
+hre_chip_eco-shift,multicycles,3
+hre_chip_eco-shift,period_ns,10
+hre_chip_eco-shift,power_mw,34.9703
+hre_chip_eco-shift,setup_slack_ns,0.975776
+hre_chip_eco-shift,synth_cells,30469
+hre_chip_eco-shift,timed_endpoints,39674
+hre_chip_eco-shift,wire_length_um,1.98101e+06
