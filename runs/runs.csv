@@ -22,3 +22,5 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 20,15_extra_drc,GDS,3048235,,,,0,0,,"eco_extra_drc, DRC with the kit's extra rules on release 1.1: 863 rules, no marker"
 21,14_valve_mask_eco,GDS,f30b87e,0.00,0.00,0.026,0,0,539142,"eco-func, whole sign-off of release 1.1, functional case: SIGNOFF PASS, 32 checks, drop 0.137% at 39.55 mW"
 22,14_valve_mask_eco,GDS,f30b87e,0.00,0.00,0.026,0,0,539142,"eco-shift, whole sign-off of release 1.1, shift case: SIGNOFF PASS, 32 checks, drop 0.061% at 34.97 mW"
+23,16_release_1_1,GDS,3cb20d4,0.00,0.00,0.026,0,0,539142,"rel11-func, release 1.1: SIGNOFF PASS at the release bars, 33 checks, figures as eco-func"
+24,16_release_1_1,GDS,3cb20d4,0.00,0.00,0.026,0,0,539142,"rel11-shift, release 1.1: SIGNOFF PASS at the release bars, 33 checks, figures as eco-shift"
