@@ -282,6 +282,7 @@ endif
 ECO_DIR    := $(BUILD)/eco
 ECO_PATCH  := eco/valve_mask/valve_mask.patch
 ECO_SCRIPT := eco/valve_mask/eco.tcl
+ECO_COMMON := eco/eco_common.tcl
 ECO_SYN    := $(ECO_DIR)/syn
 ECO_FLOW   := $(ECO_DIR)/flow
 ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json
@@ -314,8 +315,8 @@ $(ECO_SYN)/$(TOP).v: $(ECO_SYN)/inputs.stamp
 # that its GDS is written from, and writes the database of release 1.1
 # under the same stage name, so that the finish and GDS steps serve both.
 $(ECO_FLOW)/eco.stamp: $(FLOW_DIR)/6_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/scan_chains.txt $(ECO_SCRIPT) flow/scan_common.tcl \
-	    $(SDC_FILES) $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/scan_chains.txt $(ECO_SCRIPT) $(ECO_COMMON) \
+	    flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(ECO_FLOW)/6_eco.odb: $(ECO_FLOW)/eco.stamp
 	$(call run_eco,$(ECO_SCRIPT),$(FLOW_DIR),$(ECO_FLOW))
