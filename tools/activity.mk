@@ -2,15 +2,15 @@
 # activity.mk  simulations behind the activity figures
 # -----------------------------------------------------------------------------
 
-# $(call run_activity_bench,TEST,NETLIST,DIR[,VCD])  testbench run TEST on
-# NETLIST with the probe of DIR/probe.sv, toggles of each clk cycle into
+# $(call run_activity_bench,TEST,NETLIST,DIR[,VCD])  testbench run TEST of
+# ACTIVITY_TB on NETLIST with the probe of DIR/probe.sv, toggles of each clk cycle into
 # DIR/TEST_cycles.txt, cell models in DIR/TEST
 define run_activity_bench
 	$(call copy_cell_models,$(3)/$(1))
 	@echo "activity of $(2) in testbench run $(1)"
 	@start=$$(date +%s); \
 	$(SIM) sim --threads 4 -nospecify +define+FUNCTIONAL --top activity_probe --seed $(SEED) \
-	    $(call sim_models,$(3)/$(1)) $(2) tb/hre_tb.sv $(3)/probe.sv \
+	    $(call sim_models,$(3)/$(1)) $(2) $(ACTIVITY_TB) $(3)/probe.sv \
 	    +test=$(1) +cycles=$(3)/$(1)_cycles.txt $(if $(4),+vcd=$(4)) > $(3)/$(1).log 2>&1 \
 	    || { grep -E "ERROR|FAIL|Error|error" $(3)/$(1).log | head -20; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"

@@ -204,6 +204,15 @@ define run_latency
 	@grep -E "^(phase|FIGURE|BENCH)" $(2)/latency.log
 endef
 
+# $(call run_bench_sim,TEST,SOURCES,TB,DIR)  one testbench run on SOURCES into
+# DIR/TEST.log; the exit status is printed, not passed on
+define run_bench_sim
+	$(call copy_cell_models,$(4))
+	@$(SIM) sim --threads 4 -nospecify +define+FUNCTIONAL --top hre_tb --seed $(SEED) \
+	    $(2) $(call sim_models,$(4)) $(3) +test=$(1) > $(4)/$(1).log 2>&1; \
+	echo "$(1): exit $$?, $$(grep -c '^ERROR' $(4)/$(1).log) errors"
+endef
+
 # $(call run_xcheck,SOURCES,DIR)  four-state reset simulation of RTL or a netlist
 define run_xcheck
 	$(call copy_cell_models,$(2))
