@@ -198,3 +198,97 @@ finding was critical. The findings are listed below.
 |      | tie cells, and may remove 1.0 cells that |          |                                                      |                                      |
 |      | the frozen check then reports.           |          |                                                      |                                      |
 +------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+
+4. Review of the release 1.2 change
+===================================
+
+The plan of release 1.2 (specification, section 17) was reviewed once before
+the change was made, by a reviewer who had the requirements, the plan and the
+documents, RTL, macro model and testbench of release 1.0. The diagnosis of the
+slow idle fill, the macro's held output in a write cycle, the chain arithmetic
+and the one-bit identity edit were worked through and held. The slack of the
+table address and enable paths was not known then, so the ECO script reports
+it before and after the edit (specification, section 17.2). The findings are
+listed below.
+
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                              | Covered by                           |
++======+==========================================+==========+======================================================+======================================+
+| F1   | A first plan counted a final word-0 read | critical | WRITE_PENDING falls when the last word commits, as   | bist run: a second fill refused at P |
+|      | inside the fill. A fill that ends in     |          | before. The word-0 read after a commit to word 0     | + 2,048 and accepted at P + 2,049;   |
+|      | mid-line either reads word 0 while a     |          | waits for a cycle outside a line with no write       | shift run: fills while lines stream, |
+|      | pair is held, so that sample (p, 2j+1)   |          | waiting, and is no part of the post.                 | every sample from the model          |
+|      | takes pixel 0's band-1 entry, or, gated  |          |                                                      |                                      |
+|      | like the prefetch, stays pending until   |          |                                                      |                                      |
+|      | the line ends, about 5,400 cycles past   |          |                                                      |                                      |
+|      | the bound.                               |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F2   | RX_RESET resets only the receiver.       | major    | Correction closes its open line while RX_RESET is 1  | resets run: line stopped after pixel |
+|      | Correction keeps its line open, never    |          | and reads word 0 ahead of any write. The fault was   | 63, next line's pixel 0 checked;     |
+|      | sees the end event and never reads word  |          | first confirmed on release 1.1 and is listed for     | fails on release 1.1 (make           |
+|      | 0, so the next line's pixel 0, bands 0   |          | releases 1.0 and 1.1 in the README.                  | r12-bench-test)                      |
+|      | and 1, are corrected with the stopped    |          |                                                      |                                      |
+|      | line's last held entry.                  |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F3   | Posts to correction are held during      | major    | Write requests are qualified by a flop of correction | resets run (a line streaming) and    |
+|      | PIPE_RESET only because the reset's      |          | that is 0 during its reset and in the cycle after    | bist run (no lines): the post stays  |
+|      | word-0 reads beat writes in cycles       |          | it. Release 1.1 already commits during PIPE_RESET    | pending; the first fails on release  |
+|      | without samples. Once writes beat the    |          | where a line streams.                                | 1.1 (make r12-bench-test)            |
+|      | idle read, a post commits during         |          |                                                      |                                      |
+|      | PIPE_RESET.                              |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F4   | At a line end the last pair's read wraps | minor    | The specification derives the bound from the read    | shift run: a fill across a line end, |
+|      | to word 0 and the end event reads it     |          | pattern (section 4.1): the last word commits at most | refused at 2,732 and accepted at     |
+|      | again, so a fill across it needs 2,732   |          | 2,732 cycles after the post, and a new post is       | 2,733 after the post                 |
+|      | cycles, one more than the stated 2,731.  |          | accepted from 2,733 (interface specification,        |                                      |
+|      |                                          |          | section 5.5).                                        |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F5   | The bench sees only pins, the SPI write  | major    | Counts start at the cycle in which the post is taken | the twelve runs, each within its     |
+|      | crosses asynchronously and a read frame  |          | and are checked by a second post refused one cycle   | budget (specification, section 17.4) |
+|      | spans about 480 cycles, so an exact      |          | early and accepted on time. The interface            |                                      |
+|      | count cannot be read off WRITE_PENDING.  |          | specification gives the exact cycle of a taken write |                                      |
+|      | Cycles 2 and 6 after a first sample are  |          | and of a line's sample 0. Read positions are left    |                                      |
+|      | reads, the model applied a mid-line fill |          | out and named (specification, section 4.3), the      |                                      |
+|      | at the line's end, and 68 position cases |          | model times commits cycle by cycle, and each run's   |                                      |
+|      | did not fit the runs' budgets.           |          | cycle budget was worked out first (section 17.4).    |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+
+The testbench of release 1.2 then found a fault outside the plan (F6), and
+its fix, a count of waiting line ends in the scorer, was reviewed once more
+by a reviewer who had the specification and the RTL of releases 1.1 and 1.2.
+That review worked order, counting, reset and the object merge FIFO through
+a bench of projection, scorer and object merge, and found F7 to F9. The
+specification describes the result in section 7.4 and section 17.1.
+
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                              | Covered by                           |
++======+==========================================+==========+======================================================+======================================+
+| F6   | A one-sample line that ends within the   | major    | The scorer counts further waiting line ends in       | scenes run: a one-sample line after  |
+|      | scorer's latency (about 51 cycles) after |          | last_extra (4 bits, at most 13 can wait) and sends   | a full line; fails on release 1.1    |
+|      | a full line's end: the scorer keeps one  |          | them one a cycle once its pipeline is empty.         | (make r12-bench-test)                |
+|      | waiting line end as a flag, so the two   |          |                                                      |                                      |
+|      | ends merge, object merge misses one and  |          |                                                      |                                      |
+|      | the full line's objects close a line     |          |                                                      |                                      |
+|      | late (OBJECT_COUNT 0x108 for 0x10a). A   |          |                                                      |                                      |
+|      | fault of releases 1.0 and 1.1.           |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F7   | With the count, a full line with 32 runs | major    | A third line end in a row with no label between them | bist run: a full line with 32 runs,  |
+|      | and 18 or more one-sample lines send up  |          | is dropped (quiet_ends, 2 bits), since the first two | 24 one-sample lines and two full     |
+|      | to 13 line ends in a burst, about 50     |          | close every object and the third changes nothing.    | lines; fails on the count without    |
+|      | cycles earlier than uniform spacing, and |          |                                                      | the drop                             |
+|      | the 16-entry label FIFO of object merge  |          |                                                      |                                      |
+|      | overflows (a line end lost at the 21st   |          |                                                      |                                      |
+|      | entry). Release 1.1 first overflows at   |          |                                                      |                                      |
+|      | 70 to 80 short lines.                    |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F8   | Object merge takes 5 cycles for an empty | major    | The drop of F7 removes it: with it, no overflow was  | bist run as for F7; the review's     |
+|      | line end and line ends can come every 4, |          | seen with 200 one-sample lines in the review's       | bench of 200 one-sample lines was    |
+|      | so 80 one-sample lines overflow its FIFO |          | bench.                                               | not made part of the project         |
+|      | on release 1.1 as well. The statement    |          |                                                      |                                      |
+|      | that the FIFO never overflows at full    |          |                                                      |                                      |
+|      | rate holds for full lines only.          |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| F9   | The six scorer flops join group 3 (922   | minor    | Counted on the ECO layout: 3,693 scan flops, chains  | make r12-check-layout                |
+|      | to 928 flops), whose chains the          |          | of 306 to 310 flops within 304.67 to 310.83          |                                      |
+|      | arithmetic was not counted for.          |          | (specification, section 11.1).                       |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+

@@ -96,7 +96,10 @@ read         17 to 48        ignored                       register value [31:0]
 ===========  ==============  ============================  ==============================
 
 A write takes effect in the core within 10 core cycles after the 40th rising
-edge. Edges after the 40th are ignored, and a frame with fewer than 40 edges
+edge. Exactly, the write is taken in the core cycle that begins with the third
+rising ``clk`` edge after the 40th rising edge, where the two edges are at
+least 1 ns apart, and the register takes its value at the end of that cycle.
+Edges after the 40th are ignored, and a frame with fewer than 40 edges
 writes nothing. A read captures the register's value within 10 core cycles
 after the 8th rising edge. Bit 31 is launched on the falling edge after the
 16th rising edge, so the host samples it on the 17th. MISO is 0 outside read
@@ -189,7 +192,7 @@ which the write is taken (section 2.1). The register map is listed below.
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | Address | Name             | Access    | Reset      | Content                                                      |
 +=========+==================+===========+============+==============================================================+
-| 0x00    | ID               | RO        | 0x48524532 | chip identity ("HRE2")                                       |
+| 0x00    | ID               | RO        | 0x48524533 | chip identity ("HRE3")                                       |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | 0x01    | CONTROL          | RW        | 0          | enables, recipe and soft resets (table below)                |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
@@ -232,10 +235,15 @@ which the write is taken (section 2.1). The register map is listed below.
 |         |                  |           |            | 0                                                            |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 
-This is release 1.1 of the chip. Release 1.0 differs only in two addresses:
-its ID reads 0x48524531 ("HRE1"), and it has no VALVE_MASK, so address 0x11
-is unmapped there, reads 0 and ignores writes. Apart from these, release 1.1
-behaves exactly as release 1.0 from reset until the host writes VALVE_MASK.
+This is release 1.2 of the chip. Release 1.1 reads ID 0x48524532 ("HRE2") and
+differs in the timing of correction table commits: an idle fill takes about
+4,096 cycles there, a post can commit while PIPE_RESET holds correction when
+lines stream, and the first pair of the line after a line stopped by RX_RESET
+is corrected with a held word of the stopped line (section 5.5 and the
+specification, section 17). Release 1.0 also reads ID 0x48524531 ("HRE1") and
+has no VALVE_MASK, so address 0x11 is unmapped there, reads 0 and ignores
+writes. Apart from these, each release behaves exactly as the one before it
+from reset until the host writes VALVE_MASK or the correction table.
 
 The CONTROL fields are listed below.
 
@@ -322,7 +330,10 @@ posted. A post is also refused when TABLE_ADDR.TABLE is 3 or when BIST_BUSY is
 1, and TABLE_DATA_HI then still takes the written value, so a fill pattern can
 be set up without a table write. Every refused write sets STATUS.WRITE_REFUSED
 and posts nothing. A post waits, pending, while its owning unit is held by
-PIPE_RESET. An ``rst_n`` reset while a write is pending clears the post, and
+PIPE_RESET, whatever the camera does meanwhile. A correction post commits no
+earlier than the second cycle after the cycle in which the CONTROL write that
+clears PIPE_RESET is taken, and nothing commits to correction from the cycle
+after the one in which the write that sets it is taken. An ``rst_n`` reset while a write is pending clears the post, and
 whether the word was written is free.
 
 Each table commits in the cycles listed below.
@@ -383,10 +394,31 @@ in the specification, section 6.
 --------
 
 A write of 1 to FILL bit 0 posts a fill, which is refused while WRITE_PENDING
-or BIST_BUSY is 1. It writes {HI, LO} to all 2,048 correction words and holds
-WRITE_PENDING at 1 until the last one is written. This takes 2,048 core cycles
-when correction is idle and up to 2,731 while lines stream, when each word
-commits like a single write. TABLE_ADDR is not changed.
+or BIST_BUSY is 1. It writes {HI, LO} to all 2,048 correction words, word 0
+first, and holds WRITE_PENDING at 1 until the last one is written. TABLE_ADDR
+is not changed. Each word commits like a single write, in the first cycle in
+which correction does not read (specification, section 4).
+
+The fill time is counted from the core cycle P in which the FILL write is
+taken (section 2.1) to the first cycle in which WRITE_PENDING is 0, which is
+the first cycle in which a new post is accepted. Its values are listed below.
+
+==============================  ===============  ================================================
+Correction                      Fill time        Word k commits in
+==============================  ===============  ================================================
+idle                            2,049 exactly    cycle P + 1 + k, so the last word in P + 2,048
+lines streaming at full rate    2,733 at most    the free cycles from P + 1, 2,732 at most after P
+==============================  ===============  ================================================
+
+Correction is idle when no line is open, no sample arrives, PIPE_RESET is 0
+and the word-0 read after a reset has been made. A post in cycle P + 2,048 of
+an idle fill is therefore refused, and one in
+cycle P + 2,049 is accepted. While lines stream, correction reads one cycle in
+four, so 2,048 free cycles span at most 2,731 cycles within a line. A line end
+adds one read (the end event's word-0 read after the wrapped read of the last
+pair), so a fill across it needs one cycle more. A fill takes longer only
+where correction is held by PIPE_RESET, during which no word commits, or where
+lines arrive with the FIFO's cadence broken.
 
 6. Memory BIST
 ==============
@@ -422,6 +454,14 @@ sample per edge, in pixel-major order (bands 0 to 31 of pixel 0, then of pixel
 (the blanking). At one edge of blanking the chip takes 12,204 lines/s, and it
 works at any longer blanking. A line with more or fewer samples sets
 STATUS.LINE_ERROR and is handled as given in the specification, section 3.
+
+The receiver issues the samples of a line to correction one every two core
+cycles. Sample 0 is issued in the core cycle that begins with the third rising
+``clk`` edge after the ``cam_clk`` edge that writes the line's third sample
+into the FIFO, which is the fourth rising ``cam_clk`` edge at which
+``cam_lval`` is high, where the two edges are at least 1 ns apart. It is
+issued later only where the previous line's end event is less than two cycles
+ahead. The end event follows the last sample by two cycles.
 
 The camera port accepts no sample while ``rst_n`` is low or CONTROL.RX_RESET is
 set. After either ends, the first line accepted is the first one whose
@@ -521,9 +561,11 @@ address or resource is listed below.
 Requests                               Outcome
 =====================================  ================================================================
 correction write and correction read   Committed in the first free cycle. A sample whose word was read
-                                       before the commit uses the old entry.
+                                       before the commit uses the old entry, as given in the
+                                       specification, section 4.3.
 fill and correction reads              Each word as a single write. A line in progress may use old and
-                                       new words, word by word.
+                                       new words, word by word, and pixel 0 of a line that starts
+                                       during a fill uses the old word 0.
 weight write and projection            Committed only between lines. A write posted in a line lands
                                        after that line.
 coefficient write and scorer           Committed in a free scorer cycle. For each term a pixel uses the

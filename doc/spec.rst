@@ -152,17 +152,98 @@ defect      12 bits unsigned          if the entry's defect bit is set, c = outp
 The substituted value is itself the output of its band, so two defects in a row
 repeat the last good value.
 
-One 64-bit table word serves a band pair (2j, 2j+1) of one pixel. Correction
-reads it from its band counter so that it reaches the pin register 2 to 4 core
-cycles before the first sample of the pair enters the subtractor, and holds it
-in a word register for both samples. No sample is corrected with another
-pixel's or band's entry. Subtraction and gain take two cycles from that
-register, and a third cycle holds the output.
+One 64-bit table word serves a band pair (2j, 2j+1) of one pixel. No sample is
+corrected with another pixel's or band's entry. Subtraction and gain take two
+cycles from the pin register of the table macro, and a third cycle holds the
+output.
 
-Correction reads one word every four cycles during a line. A posted host write
-to the table, and each word of a fill, is committed in the first cycle in which
-correction does not read. A sample whose word was read before the commit uses
-the old entry, and every later one the new entry.
+4.1 Table reads
+---------------
+
+The table port of ``u_ct0`` and ``u_ct1`` is shared by correction's reads and
+the host's writes. A word read in cycle t is in the wrapper's pin register from
+cycle t + 2 until the next read of that macro replaces it, and a sample takes
+its entry from the pin register in the cycle in which correction takes the
+sample. A write has its read enable low, so the macro keeps its output, and
+the wrapper loads the pin register only in the cycle after a read. A write
+therefore never changes the word in the pin register.
+
+Let s be the cycle in which correction takes sample 0 of a line. Sample n is
+taken in cycle s + 2n, and the end event of a full line comes in cycle s +
+8,192. The reads of one line are listed below.
+
+=======================  ====================  ===============================================
+Cycle                    Word read             Serves
+=======================  ====================  ===============================================
+s + 4j + 2, j = 0..2046  word j + 1            band pair (2k, 2k+1) of the next pair, from the
+                                               odd sample (2j+1) of the current pair
+s + 8,190                word 0 (wraps)        none, the line's last odd sample
+s + 8,192 (end event)    word 0                pair (0, 1) of pixel 0 of the next line
+=======================  ====================  ===============================================
+
+Word j + 1 is in the pin register from cycle s + 4j + 4, the cycle of the next
+even sample, and serves both samples of that pair. A short line has the same
+reads for the samples that it holds, and its end event comes two cycles after
+its last sample. Pixels 0 to 63 use
+``u_ct0`` and 64 to 127 use ``u_ct1``, so word 1,024 is read at cycle s +
+4,094 into ``u_ct1``. Outside these cycles correction reads only word 0, in the
+cases of section 4.2. At full rate the next line's sample 0 comes in cycle s +
+8,194, so the pin register holds word 0 from the end event on.
+
+4.2 Word 0
+----------
+
+Pair (0, 1) of pixel 0 has no sample ahead of it in its line, so word 0 must
+already be in the pin register of ``u_ct0`` when a line starts. The end event
+reads it. Two further reads keep it right:
+
+* After a reset of correction (``rst_n`` or PIPE_RESET), and when the receiver
+  is reset while correction has a line open, the pin register does not hold
+  word 0. Correction closes the open line and reads word 0 in the first cycle
+  outside a line without a sample, ahead of any write. During PIPE_RESET this
+  read repeats in every cycle without a sample.
+* After a write to word 0 the word in the pin register is stale. Correction
+  reads word 0 again in the first cycle outside a line with no sample and no
+  write waiting. Inside a line the end event's read serves.
+
+A write to word 0 therefore reaches a line's pixel 0 only if word 0 is read
+again between the commit and the sample. A line that starts while that read
+waits behind a fill uses the old entry for pixel 0, bands 0 and 1, and the new
+one from its next line on.
+
+4.3 Commits
+-----------
+
+A posted host write to the table, and each word of a fill, is committed in the
+first cycle in which correction does not read and is out of reset. The rule
+for old and new entries follows from section 4.1. A sample uses the new entry
+exactly when its word was read after the commit, that is, when the last read
+of that macro up to two cycles before the sample is later than the commit
+cycle. Between the two samples of a pair the pin register changes only where a
+word-0 read of section 4.2 falls between them, so pixel 0's bands 0 and 1 of
+a line that starts two cycles after that read may use the old and the new
+entry.
+
+Around the start of a line the cycles in which nothing commits are s + 2 and s
++ 6 (pair reads), s - 8, s - 4 and s - 2 where the previous line runs at full
+rate (its read of word 2,047, its wrapped read and its end event), and the
+cycle of a word-0 read of section 4.2. A commit in every other cycle from s
+- 8 to s + 8 has the outcome listed below, for a single write or a fill word,
+with no other write waiting.
+
+====================  =======================  ==============================================
+Commit cycle c        Word 0                   Word 1 (read at s + 2) and word 2 (s + 6)
+====================  =======================  ==============================================
+c <= s - 3            new for both samples     new
+c = s - 2             band 0 old, band 1 new   new
+c = s - 1 to s + 8    old for both samples     word 1 new if c < s + 2, word 2 new if c < s + 6,
+                                               else old
+====================  =======================  ==============================================
+
+Where a word-0 read of section 4.2 cannot take cycle c + 1 (a sample, a line in
+progress, or a waiting write), it comes later and the first row applies only
+from a commit three cycles ahead of that read. An end event in cycle s - 2
+re-reads word 0, so there a commit up to s - 3 is new for both samples.
 
 5. Projection
 =============
@@ -234,8 +315,8 @@ another recipe and switching CONTROL.RECIPE.
 Object merge takes the label stream through an input FIFO of 16 entries, one
 for each label or line end event, and works at its own pace. It completes each
 line, line end included, before the next line's labels fill that FIFO, so the
-FIFO never overflows at full rate. A run is a
-maximal interval [s, e] of pixels with one non-zero label in a line. Only the
+FIFO never overflows at full rate. Bursts of short lines are kept from it as
+section 7.4 gives. A run is a maximal interval [s, e] of pixels with one non-zero label in a line. Only the
 first 32 runs of a line are kept, and further runs set STATUS.RUN_OVERFLOW and
 are ignored. Runs are stored in ``u_runs``, bank = line parity, word = run
 index, with {obj[7:0], class[2:0], e[6:0], s[6:0]} in the low bits. After any
@@ -312,6 +393,17 @@ label taken since the last line end) ends the open line first. The pixels that
 were not delivered count as background, the three line end steps run as for
 ``lb_last``, and the label then starts the new line as pixel 0. This ends a
 line that lost its end event, such as a line stopped by RX_RESET.
+
+Every line end reaches object merge, in order with the labels, including
+those of short lines that hold no complete pixel. The scorer sends a line end
+once its pipeline is empty and can keep 16 waiting (one flag and the count
+``last_extra``), which covers the fastest line ends that the camera port
+allows (one every 4 cycles, at most 13 within the scorer's latency). Where a
+line end would be the third in a row with no label between them, that is,
+after two lines that sent no label at all (lines without a complete pixel),
+the scorer drops it, because the first two have already closed every object
+and the third changes nothing. A label of class 0 counts as a label. This keeps the label FIFO (16 entries) from filling
+with empty line ends, which object merge takes at 5 cycles each.
 
 8. Encoder, slots and valves
 ============================
@@ -491,12 +583,16 @@ A reset of one domain alone does the following:
   camera words without a flag until the camera side leaves reset and has seen
   ``cam_lval`` low. A line that was being issued stops without its end event
   and ends as a short line when the next line starts (section 3). LINE_COUNT
-  does not count it and no flag is set.
+  does not count it and no flag is set. Correction closes the stopped line at
+  once and reads word 0 of the table again (section 4.2), so that the next
+  line's pixel 0 is corrected with its own entry.
 * PIPE_RESET drops every pixel, label, open object and queued reject. The
   receiver keeps running, and its words are discarded until the units leave
   reset and see a first sample. After PIPE_RESET falls the timeline is cleared
   (INIT_BUSY), so valve firings that were scheduled are lost. The encoder, slot
-  counter, registers and counters are not affected.
+  counter, registers and counters are not affected. A table post waits while
+  its owning unit is held, also while the receiver keeps issuing samples, and
+  commits after the reset ends (interface specification, section 5.1).
 * ``spi_cs_n`` high ends a frame and clears the SPI bit counter. The core side
   and the registers are not affected.
 
@@ -605,23 +701,26 @@ whose clocks they take in test. Any RTL change that moves flops must be
 followed by a new count (``make scan-groups``), because the chain tolerance is
 only about three flops.
 
-=====  ====================================================================================================  =====  =====
-Group  Registers                                                                                             1.0    1.1
-=====  ====================================================================================================  =====  =====
-0      receiver (both sides), correction, u_ct0, u_ct1, projection control, lanes 0 and 1, u_weights,          915    921
+=====  ====================================================================================================  =====  =====  =====
+Group  Registers                                                                                             1.0    1.1    1.2
+=====  ====================================================================================================  =====  =====  =====
+0      receiver (both sides), correction, u_ct0, u_ct1, projection control, lanes 0 and 1, u_weights,          915    921    923
        VALVE_MASK bits 0 to 5
-1      object merge, class 0 MAC, VALVE_MASK bits 6 to 13                                                      913    921
-2      projection lane 2, class 1 to 3 MACs, u_ot0, u_ot1, u_runs, valve scheduler, encoder, u_timeline,       919    921
+1      object merge, class 0 MAC, VALVE_MASK bits 6 to 13                                                      913    921    921
+2      projection lane 2, class 1 to 3 MACs, u_ot0, u_ot1, u_runs, valve scheduler, encoder, u_timeline,       919    921    921
        VALVE_MASK bits 14 and 15
-3      projection lane 3, class 4 MAC, scorer pair multiplier and sequencer, u_coeffs, registers, SPI, BIST    922    922
-=====  ====================================================================================================  =====  =====
+3      projection lane 3, class 4 MAC, scorer pair multiplier and sequencer, u_coeffs, registers, SPI, BIST    922    922    928
+=====  ====================================================================================================  =====  =====  =====
 
 The 1.0 counts are those of the synthesis of this assignment (3,669 scan flops,
 mean chain 305.75, tolerance 302.69 to 308.81). Release 1.1 adds the 16
 VALVE_MASK flops (3,685 scan flops, mean chain 307.08, tolerance 304.01 to
 310.15). The 1.0 chains hold 304 to 308 flops, so group 1, whose chains 4 and
 5 hold 304, must take at least one new flop in each. The split of 6, 8 and 2
-brings every group to 921 or 922.
+brings every group to 921 or 922. Release 1.2 adds the two correction flops
+``running`` and ``word0_stale`` to group 0 and the six scorer flops
+``last_extra`` and ``quiet_ends`` to group 3 (3,693 scan flops, mean chain
+307.75, tolerance 304.67 to 310.83), and its chains hold 306 to 310 flops.
 
 11.2 Shift and capture sequencing
 ---------------------------------
@@ -1222,3 +1321,184 @@ outline, ports and the clock tree must be unchanged, apart from the mask flops
 as new sinks and the new leaf buffers. No cell of release 1.0 may move. The own
 checks of section 15 run on the patched RTL and testbenches or on the ECO
 netlist and layout.
+
+17. Release 1.2
+===============
+
+17.1 Change
+-----------
+
+Release 1.2 fills the correction table at the rate of the interface
+specification, section 5.5, and reads ID 0x48524533. In releases 1.0 and 1.1
+correction armed its word-0 read after every committed write, and while idle
+that read took the next cycle ahead of the next fill word. An idle fill
+therefore committed one word every two cycles and held WRITE_PENDING for
+about 4,096 cycles, longer than a fill while lines stream. Release 1.2 reads
+word 0 again only where the held word may be wrong (section 4.2), so that the
+words of an idle fill commit in consecutive cycles.
+
+Three faults of releases 1.0 and 1.1 are mended with it, two of the table
+port and one of the scorer. A post to correction could
+commit during PIPE_RESET in a cycle with a sample, because only the reset's
+word-0 reads held it back, and the line after one stopped by RX_RESET was
+corrected, for pixel 0, with the word of the stopped line that the pin
+register still held. Correction now qualifies its write requests with a flop
+that is 0 during its own reset and in the cycle after it, and closes its open
+line while CONTROL.RX_RESET is 1. The testbench of release 1.2 also found that
+a short line which ends within the scorer's latency (about 51 cycles) after
+the previous line's end lost its end event, because the scorer kept one
+waiting line end as a flag, so object merge closed objects one line late
+(section 3 says that a short line ends normally). The scorer now counts
+further waiting line ends in ``last_extra`` (4 bits) and sends them one a
+cycle once its pipeline is empty. Line ends reach it at most once every 4
+cycles, so at most 13 can wait. The runs that show the three faults on release
+1.1 are named in the README.
+
+The RTL, testbenches, model and scripts of releases 1.0 and 1.1 are
+unchanged. The change is a second patch that is applied to a copy after the
+valve mask patch, with its own test cases generated in that copy. In the RTL
+it touches only ``correction``, its port list in ``hre_core`` (the new input
+``rx_stop`` from CONTROL.RX_RESET), the line ends of ``class_scorer`` and the
+identity in ``hre_pkg``.
+
+17.2 ECO on the routed database
+-------------------------------
+
+Release 1.2 is made by a script on the routed database of release 1.1, under
+the rules of section 16.2. Both ECO scripts read their common steps from one
+file (opening the database, the record of the base release, the choice of
+clock leaf, chain link, reset and scan enable for a new flop, legalization,
+repair, incremental routing, fill and the final checks), and release 1.1 is
+rebuilt from it with the same DEF, byte for byte.
+
+The edit works on the nets of release 1.1, each found from the registers
+around it:
+
+* The two new flops of ``correction``, ``running`` and ``word0_stale``, are
+  scan flops of group 0 beside ``prefetch_pending``, on its reset and on a
+  group 0 leaf with room.
+* ``running`` gates the posted word's valid where it enters the write request
+  gate, so that the write, the macro enables and the commit to the register
+  file all follow it.
+* The gate of the pending word-0 read takes prefetch_pending or (word0_stale
+  and no write request) in place of prefetch_pending.
+* word0_stale is set by a commit to address 0 of ``u_ct0``, decoded from the
+  macro's address pins and the write side's bit 10, and cleared by a read
+  start.
+* prefetch_pending keeps the gates of release 1.1 and takes a new next state:
+  set by RX_RESET with a line open, else kept unless a read starts.
+* The line end term of ``in_line`` takes RX_RESET as well.
+* The four ``last_extra`` and two ``quiet_ends`` flops of the scorer are scan
+  flops of the scorer's group near ``last_pending``. That flag keeps its gates
+  and is held while an emission finds a count, and the counter steps up on a
+  line end with the flag set and down on an emission with a count. The
+  emission, the input of ``lb_last`` in release 1.1, reaches ``lb_last``
+  only while ``quiet_ends`` is not 2, and ``quiet_ends`` counts the line ends
+  sent since the last label.
+* Bit 0 of the read holding register takes the address-0 term again.
+
+No cell of release 1.1 is removed, moved or re-used. Every base cell is locked
+during repair as well as during legalization, because repair otherwise moves
+placed neighbours aside for its buffers (two cells moved by about 1 um in the
+first run of the script).
+
+17.3 Cell estimate
+------------------
+
+The estimate below was counted from the 1.1 netlist before the ECO ran, the
+scorer's parts before each was added to the script. It sets the goal of
+at most 1.5 times the estimate for the cells that the ECO adds.
+
+=========================================  =====  =======================================================
+Cells                                      Count  Use
+=========================================  =====  =======================================================
+new flops (``sg13g2_sdfrbpq_1``)           2      running and word0_stale
+tie cell                                   1      D of running
+write request                              2      valid AND running, request for the stale read
+pending read                               2      stale read waiting for no write request
+commit to word 0                           6      address bit 10 of the write side, zero decode, write
+word0_stale next state                     2      set by the commit, cleared by a read start
+prefetch_pending next state                3      set by a stopped line, kept without a read start
+line end                                   1      rx_last or RX_RESET into in_line
+identity                                   1      bit 0 takes the address-0 term
+buffers of repair and clock                12     the RX_RESET net across the core, hold and fanout
+scorer counter flops                       4      ``last_extra``
+scorer counter logic                       15     count, flag held, up, down, step, toggles
+scorer quiet count flops                   2      ``quiet_ends``
+scorer quiet count logic                   7      not two, line end sent, two toggles, clear on a label
+buffers of repair in the scorer            6      hold and fanout of the new nets
+total                                      66     goal: at most 99 cells added
+=========================================  =====  =======================================================
+
+17.4 Tests of the change
+------------------------
+
+The testbench of release 1.2 keeps every check of release 1.1 within its
+twelve runs. The model times every correction read and commit cycle by cycle
+(sections 4.1 to 4.3), so that a fill or write posted in mid-line is checked
+sample by sample, and a mid-line fill without a planned window stops the case
+generator. Timed windows place a line's sample 0 and the take cycle of an SPI
+write or read on exact core cycles, by giving the fourth camera edge and the
+40th (or 8th) SPI edge the same phase to ``clk`` as planned. The bench fails
+where a line or a frame misses its planned cycle.
+
+The cycle budget of each run was worked out before the cases were written,
+from the runs of release 1.1 and the 200,000-cycle limit. Each idle fill of
+release 1.2 is about 2,450 cycles shorter, which pays for the additions to the
+full runs, and the large case sets went to the runs with room. The runs and
+their new cases are listed below.
+
+===========  ===========  ===========  ===================================================================
+Run          1.1 cycles   1.2 cycles   Added checks
+===========  ===========  ===========  ===================================================================
+workload     194,105      191,655      none
+shift        9,987        160,696      16 fills whose word 0 commits at s - 9 to s + 8 (not s + 2, s + 6),
+                                       words 1 and 2 just after, and three fills over two full-rate lines:
+                                       every sample from the model, a second fill refused one cycle before
+                                       the fill time (2,732 inside pixel 127, 2,733 across a line end) and
+                                       accepted at 2,733 across the line end
+spi          172,424      169,974      ID 0x48524533
+resets       190,231      188,599      a line stopped by RX_RESET after pixel 63, with word 1,023 set to
+                                       defects, and the next line's object at pixels 0 and 1; a post
+                                       during PIPE_RESET with a line streaming, pending until the reset
+                                       ends; the 20- and 30-edge cut frames as cut writes to THRESHOLD
+bist         125,594      139,069      idle fill: a second FILL refused at P + 2,048 and accepted at
+                                       P + 2,049; a post during PIPE_RESET without lines, pending for
+                                       3,000 cycles and committed after the reset
+correction   187,568      185,118      none
+recipe       182,965      180,515      none
+objects      195,043      192,593      none
+encoder      67,861       67,861       none
+valve_phase  191,247      188,797      none
+scenes       164,275      171,489      a one-sample line after a full line at one edge of blanking, whose
+                                       end closes the full line's objects
+capture      1,171        114,915      single writes to word 0 and word 2 committing at each cycle from
+                                       s - 8 to s + 8 but s + 2 and s + 6 (30 cases), and four after a
+                                       full-rate line (word 0 at s - 6, s - 3 and s - 1, word 2 at s + 5)
+===========  ===========  ===========  ===================================================================
+
+Each position case has pixel 0 inside the score window only with the entries
+that section 4.3 gives, and the case generator stops where another outcome
+(old or new per word, word 0 band by band) would give the same valves. The
+latency and four-state benches expect the identity 0x48524533. A fault in the
+sign-off configuration puts back the word-0 read after every write, and the
+bench must fail on it.
+
+The following are known weaknesses of these tests. The fills while lines
+stream are seen through 8 probe pixels per fill (bands 0 to 5), since the
+other samples are 0 and do not depend on the entry. The single-write cases use
+word 2, and word 1 is covered by the fill cases only. The stop of the line by
+RX_RESET follows pixel 63 by the order of the script, not on a planned cycle.
+The post during PIPE_RESET rewrites a word with its own value, so the bench
+sees WRITE_PENDING and TABLE_ADDR but not the data or the exact commit cycle.
+The idle fill count is checked at one phase of ``clk`` to the SPI clock.
+
+17.5 Sign-off of the ECO
+------------------------
+
+Release 1.2 has its own sign-off configuration with the same limits and both
+power cases, on the copy with both patches. A frozen table compares the ECO
+layout with the routed layout of release 1.1 (placement, pins, pin order,
+outline, ports and clock tree), with the eight new flops as the only new
+clock sinks and one new leaf buffer of group 3. No cell of release 1.1 may move. The own checks of section 15 run on
+the RTL and testbenches of that copy or on the ECO netlist and layout.
