@@ -406,9 +406,9 @@ r12: r12-copy r12-synth $(R12_FLOW)/$(TOP).gds $(R12_FLOW)/routed.png
 # fill count, the post during PIPE_RESET with a line streaming, the stopped
 # line and the short line after a full line must fail there, which shows
 # the faults that release 1.2 mends, and the encoder run measures the idle
-# fill time of release 1.1. The bist run also runs on release 1.1 with the
-# word-0 read armed by every cycle without a write in place of every write,
-# a mutant that survived the bench of release 1.1.
+# fill time of release 1.1. The encoder run also runs on release 1.1 with
+# the word-0 read armed by every cycle without a write in place of every
+# write, a mutant that survived the bench of release 1.1.
 R12_TEST_DIR := $(R12_DIR)/verify/bench_on_1.1
 R12_MUTANT   := $(R12_TEST_DIR)/mutant/correction.sv
 
@@ -422,16 +422,17 @@ r12-bench-test: $(R12_DIR)/design.json $(ECO_DIR)/design.json
 	$(call run_bench_sim,encoder,$(ECO_RTL),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR))
 	@grep -q "end else if (write) begin" $(ECO_DIR)/rtl/correction.sv
 	@sed 's/end else if (write) begin/end else if (!write) begin/' $(ECO_DIR)/rtl/correction.sv > $(R12_MUTANT)
-	$(call run_bench_sim,bist,$(subst $(ECO_DIR)/rtl/correction.sv,$(R12_MUTANT),$(ECO_RTL)),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR)/mutant)
+	$(call run_bench_sim,encoder,$(subst $(ECO_DIR)/rtl/correction.sv,$(R12_MUTANT),$(ECO_RTL)),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR)/mutant)
 	@grep -h "^ERROR" $(R12_TEST_DIR)/bist.log $(R12_TEST_DIR)/resets.log $(R12_TEST_DIR)/scenes.log \
-	    $(R12_TEST_DIR)/mutant/bist.log | grep -v "register 00 read 48524532"
-	@grep -h "^FIGURE fill_time_idle" $(R12_TEST_DIR)/encoder.log
+	    $(R12_TEST_DIR)/encoder.log $(R12_TEST_DIR)/mutant/encoder.log | grep -v "register 00 read 48524532"
+	@grep -h "^FIGURE fill_time_idle" $(R12_TEST_DIR)/encoder.log $(R12_TEST_DIR)/mutant/encoder.log
 	@grep -q "timed read at cycle [0-9]*: register 02 read 00000003" $(R12_TEST_DIR)/bist.log
 	@grep -q "register 02 read 00001000, expected 00000001" $(R12_TEST_DIR)/resets.log
 	@grep -q "register 0f read 00000003, expected 00000004" $(R12_TEST_DIR)/resets.log
 	@grep -q "register 10 read 00000108, expected 0000010a" $(R12_TEST_DIR)/scenes.log
-	@grep -q "timed read at cycle [0-9]*: register 02" $(R12_TEST_DIR)/mutant/bist.log
-	@echo "r12-bench-test: the fill count, PIPE_RESET post, stopped line and short line checks fail on release 1.1, and the fill count check on its mutant, as they must"
+	@grep -q "idle fill time 4096 cycles, the model gives 2049" $(R12_TEST_DIR)/encoder.log
+	@grep -q "idle fill time 2050 cycles, the model gives 2049" $(R12_TEST_DIR)/mutant/encoder.log
+	@echo "r12-bench-test: the fill count, PIPE_RESET post, stopped line, short line and fill time checks fail on release 1.1, and the fill time check on its mutant, as they must"
 
 # the README's picture, a reduced copy of the routed layout picture of
 # release 1.2

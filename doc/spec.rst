@@ -1462,13 +1462,18 @@ resets       190,231      188,599      a line stopped by RX_RESET after pixel 63
                                        defects, and the next line's object at pixels 0 and 1; a post
                                        during PIPE_RESET with a line streaming, pending until the reset
                                        ends; the 20- and 30-edge cut frames as cut writes to THRESHOLD
-bist         125,594      139,069      idle fill: a second FILL refused at P + 2,048 and accepted at
+bist         125,594      187,963      idle fill: a second FILL refused at P + 2,048 and accepted at
                                        P + 2,049; a post during PIPE_RESET without lines, pending for
-                                       3,000 cycles and committed after the reset
+                                       3,000 cycles and committed after the reset; a full line with 32
+                                       runs, 24 one-sample lines at one edge of blanking and two full
+                                       lines, nothing lost; a full line with 4 runs and 8 one-sample
+                                       lines, whose objects close at the second line end
 correction   187,568      185,118      none
 recipe       182,965      180,515      none
 objects      195,043      192,593      none
-encoder      67,861       67,861       none
+encoder      67,861       131,236      the idle fill time found by a binary search of a second FILL's
+                                       offset (1,024 to 8,192), printed as a figure and equal to the
+                                       model's 2,049
 valve_phase  191,247      188,797      none
 scenes       164,275      171,489      a one-sample line after a full line at one edge of blanking, whose
                                        end closes the full line's objects
