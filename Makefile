@@ -209,7 +209,7 @@ hold-area-test: $(FINAL_DEF)
 FILL_GDS        ?= $(FLOW_DIR)/$(TOP).gds
 FILL_TIMING_DIR ?= $(BUILD)/fill_timing
 
-.PHONY: fill-timing eco-fill-timing
+.PHONY: fill-timing eco-fill-timing r12-fill-timing
 
 fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
 	@test -f $(FILL_GDS) || { echo "no GDS $(FILL_GDS)"; exit 1; }
@@ -220,6 +220,11 @@ eco-fill-timing: private FLOW_DIR = $(ECO_FLOW)
 eco-fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
 	@test -f $(ECO_FLOW)/$(TOP).gds || { echo "no GDS $(ECO_FLOW)/$(TOP).gds"; exit 1; }
 	$(call run_fill_timing,$(ECO_FLOW)/$(TOP).gds,$(ECO_DIR)/fill_timing)
+
+r12-fill-timing: private FLOW_DIR = $(R12_FLOW)
+r12-fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
+	@test -f $(R12_FLOW)/$(TOP).gds || { echo "no GDS $(R12_FLOW)/$(TOP).gds"; exit 1; }
+	$(call run_fill_timing,$(R12_FLOW)/$(TOP).gds,$(R12_DIR)/fill_timing)
 
 # =============================================================================
 # Scan and layout checks

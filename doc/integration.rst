@@ -14,13 +14,16 @@ hre_chip Pad Ring table, and the order of every scan chain in the hre_chip Scan
 Chains table. Both are generated from the final layout. The ports, registers
 and frames are given in the interface specification.
 
-These notes describe release 1.1. The figures of power, drop and slack below
+These notes describe release 1.2. The figures of power, drop and slack below
 come from two whole sign-off runs on its final layout, built from commit
-f30b87e by one ``make signoff`` from a clean clone. Run ``eco-func`` is the
-functional power case and run ``eco-shift`` the scan shift power case. The two
-runs report identical slack, and the slack figures below name ``eco-func``.
-Release 1.0 differs only in the ID and in VALVE_MASK (section 3.4); its own
-figures stand in its run records.
+17afadb by one ``make signoff`` from a clean clone. Run ``hre_chip_r12-func``
+is the functional power case and run ``hre_chip_r12-shift`` the scan shift
+power case; the tables below shorten them to ``r12-func`` and ``r12-shift``.
+The two runs report identical slack, and the slack figures below name
+``r12-func``. Release 1.1 differs in the ID, the idle fill time of the
+correction table and three faults that release 1.2 mends (section 3.4), and
+release 1.0 also in VALVE_MASK; their own figures stand in their run
+records.
 
 2. Supplies
 ===========
@@ -48,9 +51,9 @@ typical corner, is listed below.
 ==========  ===========  ==========  =====================  ==========================
 Case        Run          Power (mW)  Pad cells' share (mW)  Activity
 ==========  ===========  ==========  =====================  ==========================
-functional  eco-func     39.55       0.04                   workload run, 1,472,375 to
-                                                            1,554,315 ns
-scan shift  eco-shift    34.97       17.97                  shift run, 32,480 to
+functional  r12-func     39.62       0.04                   workload run, 1,447,880 to
+                                                            1,529,820 ns
+scan shift  r12-shift    35.02       17.98                  shift run, 32,480 to
                                                             79,680 ns
 ==========  ===========  ==========  =====================  ==========================
 
@@ -60,10 +63,10 @@ not included. The worst static drop of each core rail is listed below.
 ==========  ===========  ====  =========  ========  ======================  ==================
 Case        Run          Rail  Drop (mV)  Drop (%)  Worst at                Position (um)
 ==========  ===========  ====  =========  ========  ======================  ==================
-functional  eco-func     VDD   0.847      0.071     fanout9622              911.97, 1,428.67
-functional  eco-func     VSS   1.64       0.137     clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-scan shift  eco-shift    VDD   0.419      0.035     clkbuf_leaf_5__036_     1,398.79, 952.28
-scan shift  eco-shift    VSS   0.727      0.061     clkbuf_leaf_9__036_     1,381.32, 941.60
+functional  r12-func     VDD   0.848      0.071     fanout9622              911.97, 1,428.67
+functional  r12-func     VSS   1.64       0.137     clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+scan shift  r12-shift    VDD   0.421      0.035     clkbuf_leaf_5__036_     1,398.79, 952.28
+scan shift  r12-shift    VSS   0.730      0.061     clkbuf_leaf_9__036_     1,381.32, 941.60
 ==========  ===========  ====  =========  ========  ======================  ==================
 
 The drop is static, with every core supply pad held at its nominal voltage by
@@ -97,7 +100,7 @@ must track, because the camera crossing is balanced only on average.
 ``cam_lval`` and ``cam_data`` change 0 to 9 ns after a rising ``cam_clk`` edge
 at the pins and are sampled on the next rising edge. A line is 4,096 edges with
 ``cam_lval`` high, followed by at least one edge low. At one edge of blanking
-the workload run of ``eco-func`` measured a line period of 8,194 core cycles,
+the workload run of ``r12-func`` measured a line period of 8,194 core cycles,
 or 12,204 lines/s.
 
 3.3 SPI
@@ -126,10 +129,10 @@ at the port.
 ============  ==========  ===========  ===============  ==========  ================
 Check         Run         Mode         Corner           Slack (ns)  Port
 ============  ==========  ===========  ===============  ==========  ================
-input setup   eco-func    func         slow_1p08V_125C  6.159       ``cam_data[10]``
-input setup   eco-func    func         slow_1p08V_125C  23.777      ``spi_mosi``
-output setup  eco-func    func         slow_1p08V_125C  18.303      ``spi_miso``
-input hold    eco-func    shift and    fast_1p32V_m40C  0.026       ``spi_cs_n``
+input setup   r12-func    func         slow_1p08V_125C  6.155       ``cam_data[10]``
+input setup   r12-func    func         slow_1p08V_125C  23.779      ``spi_mosi``
+output setup  r12-func    func         slow_1p08V_125C  18.301      ``spi_miso``
+input hold    r12-func    shift and    fast_1p32V_m40C  0.026       ``spi_cs_n``
                           capture
 ============  ==========  ===========  ===============  ==========  ================
 
@@ -144,7 +147,7 @@ known from the sign-off runs.
 Every output drives the board's 10 pF. This load is above the capacitance limit
 of the pad cell ``sg13g2_IOPadOut30mA`` but inside its delay tables, and the
 cell drives it in 4.56 to 4.65 ns at the slow corner (rising output, in the
-timing reports of ``eco-func``). A larger load is not covered by the sign-off
+timing reports of ``r12-func``). A larger load is not covered by the sign-off
 timing.
 
 The valve register loads every second core cycle. Its load edges are fixed by
@@ -161,8 +164,8 @@ below.
 =============  ==========  ===============  ==========  =============
 Check          Run         Corner           Slack (ns)  Port
 =============  ==========  ===============  ==========  =============
-output setup   eco-func    slow_1p08V_125C  3.151       ``valve[15]``
-output hold    eco-func    fast_1p32V_m40C  2.432       ``valve[4]``
+output setup   r12-func    slow_1p08V_125C  3.150       ``valve[15]``
+output hold    r12-func    fast_1p32V_m40C  2.433       ``valve[4]``
 =============  ==========  ===============  ==========  =============
 
 Valve v covers pixels 8v to 8v+7 of the camera line. All valves are 0 during
@@ -172,7 +175,16 @@ its bit of VALVE_MASK (0x11), which reads 0x0000FFFF after ``rst_n``. Its
 firings are then dropped while rejects are scheduled and counted as before, so
 the reject settings need no change. RX_RESET, PIPE_RESET and BIST keep the
 mask, and only ``rst_n`` sets it back, so the host writes it again after each
-``rst_n``. Release 1.0 reads ID 0x48524531 and has no mask.
+``rst_n``. Release 1.1 reads ID 0x48524532, and release 1.0 reads ID
+0x48524531 and has no mask.
+
+Release 1.2 reads ID 0x48524533. Its idle fill of the correction table takes
+2,049 core cycles from the FILL write to the first new post, against 4,096 in
+releases 1.0 and 1.1, so a host that polls WRITE_PENDING sees the end sooner.
+Three faults of the earlier releases are mended: a correction post made during
+PIPE_RESET now waits for its end even while lines stream, the line after one
+stopped by RX_RESET is corrected with its own entries, and a short line that
+follows a line within about 51 core cycles no longer loses its end event.
 
 4. Resets
 =========
@@ -219,7 +231,7 @@ runs the test with the register sequence below.
 
 The 12,000 cycles are the bound of the specification. The length of a run was
 not measured by itself in any sign-off run. The bist run of the testbench in
-``eco-func`` polls STATUS until BIST_BUSY falls, without timing it, and
+``r12-func`` polls STATUS until BIST_BUSY falls, without timing it, and
 passed. The result bits are listed below.
 
 ==============  ============  ==============================================================
@@ -260,8 +272,8 @@ slot 2 or slot 3, the two cycles while ``valve[12]`` is low. The chip samples
 boundary. That round is idle, with no pulse, so the scan enable net settles and
 every capture path has at least 40 ns after the last shift edge. In test mode
 ``rst_n`` reaches the flops directly and is held high through shift and
-capture. In the sign-off timing of ``eco-func`` the round phase output has a
-worst setup slack of 1.678 ns (shift and capture, slow corner).
+capture. In the sign-off timing of ``r12-func`` the round phase output has a
+worst setup slack of 1.676 ns (shift and capture, slow corner).
 
 6.2 Chains
 ----------
@@ -275,13 +287,13 @@ below.
 =====  =======  ===============
 Group  Chains   Lengths (flops)
 =====  =======  ===============
-0      0 to 2   308, 307, 306
+0      0 to 2   308, 308, 307
 1      3 to 5   306, 307, 308
 2      6 to 8   307, 308, 306
-3      9 to 11  308, 307, 307
+3      9 to 11  310, 310, 308
 =====  =======  ===============
 
-The tester shifts the longest chain's 308 flops in every load and pads the
+The tester shifts the longest chain's 310 flops in every load and pads the
 shorter chains at their input. Five lockup latches join the camera and SPI
 parts of chains 1, 2, 9, 10 and 11 to their group trees, and they add no shift
 cycle.
@@ -338,8 +350,10 @@ IR results           power and static drop of both cases, with a drop map of eac
 ================
 
 Release 1.1 was made as an ECO on the routed database of release 1.0, with
-every cell of release 1.0 in its place (specification, section 16). Release
-1.0 holds no spare cells, so the ECO placed new cells in the free sites and
+every cell of release 1.0 in its place (specification, section 16), and
+release 1.2 as an ECO on that of release 1.1 in the same way (specification,
+section 17). Release
+1.0 holds no spare cells, so each ECO placed new cells in the free sites and
 changed the base layers as well as the metal. Any later change will do the
 same: a metal-only change is not possible on this die, and each change needs
 new masks for every layer.

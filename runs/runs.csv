@@ -24,3 +24,7 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 22,14_valve_mask_eco,GDS,f30b87e,0.00,0.00,0.026,0,0,539142,"eco-shift, whole sign-off of release 1.1, shift case: SIGNOFF PASS, 32 checks, drop 0.061% at 34.97 mW"
 23,16_release_1_1,GDS,3cb20d4,0.00,0.00,0.026,0,0,539142,"rel11-func, release 1.1: SIGNOFF PASS at the release bars, 33 checks, figures as eco-func"
 24,16_release_1_1,GDS,3cb20d4,0.00,0.00,0.026,0,0,539142,"rel11-shift, release 1.1: SIGNOFF PASS at the release bars, 33 checks, figures as eco-shift"
+25,17_table_fill_eco,GDS,b2e0113,0.00,0.00,0.026,0,0,540229,"r12_try_func, whole functional sign-off of the first complete table fill ECO: every check passes but record (no row yet), 64 cells added, none of release 1.1 moved"
+26,18_table_fill_bench,RTL,8e5c377,,,,,,,"r12_bench5, bench, coverage and mutants of release 1.2: twelve runs pass, lines 98.2%, mutants 28 of 30 and 18 of 20"
+27,19_release_1_2,GDS,17afadb,0.00,0.00,0.026,0,0,540229,"hre_chip_r12-func, whole sign-off of release 1.2, functional case: SIGNOFF PASS, 32 checks, drop 0.137% at 39.62 mW"
+28,19_release_1_2,GDS,17afadb,0.00,0.00,0.026,0,0,540229,"hre_chip_r12-shift, whole sign-off of release 1.2, shift case: SIGNOFF PASS, 32 checks, drop 0.061% at 35.02 mW"

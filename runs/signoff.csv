@@ -83,3 +83,47 @@ hre_chip_eco-shift,setup_slack_ns,0.975776
 hre_chip_eco-shift,synth_cells,30469
 hre_chip_eco-shift,timed_endpoints,39674
 hre_chip_eco-shift,wire_length_um,1.98101e+06
+hre_chip_r12-func,bench_busy_line_end_ns,1.52982e+06
+hre_chip_r12-func,bench_busy_line_start_ns,1.44788e+06
+hre_chip_r12-func,bench_cycles,191655
+hre_chip_r12-func,bench_fill_time_idle,2049
+hre_chip_r12-func,bench_lines_per_s,12204.1
+hre_chip_r12-func,bench_load_end_ns,1.11562e+06
+hre_chip_r12-func,bench_shift_end_ns,79680
+hre_chip_r12-func,bench_shift_start_ns,32480
+hre_chip_r12-func,cell_area_um2,540229
+hre_chip_r12-func,core_area_um2,2.85566e+06
+hre_chip_r12-func,die_area_um2,6.1009e+06
+hre_chip_r12-func,excepted_endpoints,9735
+hre_chip_r12-func,exceptions,28
+hre_chip_r12-func,hold_slack_ns,0.025842
+hre_chip_r12-func,max_delays_ns,10
+hre_chip_r12-func,multicycles,3
+hre_chip_r12-func,period_ns,10
+hre_chip_r12-func,power_mw,39.617
+hre_chip_r12-func,setup_slack_ns,0.975509
+hre_chip_r12-func,synth_cells,30515
+hre_chip_r12-func,timed_endpoints,39759
+hre_chip_r12-func,wire_length_um,1.99654e+06
+hre_chip_r12-shift,bench_busy_line_end_ns,1.52982e+06
+hre_chip_r12-shift,bench_busy_line_start_ns,1.44788e+06
+hre_chip_r12-shift,bench_cycles,160696
+hre_chip_r12-shift,bench_fill_time_idle,2049
+hre_chip_r12-shift,bench_lines_per_s,12204.1
+hre_chip_r12-shift,bench_load_end_ns,1.11562e+06
+hre_chip_r12-shift,bench_shift_end_ns,79680
+hre_chip_r12-shift,bench_shift_start_ns,32480
+hre_chip_r12-shift,cell_area_um2,540229
+hre_chip_r12-shift,core_area_um2,2.85566e+06
+hre_chip_r12-shift,die_area_um2,6.1009e+06
+hre_chip_r12-shift,excepted_endpoints,9735
+hre_chip_r12-shift,exceptions,28
+hre_chip_r12-shift,hold_slack_ns,0.025842
+hre_chip_r12-shift,max_delays_ns,10
+hre_chip_r12-shift,multicycles,3
+hre_chip_r12-shift,period_ns,10
+hre_chip_r12-shift,power_mw,35.0158
+hre_chip_r12-shift,setup_slack_ns,0.975509
+hre_chip_r12-shift,synth_cells,30515
+hre_chip_r12-shift,timed_endpoints,39759
+hre_chip_r12-shift,wire_length_um,1.99654e+06
