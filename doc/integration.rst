@@ -273,7 +273,10 @@ boundary. That round is idle, with no pulse, so the scan enable net settles and
 every capture path has at least 40 ns after the last shift edge. In test mode
 ``rst_n`` reaches the flops directly and is held high through shift and
 capture. In the sign-off timing of ``r12-func`` the round phase output has a
-worst setup slack of 1.676 ns (shift and capture, slow corner).
+worst setup slack of 1.676 ns (shift and capture, slow corner). After the test
+the chip must be reset with ``rst_n`` before functional use. Until then the
+valves carry whatever scan has left in the valve register, masked valves
+included.
 
 6.2 Chains
 ----------

@@ -494,7 +494,9 @@ it is taken (section 3). A load edge that coincides with that edge still uses
 the old mask, and every later load edge uses the new one. A valve whose bit is
 set again shows the current slot's word from the next load edge, as with
 VALVE_ENABLE. In test mode the valve pads carry the chain tails, on which the
-mask has no effect.
+mask has no effect. After test mode they carry whatever scan has left in the
+valve register and its load logic, masked valves included, until ``rst_n``,
+so a tester or host resets the chip with ``rst_n`` before functional use.
 
 A slot's word appears at a load edge within 6 core cycles after SLOT changes
 and holds until the next slot's word appears. The valves are 0 while ``rst_n``
