@@ -948,56 +948,71 @@ shift       shift     ``shift_start_ns`` to ``shift_end_ns``, the      47.2 us, 
 
 The activity of each run is counted by ``make activity`` on the final netlist
 in the simulator with the kit's cell models (seed 1), as toggles of every flop
-output and of every net, sampled once a ``clk`` cycle. The toggle counts below
-come from run ``close-activity`` on the layout built from commit 3587071, whose
-final netlist and DEF are identical to those of commit e482e69.
+output and of every net, sampled once a ``clk`` cycle. The toggle counts of
+release 1.2 come from run ``r12-activity``, on the layout of the closing build
+of commit 17afadb (run record 19) with the testbench of commit 7feaad3, whose
+workload and shift cases are those of 17afadb. Those of release 1.0 come from
+run ``close-activity`` on the layout built from commit 3587071, whose final
+netlist and DEF are identical to those of commit e482e69.
 
 In the workload run the table load is followed by nine lines of the stream,
 then by a drain, eight encoder steps and four register reads. The toggles of
-each stretch are listed below. Line 5 has the most flop toggles, and line 3 has
-0.1% more net toggles. Lines 2 to 6 are within 0.5% of line 5, while the
-stretch from the end of the load to the end of the run reaches 91.4% of it.
+each stretch are listed below. In both releases line 5 has the most flop
+toggles and line 3 has 0.1% more net toggles, and lines 2 to 6 are within 0.5%
+of line 5. The per-cycle figures of the lines agree between the releases to
+0.1%, as they should, since the change leaves the data path alone. The
+stretch after line 9 of release 1.2 is 490 cycles longer, because of the
+bench's added cases at the end of the run.
 
-======================  ======  ============  ===========  ===============
-Stretch                 Cycles  Flop toggles  Net toggles  Flop toggles of
-                                per cycle     per cycle    line 5
-======================  ======  ============  ===========  ===============
-load end to line 1         449           5.3         51.9             2.0%
-line 1                   8,194         261.7      3,800.6            96.4%
-line 2                   8,194         270.3      3,937.0            99.6%
-line 3                   8,194         271.2      3,958.9            99.9%
-line 4                   8,194         270.7      3,947.5            99.7%
-line 5                   8,194         271.5      3,954.6           100.0%
-line 6                   8,194         271.2      3,953.0            99.9%
-line 7                   8,194         267.5      3,888.5            98.5%
-line 8                   8,194         263.3      3,822.8            97.0%
-line 9                   8,194         257.8      3,736.3            95.0%
-after line 9             5,408           6.7         73.9             2.5%
-load end to run end     79,603         248.1      3,608.0            91.4%
-======================  ======  ============  ===========  ===============
+======================  ======  =========  =========  =========  =========  ===============
+Stretch                 Cycles  Flops 1.0  Nets 1.0   Flops 1.2  Nets 1.2   Flops of line
+                        (1.2)   per cycle  per cycle  per cycle  per cycle  5, release 1.2
+======================  ======  =========  =========  =========  =========  ===============
+load end to line 1         449        5.3       51.9        5.3       52.0             2.0%
+line 1                   8,194      261.7    3,800.6      261.7    3,804.4            96.4%
+line 2                   8,194      270.3    3,937.0      270.3    3,940.8            99.6%
+line 3                   8,194      271.2    3,958.9      271.2    3,962.8            99.9%
+line 4                   8,194      270.7    3,947.5      270.7    3,951.3            99.7%
+line 5                   8,194      271.5    3,954.6      271.5    3,958.4           100.0%
+line 6                   8,194      271.2    3,953.0      271.3    3,957.2            99.9%
+line 7                   8,194      267.5    3,888.5      267.5    3,892.4            98.5%
+line 8                   8,194      263.3    3,822.8      263.3    3,826.6            97.0%
+line 9                   8,194      257.8    3,736.3      257.8    3,740.1            95.0%
+after line 9             5,898        6.7       73.9        6.7       72.6             2.5%
+load end to run end     80,093      248.1    3,608.0      246.6    3,589.8            90.8%
+======================  ======  =========  =========  =========  =========  ===============
 
 In the shift run a reset and a register read in functional mode come before
 6,000 ``clk`` cycles of shift, and a reset and two register reads come after
 it. The chains hold their reset values until the random bits have passed the
-longest chain (308 flops), so the flop toggles rise over the first 308 rounds.
-The window therefore starts at round 320 of the shift and ends at the last
-whole round. The busiest stretch of 100 rounds inside it has 1.3% more flop
-toggles than the window as a whole. The toggles of each stretch are listed
-below.
+longest chain, so the flop toggles rise over the first rounds. The window
+therefore starts at round 320 of the shift and ends at the last whole round.
+In release 1.2 a VALVE_MASK write comes ahead of test mode, which moves the
+shift 4.12 us later, and the functional cases of the change follow the shift,
+so the run ends at 1,606.96 us. The busiest stretch of 100 rounds inside the
+window has 1.9% more flop toggles than the window as a whole (1.3% in release
+1.0). The toggles of each stretch are listed below.
 
-===============  ===============  ============  ===========
-Stretch          Time (us)        Flop toggles  Net toggles
-                                  per cycle     per cycle
-===============  ===============  ============  ===========
-reset and read   0 to 15.42                6.8         63.0
-chain fill       15.42 to 28.36          243.3      1,637.5
-window           28.36 to 75.56          459.9      3,538.2
-reset and reads  75.56 to 95.76            7.7         69.7
-whole run        0 to 95.76              262.3      1,990.1
-===============  ===============  ============  ===========
+=======================  ===================  =========  =========  ===================  =========  =========
+Stretch                  Time, 1.0 (us)       Flops 1.0  Nets 1.0   Time, 1.2 (us)       Flops 1.2  Nets 1.2
+=======================  ===================  =========  =========  ===================  =========  =========
+reset and read           0 to 15.42                 6.8       63.0  0 to 19.53                 6.5       60.7
+chain fill               15.42 to 28.36           243.3    1,637.5  19.53 to 32.48           250.7    1,678.1
+window                   28.36 to 75.56           459.9    3,538.2  32.48 to 79.68           471.9    3,607.7
+after the shift          75.56 to 95.76             7.7       69.7  79.68 to 1,606.96         19.0      246.4
+whole run                0 to 95.76               262.3    1,990.1  0 to 1,606.96             34.0      354.4
+=======================  ===================  =========  =========  ===================  =========  =========
+
+The window of release 1.2 has 2.6% more flop toggles a cycle than that of
+release 1.0. It holds 24 more scan flops (3,693 against 3,669), 0.7% more, and
+the random fill differs with the longer chains; the rest of the rise was not
+analysed.
 
 The power of each window is compared below with that of the longer stretches
 at the typical corner, on the layout of release 1.1 built from commit f30b87e.
+Release 1.2 draws 39.62 mW in the functional window and 35.02 mW in the shift
+window (section 14.2), 0.07 and 0.05 mW more than release 1.1; its longer
+stretches were not measured.
 The two windows of the sign-off cases come from its whole runs ``eco-func``
 and ``eco-shift``, the others from partial runs of the power and drop checks
 with the configuration variants ``func_whole``, ``shift_whole`` and
@@ -1046,74 +1061,97 @@ peak of the shift activity and not of the run.
 ---------------
 
 The power and worst static drop of each case at the typical corner are listed
-below, from the whole sign-off runs ``eco-func`` and ``eco-shift`` of release
-1.1 (commit f30b87e) and ``close-func`` and ``close-shift`` of release 1.0
-(commit 3587071, the layout of release 1.0). The activity of each case comes
-from its testbench run on the final netlist. The limit is 1.6% of 1.2 V, or
-19.2 mV.
+below, from the whole sign-off runs ``hre_chip_r12-func`` and
+``hre_chip_r12-shift`` of release 1.2 (commit 17afadb, run record 19),
+``eco-func`` and ``eco-shift`` of release 1.1 (commit f30b87e) and
+``close-func`` and ``close-shift`` of release 1.0 (commit 3587071, the layout
+of release 1.0). The activity of each case comes from its testbench run on the
+final netlist. The limit is 1.6% of 1.2 V, or 19.2 mV.
 
-==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
-Case        Run          Power     Window                 Activity      Rail  Worst drop         Worst at                Position (um)
-==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
-functional  eco-func     39.55 mW  line 5, 81.94 us       workload run  VDD   0.847 mV (0.071%)  fanout9622              911.97, 1,428.67
-functional  eco-func                                                    VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-shift       eco-shift    34.97 mW  1,180 rounds, 47.2 us  shift run     VDD   0.419 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
-shift       eco-shift                                                   VSS   0.727 mV (0.061%)  clkbuf_leaf_9__036_     1,381.32, 941.60
-functional  close-func   39.45 mW  line 5, 81.94 us       workload run  VDD   0.845 mV (0.070%)  fanout9622              911.97, 1,428.67
-functional  close-func                                                  VSS   1.636 mV (0.136%)  clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-shift       close-shift  34.32 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
-shift       close-shift                                                 VSS   0.715 mV (0.060%)  clkbuf_leaf_9__036_     1,381.32, 941.60
-==========  ===========  ========  =====================  ============  ====  =================  ======================  ==================
-
-The toggle tables of section 14.1 and the slot figures below were made on
-release 1.0 (run ``close-activity``) and were not made again on release 1.1.
+==========  ==================  ========  =====================  ============  ====  =================  ======================  ==================
+Case        Run                 Power     Window                 Activity      Rail  Worst drop         Worst at                Position (um)
+==========  ==================  ========  =====================  ============  ====  =================  ======================  ==================
+functional  hre_chip_r12-func   39.62 mW  line 5, 81.94 us       workload run  VDD   0.848 mV (0.071%)  fanout9622              911.97, 1,428.67
+functional  hre_chip_r12-func                                                  VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+shift       hre_chip_r12-shift  35.02 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
+shift       hre_chip_r12-shift                                                 VSS   0.730 mV (0.061%)  clkbuf_leaf_9__036_     1,381.32, 941.60
+functional  eco-func            39.55 mW  line 5, 81.94 us       workload run  VDD   0.847 mV (0.071%)  fanout9622              911.97, 1,428.67
+functional  eco-func                                                           VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+shift       eco-shift           34.97 mW  1,180 rounds, 47.2 us  shift run     VDD   0.419 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
+shift       eco-shift                                                          VSS   0.727 mV (0.061%)  clkbuf_leaf_9__036_     1,381.32, 941.60
+functional  close-func          39.45 mW  line 5, 81.94 us       workload run  VDD   0.845 mV (0.070%)  fanout9622              911.97, 1,428.67
+functional  close-func                                                         VSS   1.636 mV (0.136%)  clkbuf_0_u_core__1495_  1,182.48, 1,069.35
+shift       close-shift         34.32 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
+shift       close-shift                                                        VSS   0.715 mV (0.060%)  clkbuf_leaf_9__036_     1,381.32, 941.60
+==========  ==================  ========  =====================  ============  ====  =================  ======================  ==================
 
 Static drop averages the shift current over the window, so the stagger of the
 group clocks does not show in it. The scan shift simulation therefore counts
 the flop output toggles in each 10 ns slot of a round. The figures below come
-from the scan shift simulation of run ``close-activity`` (seed 1), on the final
-netlist of the layout built from commit 3587071, with the flop loads given as
-``+loads``. Shift slots give the mean of the 322 rounds of the first load in
-which every chain holds random bits, and the slot in the worst round of the
-whole simulation. Switched capacitance weighs each toggle with the load on the
-flop output, the wire capacitance that run ``close-shift`` extracted at the
-typical corner plus the input pin capacitance of the typical Liberty. The 13
-clock root flops outside the chains are counted too.
+from the scan shift simulations of runs ``r12-activity`` (release 1.2) and
+``close-activity`` (release 1.0), seed 1, on the final netlists with the flop
+loads given as ``+loads``. Shift slots give the mean of the rounds of the
+first load in which every chain holds random bits (324 rounds in release 1.2,
+322 in release 1.0), and the slot in the worst round of the whole simulation.
+Switched capacitance weighs each toggle with the load on the flop output, the
+wire capacitance that the shift run of the release extracted at the typical
+corner plus the input pin capacitance of the typical Liberty. The 13 clock
+root flops outside the chains are counted too.
 
-==================  =======  =====  =======  =====  ============  ==========
-Slot                Group    Flops  Toggles  Share  Toggles in    Switched
-                    clocked         (mean)          worst round   (mean)
-==================  =======  =====  =======  =====  ============  ==========
-shift, slot 0       0          915    446.5  24.3%           444    15.27 pF
-shift, slot 1       1          913    466.9  25.4%           480    12.75 pF
-shift, slot 2       2          919    473.3  25.7%           487    13.44 pF
-shift, slot 3       3          922    452.1  24.6%           460    16.50 pF
-shift, round        all      3,669  1,838.8                1,871    57.97 pF
-capture, slot 0     all      3,669      821                  821    22.72 pF
-capture, slots 1-3  none                2-3                  2-3     0.09 pF
-==================  =======  =====  =======  =====  ============  ==========
+==================  =======  ===========  ===========  ===========  ===========  ===========  ===========
+Slot                Group    Flops        Toggles      Toggles      Worst round  Switched     Switched
+                    clocked  1.0 / 1.2    1.0 (mean)   1.2 (mean)   1.0 / 1.2    1.0 (mean)   1.2 (mean)
+==================  =======  ===========  ===========  ===========  ===========  ===========  ===========
+shift, slot 0       0        915 / 923    446.5        465.7        444 / 480    15.27 pF     16.02 pF
+shift, slot 1       1        913 / 921    466.9        461.9        480 / 475    12.75 pF     12.65 pF
+shift, slot 2       2        919 / 921    473.3        465.6        487 / 479    13.44 pF     13.26 pF
+shift, slot 3       3        922 / 928    452.1        455.4        460 / 462    16.50 pF     17.94 pF
+shift, round        all      3,669 /      1,838.8      1,848.5      1,871 /      57.97 pF     59.87 pF
+                             3,693                                  1,896
+capture, slot 0     all      3,669 /      821          622          821 / 622    22.72 pF     17.39 pF
+                             3,693
+capture, slots 1-3  none                  2-3          1-3          2-3 / 1-3    0.09 pF      0.07 pF
+==================  =======  ===========  ===========  ===========  ===========  ===========  ===========
 
-Each shift slot takes 24.3% to 25.7% of the flop toggles, as the stagger
-intends, and 22.0% to 28.5% of their switched capacitance. A capture with a
-random load clocks every group in slot 0 and switches 821 flops, 1.7 times the
-busiest shift slot in toggles and 1.4 times in switched capacitance. The
-busiest single slot of any shift round had 494 toggles.
+In release 1.2 each shift slot takes 24.6% to 25.2% of the flop toggles (24.3%
+to 25.7% in release 1.0), as the stagger intends, and 21.1% to 30.0% of their
+switched capacitance. A capture with a random load clocks every group in slot
+0 and switches 622 flops in release 1.2 and 821 in release 1.0, 1.3 and 1.7
+times the busiest shift slot. The cause of the difference between the
+releases was not analysed. The busiest single slot of any
+shift round had 494 toggles in both releases.
 
-The logic behind the flops spreads less evenly. The same simulation dumps
+The logic behind the flops spreads less evenly. The same simulations dump
 every net inside the pads, and each toggle is weighed with the net's wire and
 input pin capacitance as above, clock nets and every memory input bit
-included. The shift slots 0 to 3 switch 66.9, 45.4, 48.9 and 99.4 pF (26%, 17%,
-19% and 38% of a 260.6 pF round), and slot 0 of a capture switches 131.8 pF.
-Slot 3 thus switches about 1.5 times the capacitance of the mean shift slot.
-The shift window of the testbench's shift run in ``close-activity`` gives the
-same split (26%, 17%, 19% and 38% of 266.6 pF).
+included. The split over the slots is listed below.
+
+=============================  ========  ========  ========  ========  =========  =========
+Rounds                         Slot 0    Slot 1    Slot 2    Slot 3    Round      Busiest /
+                                                                                  mean slot
+=============================  ========  ========  ========  ========  =========  =========
+1.0, scan shift, fill          66.9 pF   45.4 pF   48.9 pF   99.4 pF   260.6 pF   1.5
+                               26%       17%       19%       38%
+1.2, scan shift, fill (324)    69.17 pF  45.82 pF  48.71 pF  102.10 pF 265.81 pF  1.54
+                               26.0%     17.2%     18.3%     38.4%
+1.2, scan shift, capture (2)   125.77 pF 1.07 pF   1.28 pF   1.24 pF   129.35 pF  3.89
+1.2, shift run, window (1180)  71.00 pF  46.69 pF  50.22 pF  106.44 pF 274.34 pF  1.55
+                               25.9%     17.0%     18.3%     38.8%
+=============================  ========  ========  ========  ========  =========  =========
+
+Slot 3 thus switches about 1.5 times the capacitance of the mean shift slot in
+both releases, and slot 0 of a capture 131.8 pF in release 1.0 and 129.35 pF
+in release 1.2. The shift window of the testbench's shift run gives the same
+split as the scan shift simulation (release 1.0: 26%, 17%, 19% and 38% of
+266.6 pF).
 
 The per-slot flop toggles are printed by every scan shift simulation
 (``make scan-shift``). ``make activity`` rebuilds the toggle counts per stretch
 of section 14.1, the switched capacitance and the all-net split above from a
-built layout into ``build/activity/`` and prints them as tables. It is no step
-of the layout flow or of ``make signoff``. Run ``close-activity`` took 18
-minutes on four simulator threads, 15 of them in the workload run.
+built layout into ``build/activity/`` and prints them as tables; by default it
+works on release 1.2. It is no step of the layout flow or of ``make
+signoff``. Run ``r12-activity`` took about 15 minutes on four simulator
+threads (``close-activity`` 18 minutes), most of it in the workload run.
 
 15. Verification plan
 =====================
