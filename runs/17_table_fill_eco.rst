@@ -124,3 +124,27 @@ patches, and the rtl check matches it to the RTL (257 of 13,151 compare points
 rest on random cycles, all in the gain multiplier of correction, as in
 release 1.1). Setup and hold per mode are those of release 1.1: the worst
 paths lie elsewhere.
+
+Fill coupling
+=============
+
+``make r12-fill-timing`` extracted the routed layout of release 1.2 once
+without and once with its metal fill, modelled as grounded metal, and timed
+both. The worst slacks are listed below.
+
+=======  ===============  ===========  ===========  =======  ==========  ============  =======
+Mode     Corner           Setup bare   Setup fill   Change   Hold bare   Hold fill     Change
+=======  ===============  ===========  ===========  =======  ==========  ============  =======
+func     slow_1p08V_125C  1.254        1.151        -0.103   0.233       0.236         +0.003
+func     fast_1p32V_m40C  6.277        6.260        -0.017   0.066       0.067         +0.001
+shift    slow_1p08V_125C  0.975        0.507        -0.469   0.142       0.171         +0.029
+shift    fast_1p32V_m40C  3.098        3.059        -0.038   0.026       0.035         +0.009
+capture  slow_1p08V_125C  1.676        1.103        -0.572   0.142       0.171         +0.029
+capture  fast_1p32V_m40C  3.098        3.059        -0.038   0.026       0.035         +0.009
+=======  ===============  ===========  ===========  =======  ==========  ============  =======
+
+Release 1.1 gave the same figures but in shift at the slow corner, where its
+worst path kept 0.936 ns with fill. In release 1.2 the new path from
+``word_fill_q`` through the write logic, the address pins of ``u_ct0`` and the
+word-0 decode into ``word0_stale`` crosses the core twice on long wires: it
+keeps 1.005 ns without fill and 0.507 ns with it, the least of any mode.

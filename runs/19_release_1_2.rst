@@ -55,6 +55,46 @@ The later commits change the bench's cases, documents and records, and add
 the make targets ``r12-bench-test`` and ``r12-fill-timing``; the layout, the
 RTL and the sign-off configuration are the same.
 
+Release runs
+============
+
+Release 1.2 is commit 7feaad3, tagged ``v1.2``. Against commit 17afadb of the
+closing runs it changes the bench's cases (the last two of the bist run, the
+judgement of the measured fill time, and the valve check after test mode),
+documents, records and two make targets outside ``make signoff``. It was
+cloned into an empty folder beside the folder of the locked limits and built
+with one ``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``,
+which took 59 minutes together::
+
+    SIGNOFF PASS hre_chip_r12-func: 33 passed; not applicable: levels
+    SIGNOFF PASS hre_chip_r12-shift: 33 passed; not applicable: levels
+    PASS scan shift: 12 chains, 1608 rounds
+    FIGURE latency_cycles_max 70
+    XCHECK PASS
+    FIGURE group_skew_ps_max 61.0
+    PASS hold area: 2.29 % (under 8 %)
+    signoff: every step passed
+    handoff: views in build/r12/handoff
+
+The record check passed against the rows of the closing runs. Of the 148
+figures of each run, only the RTL simulation time and the share of the
+control mutant draw differ from the closing runs: 18 of 20 (90%) against 17
+of 20, since the release's bench catches mutant 93. The final DEF, the final
+netlist and the chain list of release 1.2 equal those of the closing build
+byte for byte.
+
+A first release run on commit a10655a was stopped during its functional run,
+because ``make activity`` on the closing build had shown the shift run of the
+bench failing on the final netlist in the project's simulator (``valve 22e4
+with mask 0000: a masked valve fires`` at the end of the shift): the
+masked-valve check judged the valves between the end of test mode and
+``rst_n``, while the valve register still held scan bits. The check now rests
+there, and the interface specification (section 8) says what the valves show
+then. Commit 7feaad3 holds that fix.
+
+CI, with ``.ci/run``, an empty HOME and its parts one after the other, passed
+on commit 7feaad3 in 16 minutes 53 seconds beside the release run.
+
 Not checked
 ===========
 

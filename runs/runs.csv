@@ -28,3 +28,8 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 26,18_table_fill_bench,RTL,8e5c377,,,,,,,"r12_bench5, bench, coverage and mutants of release 1.2: twelve runs pass, lines 98.2%, mutants 28 of 30 and 18 of 20"
 27,19_release_1_2,GDS,17afadb,0.00,0.00,0.026,0,0,540229,"hre_chip_r12-func, whole sign-off of release 1.2, functional case: SIGNOFF PASS, 32 checks, drop 0.137% at 39.62 mW"
 28,19_release_1_2,GDS,17afadb,0.00,0.00,0.026,0,0,540229,"hre_chip_r12-shift, whole sign-off of release 1.2, shift case: SIGNOFF PASS, 32 checks, drop 0.061% at 35.02 mW"
+29,17_table_fill_eco,GDS,a10655a,0.00,0.00,0.026,0,,540229,"r12-fill-timing, fill as grounded metal on release 1.2: setup -0.572 ns at most (capture), 0.507 ns left on the new word0_stale path in shift"
+30,19_release_1_2,GDS,a10655a,,,,,,,"rel12 first attempt, stopped: make activity had shown the shift run failing on the final netlist at the valve check after test mode"
+31,19_release_1_2,GDS,7feaad3,,,,,,,"r12-activity, make activity on release 1.2: toggle, switched capacitance and slot tables of specification section 14"
+32,19_release_1_2,GDS,7feaad3,0.00,0.00,0.026,0,0,540229,"rel12-func, release 1.2: SIGNOFF PASS at the release bars, 33 checks, figures as hre_chip_r12-func"
+33,19_release_1_2,GDS,7feaad3,0.00,0.00,0.026,0,0,540229,"rel12-shift, release 1.2: SIGNOFF PASS at the release bars, 33 checks, figures as hre_chip_r12-shift"
