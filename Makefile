@@ -226,6 +226,49 @@ r12-fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shap
 	@test -f $(R12_FLOW)/$(TOP).gds || { echo "no GDS $(R12_FLOW)/$(TOP).gds"; exit 1; }
 	$(call run_fill_timing,$(R12_FLOW)/$(TOP).gds,$(R12_DIR)/fill_timing)
 
+# A stricter antenna check of the GDS, beyond sign-off. The kit's antenna deck
+# counts a diode wherever it joins the net, even through a higher metal than
+# the one being etched. The strict deck, derived from the kit's deck at run
+# time into the build folder, counts a diode only from the metal that joins
+# it, and always holds the limit without a diode. A probe, not part of make
+# signoff: it takes about 14 minutes on the chip.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR   := $(BUILD)/antenna
+ANTENNA_GDS   ?= $(R12_FLOW)/$(TOP).gds
+
+.PHONY: strict-antenna strict-antenna-test
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "strict deck: the kit's deck changed, 4 edited lines expected"; rm -f $@; exit 1; }
+
+strict-antenna: $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py
+	@test -f $(ANTENNA_GDS) || { echo "no GDS $(ANTENNA_GDS)"; exit 1; }
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
+	    -rd report=$(abspath $(ANTENNA_DIR)/chip.lyrdb) > $(ANTENNA_DIR)/chip.log 2>&1
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/chip.lyrdb --top $(TOP)
+
+# Two gates with 200 um2 of Metal1 each: one without a diode, which both decks
+# must report, and one whose diode joins only through Metal2, which only the
+# strict deck must report. A report cut short must fail as well.
+strict-antenna-test: $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py scripts/antenna_bad_gds.py
+	@mkdir -p $(ANTENNA_DIR)/test
+	@$(KLAYOUT_PYTHON) scripts/antenna_bad_gds.py $(ANTENNA_DIR)/test/bad.gds
+	@$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_DIR)/test/bad.gds) -rd topcell=bad \
+	    -rd report=$(abspath $(ANTENNA_DIR)/test/strict.lyrdb) > $(ANTENNA_DIR)/test/strict.log 2>&1
+	@$(KLAYOUT) -b -r $(ANTENNA_DECKS)/antenna.drc -rd input=$(abspath $(ANTENNA_DIR)/test/bad.gds) -rd topcell=bad \
+	    -rd report=$(abspath $(ANTENNA_DIR)/test/kit.lyrdb) > $(ANTENNA_DIR)/test/kit.log 2>&1
+	@! python3 scripts/antenna_markers.py $(ANTENNA_DIR)/test/strict.lyrdb --top bad > $(ANTENNA_DIR)/test/strict.out
+	@grep -q "FAIL antenna: 14 markers" $(ANTENNA_DIR)/test/strict.out
+	@! python3 scripts/antenna_markers.py $(ANTENNA_DIR)/test/kit.lyrdb --top bad > $(ANTENNA_DIR)/test/kit.out
+	@grep -q "FAIL antenna: 7 markers" $(ANTENNA_DIR)/test/kit.out
+	@head -c 2000 $(ANTENNA_DIR)/test/strict.lyrdb > $(ANTENNA_DIR)/test/cut.lyrdb
+	@! python3 scripts/antenna_markers.py $(ANTENNA_DIR)/test/cut.lyrdb --top bad > $(ANTENNA_DIR)/test/cut.out
+	@grep -q "not read" $(ANTENNA_DIR)/test/cut.out
+	@echo "strict-antenna-test: the strict deck reports both gates, the kit's deck only the one without a diode, and a cut report fails, as they must"
+
 # =============================================================================
 # Scan and layout checks
 # =============================================================================
@@ -478,7 +521,7 @@ ci:
 	echo "ci: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-parts: bench eco-bench r12-bench place check-layout check-layout-test equiv early
+ci-parts: bench eco-bench r12-bench place check-layout check-layout-test equiv early strict-antenna-test
 
 # =============================================================================
 # Sign-off
