@@ -1009,11 +1009,35 @@ the random fill differs with the longer chains; the rest of the rise was not
 analysed.
 
 The power of each window is compared below with that of the longer stretches
-at the typical corner, on the layout of release 1.1 built from commit f30b87e.
-Release 1.2 draws 39.62 mW in the functional window and 35.02 mW in the shift
-window (section 14.2), 0.07 and 0.05 mW more than release 1.1; its longer
-stretches were not measured.
-The two windows of the sign-off cases come from its whole runs ``eco-func``
+at the typical corner, on the layout of release 1.2. The two windows of the
+sign-off cases come from the whole runs ``hre_chip_r12-func`` and
+``hre_chip_r12-shift`` of the closing build of commit 17afadb, the others from
+partial runs of the power and drop checks (``signoff run
+signoff/hre_chip_r12.toml -j 4 -D variant=NAME --only power,ir``) with the
+configuration variants ``func_whole``, ``shift_whole`` and ``shift_before``, on
+the layout of the release build of commit 7feaad3, whose final DEF and netlist
+are those of 17afadb (run record 20). The shift run of release 1.2 reaches
+test mode at the same time as that of release 1.1, so the stretch before it
+again ends at 19.54 us; the functional cases of the change after the shift make
+the whole run 1,606.96 us long, against 99.87 us in release 1.1, so its whole-run
+figures are not comparable with those of release 1.1: they are mostly
+functional cycles with every clock running. The functional stretch after the
+load and the stretch before test mode draw 0.06 and 0.05 mW more than in
+release 1.1. The core column is the total less the pads, whose own current the
+drop leaves out.
+
+======================================  ========  ========  ========  ========  ========  ========  ==========================
+Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
+======================================  ========  ========  ========  ========  ========  ========  ==========================
+workload, line 5                        39.62 mW  0.04 mW   39.58 mW  6.43 mW   0.848 mV  1.64 mV   ``hre_chip_r12-func``
+workload, load end to run end           37.85 mW  0.04 mW   37.81 mW  6.43 mW   0.813 mV  1.58 mV   ``r12_power_func_whole``
+shift, rounds after the first 320       35.02 mW  17.98 mW  17.04 mW  1.83 mW   0.421 mV  0.730 mV  ``hre_chip_r12-shift``
+shift, whole run (0 to 1,606.96)        29.08 mW  0.61 mW   28.47 mW  6.26 mW   0.630 mV  1.16 mV   ``r12_power_shift_whole``
+shift run, reset and read (0 to 19.54)  24.21 mW  0.11 mW   24.09 mW  6.46 mW   0.625 mV  1.07 mV   ``r12_power_shift_before``
+======================================  ========  ========  ========  ========  ========  ========  ==========================
+
+The same windows of release 1.1 are listed below, on the layout of release 1.1
+built from commit f30b87e. The two windows of the sign-off cases come from its whole runs ``eco-func``
 and ``eco-shift``, the others from partial runs of the power and drop checks
 with the configuration variants ``func_whole``, ``shift_whole`` and
 ``shift_before``. In the shift run of release 1.1 a VALVE_MASK write comes

@@ -33,3 +33,8 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 31,19_release_1_2,GDS,7feaad3,,,,,,,"r12-activity, make activity on release 1.2: toggle, switched capacitance and slot tables of specification section 14"
 32,19_release_1_2,GDS,7feaad3,0.00,0.00,0.026,0,0,540229,"rel12-func, release 1.2: SIGNOFF PASS at the release bars, 33 checks, figures as hre_chip_r12-func"
 33,19_release_1_2,GDS,7feaad3,0.00,0.00,0.026,0,0,540229,"rel12-shift, release 1.2: SIGNOFF PASS at the release bars, 33 checks, figures as hre_chip_r12-shift"
+34,20_release_1_2_probes,GDS,7feaad3,,,,,0,,"r12_extra_drc, DRC with the kit's extra rules on release 1.2: 863 rules, no marker in the design"
+35,20_release_1_2_probes,GDS,7feaad3,,,,,,,"strict-antenna, strict antenna deck on the GDS of release 1.2: 31 rules, no marker; the test shows it reporting a diode joined only through Metal2"
+36,20_release_1_2_probes,GDS,7feaad3,,,,,,,"r12_power_func_whole, load end to run end: 37.85 mW, drop 1.58 mV VSS"
+37,20_release_1_2_probes,GDS,7feaad3,,,,,,,"r12_power_shift_whole, whole shift run of 1,606.96 us: 29.08 mW, drop 1.16 mV VSS"
+38,20_release_1_2_probes,GDS,7feaad3,,,,,,,"r12_power_shift_before, reset and read before test mode: 24.21 mW, drop 1.07 mV VSS"
