@@ -209,22 +209,11 @@ hold-area-test: $(FINAL_DEF)
 FILL_GDS        ?= $(FLOW_DIR)/$(TOP).gds
 FILL_TIMING_DIR ?= $(BUILD)/fill_timing
 
-.PHONY: fill-timing eco-fill-timing r12-fill-timing
+.PHONY: fill-timing
 
 fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
 	@test -f $(FILL_GDS) || { echo "no GDS $(FILL_GDS)"; exit 1; }
 	$(call run_fill_timing,$(FILL_GDS),$(FILL_TIMING_DIR))
-
-# the same report on the layout of release 1.1
-eco-fill-timing: private FLOW_DIR = $(ECO_FLOW)
-eco-fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
-	@test -f $(ECO_FLOW)/$(TOP).gds || { echo "no GDS $(ECO_FLOW)/$(TOP).gds"; exit 1; }
-	$(call run_fill_timing,$(ECO_FLOW)/$(TOP).gds,$(ECO_DIR)/fill_timing)
-
-r12-fill-timing: private FLOW_DIR = $(R12_FLOW)
-r12-fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shapes.py scripts/fill_compare.py
-	@test -f $(R12_FLOW)/$(TOP).gds || { echo "no GDS $(R12_FLOW)/$(TOP).gds"; exit 1; }
-	$(call run_fill_timing,$(R12_FLOW)/$(TOP).gds,$(R12_DIR)/fill_timing)
 
 # A stricter antenna check of the GDS, beyond sign-off. The kit's antenna deck
 # counts a diode wherever it joins the net, even through a higher metal than
@@ -234,7 +223,7 @@ r12-fill-timing: flow/fill_parasitics.tcl flow/fill_timing.tcl scripts/fill_shap
 # signoff: it takes about 14 minutes on the chip.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR   := $(BUILD)/antenna
-ANTENNA_GDS   ?= $(R12_FLOW)/$(TOP).gds
+ANTENNA_GDS   ?= $(FLOW_DIR)/$(TOP).gds
 
 .PHONY: strict-antenna strict-antenna-test
 
@@ -319,172 +308,8 @@ ifneq ($(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v)
 	$(call run_equiv_layout,$(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v,$(EQUIV_DIR)/$(notdir $(basename $(EQUIV_NETLIST))))
 endif
 
-# =============================================================================
-# Release 1.1: valve mask ECO
-# =============================================================================
-
-# The released RTL, testbenches, model and scripts stay as they are. The
-# change is a patch that is applied to a copy under $(ECO_DIR), where the
-# test cases are generated again, and a script that edits the routed
-# database of release 1.0.
-ECO_DIR    := $(BUILD)/eco
-ECO_PATCH  := eco/valve_mask/valve_mask.patch
-ECO_SCRIPT := eco/valve_mask/eco.tcl
-ECO_COMMON := eco/eco_common.tcl
-ECO_SYN    := $(ECO_DIR)/syn
-ECO_FLOW   := $(ECO_DIR)/flow
-ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json
-ECO_RTL    := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-
-.PHONY: eco-copy eco-synth eco
-
-eco-copy: $(ECO_DIR)/design.json
-eco-synth: $(ECO_SYN)/$(TOP).v
-
-$(ECO_DIR)/copy.stamp: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(ECO_SOURCES)
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/copy.stamp
-	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $(ECO_DIR)/design.json
-	@mkdir -p $(ECO_DIR)
-	@cp -r rtl tb model design.json $(ECO_DIR)/
-	patch -p1 -s -d $(ECO_DIR) < $(ECO_PATCH)
-	python3 $(ECO_DIR)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log
-
-$(ECO_SYN)/inputs.stamp: $(ECO_DIR)/design.json FORCE
-	@$(STAMP) $@ $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-
-$(ECO_SYN)/$(TOP).v: private SYN_DIR := $(ECO_SYN)
-$(ECO_SYN)/$(TOP).v: private RTL_FILES := $(ECO_RTL)
-$(ECO_SYN)/$(TOP).v: $(ECO_SYN)/inputs.stamp
-	$(call run_synth)
-
-# The ECO script starts from the routed database of release 1.0, the one
-# that its GDS is written from, and writes the database of release 1.1
-# under the same stage name, so that the finish and GDS steps serve both.
-$(ECO_FLOW)/eco.stamp: $(FLOW_DIR)/6_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/scan_chains.txt $(ECO_SCRIPT) $(ECO_COMMON) \
-	    flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON)
-
-$(ECO_FLOW)/6_eco.odb: $(ECO_FLOW)/eco.stamp
-	$(call run_eco,$(ECO_SCRIPT),$(FLOW_DIR),$(ECO_FLOW))
-
-$(ECO_FLOW)/final.def $(ECO_FLOW)/scan_chains.txt: $(ECO_FLOW)/6_eco.odb ;
-
-$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/6_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_FLOW)/eco.stamp flow/finish.tcl flow/gds.py flow/fill.py $(LAYOUT_COMMON)
-
-$(ECO_FLOW)/$(TOP).gds: private FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/$(TOP).gds: $(ECO_FLOW)/gds.stamp
-	$(call run_stage,finish)
-	$(call run_gds)
-
-$(ECO_FLOW)/$(TOP).v: $(ECO_FLOW)/$(TOP).gds ;
-
-$(ECO_FLOW)/routed.png: private FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/routed.png: $(ECO_FLOW)/6_eco.odb flow/picture.tcl
-	$(call run_picture,$(ECO_FLOW)/final.def,$@)
-
-eco: eco-copy eco-synth $(ECO_FLOW)/$(TOP).gds $(ECO_FLOW)/routed.png
-
-# =============================================================================
-# Release 1.2: correction table fill as an ECO on release 1.1
-# =============================================================================
-
-# The copy of release 1.2 takes the valve mask patch and then the table fill
-# patch, and its cases are generated again. Its ECO script starts from the
-# routed database of release 1.1.
-R12_DIR    := $(BUILD)/r12
-R12_PATCH  := eco/table_fill/table_fill.patch
-R12_SCRIPT := eco/table_fill/eco.tcl
-R12_SYN    := $(R12_DIR)/syn
-R12_FLOW   := $(R12_DIR)/flow
-R12_RTL    := $(addprefix $(R12_DIR)/,$(RTL_FILES))
-
-.PHONY: r12-copy r12-synth r12
-
-r12-copy: $(R12_DIR)/design.json
-r12-synth: $(R12_SYN)/$(TOP).v
-
-$(R12_DIR)/copy.stamp: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(R12_PATCH) $(ECO_SOURCES)
-
-$(R12_DIR)/design.json: $(R12_DIR)/copy.stamp
-	@rm -rf $(R12_DIR)/rtl $(R12_DIR)/tb $(R12_DIR)/model $(R12_DIR)/tests $(R12_DIR)/design.json
-	@mkdir -p $(R12_DIR)
-	@cp -r rtl tb model design.json $(R12_DIR)/
-	patch -p1 -s -d $(R12_DIR) < $(ECO_PATCH)
-	patch -p1 -s -d $(R12_DIR) < $(R12_PATCH)
-	python3 $(R12_DIR)/model/gen_cases.py > $(R12_DIR)/gen_cases.log
-
-$(R12_SYN)/inputs.stamp: $(R12_DIR)/design.json FORCE
-	@$(STAMP) $@ $(R12_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-
-$(R12_SYN)/$(TOP).v: private SYN_DIR := $(R12_SYN)
-$(R12_SYN)/$(TOP).v: private RTL_FILES := $(R12_RTL)
-$(R12_SYN)/$(TOP).v: $(R12_SYN)/inputs.stamp
-	$(call run_synth)
-
-$(R12_FLOW)/eco.stamp: $(ECO_FLOW)/6_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_FLOW)/eco.stamp $(ECO_FLOW)/scan_chains.txt $(R12_SCRIPT) $(ECO_COMMON) \
-	    flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON)
-
-$(R12_FLOW)/6_eco.odb: $(R12_FLOW)/eco.stamp
-	$(call run_eco,$(R12_SCRIPT),$(ECO_FLOW),$(R12_FLOW))
-
-$(R12_FLOW)/final.def $(R12_FLOW)/scan_chains.txt: $(R12_FLOW)/6_eco.odb ;
-
-$(R12_FLOW)/gds.stamp: $(R12_FLOW)/6_eco.odb FORCE
-	@$(STAMP) $@ $(R12_FLOW)/eco.stamp flow/finish.tcl flow/gds.py flow/fill.py $(LAYOUT_COMMON)
-
-$(R12_FLOW)/$(TOP).gds: private FLOW_DIR := $(R12_FLOW)
-$(R12_FLOW)/$(TOP).gds: $(R12_FLOW)/gds.stamp
-	$(call run_stage,finish)
-	$(call run_gds)
-
-$(R12_FLOW)/$(TOP).v: $(R12_FLOW)/$(TOP).gds ;
-
-$(R12_FLOW)/routed.png: private FLOW_DIR := $(R12_FLOW)
-$(R12_FLOW)/routed.png: $(R12_FLOW)/6_eco.odb flow/picture.tcl
-	$(call run_picture,$(R12_FLOW)/final.def,$@)
-
-r12: r12-copy r12-synth $(R12_FLOW)/$(TOP).gds $(R12_FLOW)/routed.png
-
-# The testbench and cases of release 1.2 on the RTL of release 1.1. The idle
-# fill count, the post during PIPE_RESET with a line streaming, the stopped
-# line and the short line after a full line must fail there, which shows
-# the faults that release 1.2 mends, and the encoder run measures the idle
-# fill time of release 1.1. The encoder run also runs on release 1.1 with
-# the word-0 read armed by every cycle without a write in place of every
-# write, a mutant that survived the bench of release 1.1.
-R12_TEST_DIR := $(R12_DIR)/verify/bench_on_1.1
-R12_MUTANT   := $(R12_TEST_DIR)/mutant/correction.sv
-
-.PHONY: r12-bench-test
-
-r12-bench-test: $(R12_DIR)/design.json $(ECO_DIR)/design.json
-	@mkdir -p $(R12_TEST_DIR)/mutant
-	$(call run_bench_sim,bist,$(ECO_RTL),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR))
-	$(call run_bench_sim,resets,$(ECO_RTL),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR))
-	$(call run_bench_sim,scenes,$(ECO_RTL),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR))
-	$(call run_bench_sim,encoder,$(ECO_RTL),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR))
-	@grep -q "end else if (write) begin" $(ECO_DIR)/rtl/correction.sv
-	@sed 's/end else if (write) begin/end else if (!write) begin/' $(ECO_DIR)/rtl/correction.sv > $(R12_MUTANT)
-	$(call run_bench_sim,encoder,$(subst $(ECO_DIR)/rtl/correction.sv,$(R12_MUTANT),$(ECO_RTL)),$(R12_DIR)/tb/hre_tb.sv,$(R12_TEST_DIR)/mutant)
-	@grep -h "^ERROR" $(R12_TEST_DIR)/bist.log $(R12_TEST_DIR)/resets.log $(R12_TEST_DIR)/scenes.log \
-	    $(R12_TEST_DIR)/encoder.log $(R12_TEST_DIR)/mutant/encoder.log | grep -v "register 00 read 48524532"
-	@grep -h "^FIGURE fill_time_idle" $(R12_TEST_DIR)/encoder.log $(R12_TEST_DIR)/mutant/encoder.log
-	@grep -q "timed read at cycle [0-9]*: register 02 read 00000003" $(R12_TEST_DIR)/bist.log
-	@grep -q "register 02 read 00001000, expected 00000001" $(R12_TEST_DIR)/resets.log
-	@grep -q "register 0f read 00000003, expected 00000004" $(R12_TEST_DIR)/resets.log
-	@grep -q "register 10 read 00000108, expected 0000010a" $(R12_TEST_DIR)/scenes.log
-	@grep -q "idle fill time 4096 cycles, the model gives 2049" $(R12_TEST_DIR)/encoder.log
-	@grep -q "idle fill time 2050 cycles, the model gives 2049" $(R12_TEST_DIR)/mutant/encoder.log
-	@echo "r12-bench-test: the fill count, PIPE_RESET post, stopped line, short line and fill time checks fail on release 1.1, and the fill time check on its mutant, as they must"
-
-# the README's picture, a reduced copy of the routed layout picture of
-# release 1.2
-doc/layout.png: $(R12_FLOW)/routed.png
+# the README's picture, a reduced copy of the routed layout picture
+doc/layout.png: $(FLOW_DIR)/routed.png
 	convert $< -resize 640x640 $@
 
 # =============================================================================
@@ -492,12 +317,10 @@ doc/layout.png: $(R12_FLOW)/routed.png
 # =============================================================================
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO_CONFIG     := signoff/$(TOP)_eco.toml
-R12_CONFIG     := signoff/$(TOP)_r12.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 CI_JOBS        ?= 3
 
-.PHONY: early bench eco-bench r12-bench ci ci-parts
+.PHONY: early bench ci ci-parts
 
 # constraints and taps of the placed chip
 early: $(FLOW_DIR)/3_place.def
@@ -507,13 +330,6 @@ early: $(FLOW_DIR)/3_place.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_bench
 
-# the same checks on the patched copies of releases 1.1 and 1.2
-eco-bench: $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_eco_bench
-
-r12-bench: $(R12_DIR)/design.json
-	signoff run $(R12_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_r12_bench
-
 # The bench and mutants run beside the layout. Any failed part fails ci.
 ci:
 	@start=$$(date +%s); \
@@ -521,100 +337,36 @@ ci:
 	echo "ci: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-parts: bench eco-bench r12-bench place check-layout check-layout-test equiv early strict-antenna-test
+ci-parts: bench place check-layout check-layout-test equiv early strict-antenna-test
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-.PHONY: signoff signoff-func signoff-shift signoff-1.1 signoff-1.1-func signoff-1.1-shift \
-        signoff-1.0 signoff-1.0-func signoff-1.0-shift signoff-quick
+.PHONY: signoff signoff-func signoff-shift signoff-quick
 
 # One whole run at a time, on a fixed core count. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# whole runs of the two power cases of release 1.2, into
-# $(SIGNOFF_DIR)/$(TOP)_r12-func and -shift
-signoff-func signoff-shift: signoff-%: r12
-	$(call run_signoff,$*,$(R12_CONFIG))
-
-# the same for release 1.1, into $(SIGNOFF_DIR)/$(TOP)_eco-func and -shift
-signoff-1.1-func signoff-1.1-shift: signoff-1.1-%: eco
-	$(call run_signoff,$*,$(ECO_CONFIG))
-
-# the same for release 1.0, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
-signoff-1.0-func signoff-1.0-shift: signoff-1.0-%: gds
+# whole runs of the two power cases, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
+signoff-func signoff-shift: signoff-%: gds
 	$(call run_signoff,$*,$(SIGNOFF_CONFIG))
 
 signoff-quick: gds
 	$(call run_quick_signoff,$(BUILD)/flow_signoff/handoff)
 
 # Every step runs even after an earlier one has failed, so that one call
-# lists all that is open. Any failed step fails the target. make signoff
-# builds release 1.0, applies both ECOs and signs off release 1.2;
-# signoff-1.1 and signoff-1.0 sign off the earlier releases alone.
-R12_OWN_CHECKS := r12-scan-shift r12-check-layout r12-latency r12-xcheck r12-trees r12-hold-area
-ECO_OWN_CHECKS := eco-scan-shift eco-check-layout eco-latency eco-xcheck eco-trees eco-hold-area
-
-signoff: r12
+# lists all that is open. Any failed step fails the target.
+signoff: gds
 	@failed=""; \
-	for step in signoff-func signoff-shift $(R12_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
-
-signoff-1.1: eco
-	@failed=""; \
-	for step in signoff-1.1-func signoff-1.1-shift $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff-1.1: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff-1.1: every step passed"
-
-signoff-1.0: gds
-	@failed=""; \
-	for step in signoff-1.0-func signoff-1.0-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
+	for step in signoff-func signoff-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
 	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-1.0: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff-1.0: every step passed"
-
-# own checks of an ECO release, on its patched RTL and testbenches or on its
-# ECO layout and netlist: $(call own_checks,PREFIX,TARGET,DIR,FLOW)
-define own_checks
-.PHONY: $(1)-scan-shift $(1)-check-layout $(1)-latency $(1)-xcheck $(1)-trees $(1)-hold-area
-
-$(1)-scan-shift: $(2)
-	$$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(4)/$$(TOP).v \
-	    SCAN_CHAINS=$(4)/scan_chains.txt SCAN_SIM_DIR=$(3)/dft/sim
-
-# The utilisation is that of the floorplan of release 1.0, which the ECOs
-# keep; the rest is judged on the ECO layout.
-$(1)-check-layout: $(2)
-	python3 scripts/check_layout.py --floorplan $$(FLOW_DIR)/1_floorplan.def \
-	    --placed $(4)/final.def --chains $(4)/scan_chains.txt
-
-$(1)-latency: $(2)-copy
-	$$(MAKE) --no-print-directory latency LATENCY_RTL="$$(addprefix $(3)/,$$(RTL_FILES))" \
-	    LATENCY_TB=$(3)/tb/latency_tb.sv LATENCY_DIR=$(3)/verify/latency
-
-$(1)-xcheck: $(2)
-	$$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(4)/$$(TOP).v XCHECK_TB=$(3)/tb/xprop_tb.sv \
-	    XCHECK_DIR=$(3)/verify/xcheck
-
-$(1)-trees: $(2)
-	$$(MAKE) --no-print-directory trees TREE_DB=$(4)/6_eco.odb TREES_REPORT=$(4)/reports/trees.rpt
-
-$(1)-hold-area: $(2)
-	$$(MAKE) --no-print-directory hold-area FINAL_DEF=$(4)/final.def
-endef
-
-$(eval $(call own_checks,eco,eco,$(ECO_DIR),$(ECO_FLOW)))
-$(eval $(call own_checks,r12,r12,$(R12_DIR),$(R12_FLOW)))
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # =============================================================================
 # Activity figures
@@ -625,17 +377,15 @@ $(eval $(call own_checks,r12,r12,$(R12_DIR),$(R12_FLOW)))
 # extracted wire capacitance and the input pin capacitance of the typical
 # Liberty. No layout product is a prerequisite, so that the figures never
 # start a layout run. The input stamp reruns the simulations when the
-# netlist, the chains or the parasitics change. The default is release 1.2,
-# with its testbench and cases; release 1.0's figures come from
-# ACTIVITY_NETLIST=$(FLOW_DIR)/$(TOP).v ACTIVITY_CHAINS=$(FLOW_DIR)/scan_chains.txt
-# ACTIVITY_SPEF=$(SIGNOFF_DIR)/$(TOP)-shift/parasitics/typ_1p20V_25C.spef
-# ACTIVITY_TB=tb/hre_tb.sv ACTIVITY_CASES=tests/cases ACTIVITY_DIR=$(BUILD)/activity_1.0.
-ACTIVITY_NETLIST ?= $(R12_FLOW)/$(TOP).v
-ACTIVITY_CHAINS  ?= $(R12_FLOW)/scan_chains.txt
-ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)_r12-shift/parasitics/typ_1p20V_25C.spef
+# netlist, the chains or the parasitics change. Another layout's figures come
+# from ACTIVITY_NETLIST, ACTIVITY_CHAINS, ACTIVITY_SPEF, ACTIVITY_TB,
+# ACTIVITY_CASES and ACTIVITY_DIR.
+ACTIVITY_NETLIST ?= $(FLOW_DIR)/$(TOP).v
+ACTIVITY_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
+ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)-shift/parasitics/typ_1p20V_25C.spef
 ACTIVITY_DIR     ?= $(BUILD)/activity
-ACTIVITY_TB      ?= $(R12_DIR)/tb/hre_tb.sv
-ACTIVITY_CASES   ?= $(R12_DIR)/tests/cases
+ACTIVITY_TB      ?= tb/hre_tb.sv
+ACTIVITY_CASES   ?= tests/cases
 ACTIVITY_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ACTIVITY_LIBS    := $(ACTIVITY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(ACTIVITY_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -700,8 +450,6 @@ $(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shif
 # =============================================================================
 
 HANDOFF_DIR     := $(BUILD)/handoff
-ECO_HANDOFF     := $(ECO_DIR)/handoff
-R12_HANDOFF     := $(R12_DIR)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC     := $(foreach mode,func shift capture,constraints/$(TOP)_$(mode).sdc)
 HANDOFF_PIECES  := $(sort $(shell sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $(HANDOFF_SDC)))
@@ -782,16 +530,12 @@ $(3)/scan_chains.rst $(3)/scan_chains.txt &: $(2)/final.def $(2)/scan_chains.txt
 	    --rst $(3)/scan_chains.rst --order $(3)/scan_chains.txt
 endef
 
-.PHONY: handoff handoff-1.1 handoff-1.0
+.PHONY: handoff
 
 # final.def is written with the database, and has no rule of its own.
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_eco.odb ;
 
-$(eval $(call handoff_rules,handoff-1.0,$(FLOW_DIR),$(HANDOFF_DIR),$(TOP)))
-$(eval $(call handoff_rules,handoff-1.1,$(ECO_FLOW),$(ECO_HANDOFF),$(TOP)_eco))
-$(eval $(call handoff_rules,handoff,$(R12_FLOW),$(R12_HANDOFF),$(TOP)_r12))
+$(eval $(call handoff_rules,handoff,$(FLOW_DIR),$(HANDOFF_DIR),$(TOP)))
 
 # The sign-off runs compare the committed tables in doc/ with these.
-signoff-1.0-func signoff-1.0-shift: $(call handoff_tables,$(HANDOFF_DIR))
-signoff-1.1-func signoff-1.1-shift: $(call handoff_tables,$(ECO_HANDOFF))
-signoff-func signoff-shift: $(call handoff_tables,$(R12_HANDOFF))
+signoff-func signoff-shift: $(call handoff_tables,$(HANDOFF_DIR))

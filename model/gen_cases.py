@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hre_model as hm
 from scenario import (Scenario, FORWARD, REVERSE, INVALID, MARK_LOAD_END, MARK_STREAM_START,
                       MARK_STREAM_END, OP_MODE, OP_SHIFT, OP_PHASE, OP_RESET_FRAME, OP_WAIT,
-                      ALL)
+                      OP_FILL_SEARCH, ALL, ON_LOAD_EDGE, BEFORE_LOAD_EDGE, fill_search_probes)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "hre_pkg.sv")
@@ -31,9 +31,16 @@ def package_classes():
                 return int(match.group(1))
     raise SystemExit("CLASSES not found in %s" % PACKAGE)
 
-FRAME_CYCLES = 420
+# a frame and the 100 ns of chip select high after it
+WRITE_FRAME_CYCLES = 410
+READ_FRAME_CYCLES = 490
 LINE_CYCLES = 8194
-CYCLE_LIMIT = 195000
+CYCLE_LIMIT = 200000
+
+# idle fill search range, and the fill time of release 1.1 it must also fit
+FILL_SEARCH_LOW = 1024
+FILL_SEARCH_HIGH = 8192
+FILL_TIME_R11 = 4096
 
 UNITY_GAIN = 0x4000
 IDENTITY = hm.correction_entry(0, UNITY_GAIN)
@@ -117,9 +124,26 @@ def label_row(segments):
     return row
 
 
-def estimate(scenario):
-    cycles = scenario.frames * FRAME_CYCLES + len(scenario.samples) * 2
+def fill_search_cycles(low, high, fill_time):
+    """Window margin, the fills, the reads and the clear of WRITE_REFUSED per probe."""
+    cycles = 0
+    for offset, accepted in fill_search_probes(low, high, fill_time):
+        cycles += 450 + fill_time + 3 * READ_FRAME_CYCLES
+        cycles += offset if accepted else WRITE_FRAME_CYCLES
+    return cycles
+
+
+def estimate(scenario, fill_time=hm.IDLE_FILL_CYCLES):
+    cycles = len(scenario.samples) * 2
     for op in scenario.ops:
+        if op[0] == OP_FILL_SEARCH:
+            cycles += fill_search_cycles(op[3], op[4], fill_time)
+        if op[0] in (0x02, 0x15, 0x17):
+            cycles += WRITE_FRAME_CYCLES
+        if op[0] in (0x03, 0x04, 0x0E, 0x18):
+            cycles += READ_FRAME_CYCLES
+        if op[0] == 0x0B:
+            cycles += op[2] * 10 + 20
         if op[0] in (0x06, 0x08, 0x0F):
             cycles += op[5]
         if op[0] == 0x07:
@@ -232,6 +256,12 @@ def workload_coefficients(weights, rng):
 # run: workload
 # -----------------------------------------------------------------------------
 
+# The bench's power window is the period of line 4, so the mask is written
+# during line 5, after the window, and the window keeps every valve.
+BUSY_LINE = 5
+WORKLOAD_MASK = 0x5A5A
+
+
 def workload():
     rng = random.Random(101)
     scenario = Scenario("workload", cam_phase_ps=4700)
@@ -282,6 +312,9 @@ def workload():
                 reflectance = spectra[material[group]] if inside else BELT
                 samples.extend(material_samples(reflectance, rng))
         scenario.line(samples, steps=1, spacing=200)
+        if line == BUSY_LINE:
+            scenario.write(hm.VALVE_MASK, WORKLOAD_MASK)
+            masked_from = len(scenario.valves)
     scenario.mark(MARK_STREAM_END)
     scenario.drain()
     scenario.step(8, spacing=120)
@@ -290,9 +323,16 @@ def workload():
     scenario.read(hm.OBJECT_COUNT)
     scenario.read(hm.REJECT_COUNT)
     scenario.read(hm.STATUS)
+    scenario.read(hm.VALVE_MASK)
     scenario.end()
-    fired = sum(1 for v in scenario.valves if v & 0xFFFF)
-    return scenario, "valves fired in %d of %d checked slots" % (fired, len(scenario.valves))
+
+    # every masked slot must keep a valve and lose one
+    fired = [word for word in scenario.words[masked_from:] if word]
+    if not fired or any(word & WORKLOAD_MASK in (0, word) for word in fired):
+        raise SystemExit("workload: the valve mask keeps or drops whole slot words")
+    total = sum(1 for v in scenario.valves if v & 0xFFFF)
+    return scenario, "valves fired in %d of %d checked slots, %d of them under the mask" \
+        % (total, len(scenario.valves), len(fired))
 
 
 # -----------------------------------------------------------------------------
@@ -652,9 +692,17 @@ def encoder():
     scenario.read(hm.SLOT)
     scenario.step(4, spacing=60)
     scenario.read(hm.SLOT)
+
+    # idle fill time, searched by the bench over both releases' values
+    fill_time = scenario.fill_search(FILL_SEARCH_LOW, FILL_SEARCH_HIGH)
     scenario.read(hm.STATUS, mask=0x0FFE)
     scenario.end()
-    return scenario, ""
+    probes = len(fill_search_probes(FILL_SEARCH_LOW, FILL_SEARCH_HIGH, fill_time))
+    slow = estimate(scenario, FILL_TIME_R11)
+    if slow > CYCLE_LIMIT:
+        raise SystemExit("encoder: estimated %d cycles with %d-cycle fills, over the limit" % (slow, FILL_TIME_R11))
+    return scenario, "idle fill search %d to %d for %d cycles: %d probes, about %d cycles with %d-cycle fills" \
+        % (FILL_SEARCH_LOW, FILL_SEARCH_HIGH, fill_time, probes, slow, FILL_TIME_R11)
 
 
 # -----------------------------------------------------------------------------
@@ -671,7 +719,9 @@ READ_WRITE = [
     (hm.TABLE_ADDR, 0x000037FF),
     (hm.TABLE_DATA_LO, 0xFFFFFFFF),
     (hm.TABLE_DATA_HI, 0xFFFFFFFF),
+    (hm.VALVE_MASK, 0x0000FFFF),
 ]
+
 
 
 def spi():
@@ -685,7 +735,7 @@ def spi():
     scenario.wait_init()
 
     # reset values, then every register written and read back
-    for address in range(0x12):
+    for address in range(0x13):
         if address == hm.IRQ_ENABLE:
             scenario.read(address, mask=0x0FFE)
         elif address != hm.THRESHOLD:
@@ -704,7 +754,7 @@ def spi():
     scenario.read(hm.STATUS)
 
     # read-only and unmapped addresses ignore writes
-    for address in (hm.ID, hm.SLOT, hm.LINE_COUNT, hm.REJECT_COUNT, hm.OBJECT_COUNT, 0x11, 0x40, 0x7F):
+    for address in (hm.ID, hm.SLOT, hm.LINE_COUNT, hm.REJECT_COUNT, hm.OBJECT_COUNT, 0x12, 0x40, 0x7F):
         scenario.write(address, 0xFFFF_FFFF)
         scenario.read(address)
     scenario.read(hm.BIST)
@@ -728,6 +778,8 @@ def spi():
     scenario.write(hm.THRESHOLD, 32)
     scenario.write(hm.REJECT, 0x0002_000F)
     scenario.write(hm.VALVE_DISTANCE, 4)
+    # the register loop left every valve masked
+    scenario.write(hm.VALVE_MASK, 0xFFFF)
     ladder_setup(scenario)
     scenario.read(hm.TABLE_ADDR)
     enable(scenario)
@@ -785,6 +837,12 @@ def configure(scenario):
     scenario.write(hm.VALVE_DISTANCE, 4)
 
 
+# Valve 3 is off through the receiver and pipeline resets, and valve 0 until
+# the last rst_n. Valve 1 stays on: it shows a label lost at a short line's end.
+RESETS_MASK = 0xFFF7
+LAST_MASK = 0xFFFE
+
+
 def resets():
     rng = random.Random(606)
     scenario = Scenario("resets", cam_phase_ps=6100)
@@ -806,46 +864,65 @@ def resets():
     left = [(8, 13, 1), (40, 47, 2)]
 
     # rst_n in mid-line, with objects open
+    scenario.write(hm.VALVE_MASK, 0)
     stream(left, steps=0)
     scenario.reset(align=0, offset_ps=2500)
+    scenario.read(hm.VALVE_MASK)
     scenario.read(hm.CONTROL)
     scenario.read(hm.LINE_COUNT)
     scenario.wait_init()
     scenario.drain(100)
     configure(scenario)
+    scenario.write(hm.VALVE_MASK, RESETS_MASK)
     enable(scenario)
     stream([(9, 12, 3)])
     stream([])
     scenario.read(hm.OBJECT_COUNT)
     scenario.read(hm.LINE_COUNT)
 
-    # receiver reset in mid-line: the line is lost and the next one is whole
+    # Receiver reset in mid-line: the line is lost and the next one is whole.
+    # The stop comes after pixel 63, so u_ct0 last read word 1023, which is
+    # set to defects. Pixel 0 of the next line must use word 0 instead, or
+    # its band 0 reads 0 and the object at pixels 0 and 1 loses its area.
+    defect = hm.correction_entry(0, UNITY_GAIN, 1)
+    scenario.table_words(hm.TABLE_CORRECTION, 1023, [(defect << 32) | defect])
     stream([])
     scenario.write(hm.CONTROL, hm.RX_ENABLE | hm.VALVE_ENABLE | hm.RX_RESET)
     scenario.drain(20)
     scenario.write(hm.CONTROL, hm.RX_ENABLE | hm.VALVE_ENABLE)
+    scenario.read(hm.VALVE_MASK)
     scenario.wait(12)
     # starts on a valve boundary, so a label lost at the short line's end shows
-    stream([(16, 30, 2)])
+    stream([(0, 1, 3), (16, 30, 2)])
     stream([])
     scenario.read(hm.LINE_COUNT)
     scenario.read(hm.STATUS, mask=hm.LINE_ERROR | hm.FIFO_OVERFLOW)
 
     # pipeline reset in mid-line drops open objects
+    # A table post made during the reset stays pending while the line
+    # streams on, and commits once the reset ends.
     stream([(20, 25, 1)])
+    scenario.table_address(hm.TABLE_CORRECTION, 2046)
     stream([(20, 25, 1), (40, 44, 2)])
     scenario.write(hm.CONTROL, hm.RX_ENABLE | hm.VALVE_ENABLE | hm.PIPE_RESET)
+    scenario.write(hm.TABLE_DATA_HI, IDENTITY)
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING)
     scenario.write(hm.CONTROL, hm.RX_ENABLE | hm.VALVE_ENABLE)
+    scenario.read(hm.VALVE_MASK)
     scenario.read(hm.STATUS, mask=hm.INIT_BUSY)
     scenario.wait_init()
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING)
+    scenario.read(hm.TABLE_ADDR)
     scenario.read(hm.OBJECT_COUNT)
     stream([(20, 25, 3)])
 
     # chip select rises in mid-frame while lines stream
-    scenario.frame((hm.THRESHOLD << 32) | 0x0000_0001, 20)
+    scenario.cut_write(hm.THRESHOLD, 0xFFFF_FFFF, 20)
     scenario.read(hm.THRESHOLD)
-    scenario.frame(((0x80 | hm.THRESHOLD) << 40), 30)
+    scenario.cut_write(hm.THRESHOLD, 0xA5A5_A5A5, 30)
     scenario.read(hm.THRESHOLD)
+    scenario.cut_write(hm.VALVE_MASK, 0, 39)
+    scenario.read(hm.VALVE_MASK)
     stream([])
     scenario.drain()
     scenario.read(hm.OBJECT_COUNT)
@@ -853,22 +930,28 @@ def resets():
 
     # rst_n released at several phases of cam_clk, and inside a frame
     settle_encoder()
-    for align, offset in ((1, 2100), (2, 5900), (1, 4000), (2, 3000)):
+    for align, offset, address in ((1, 2100, hm.THRESHOLD), (2, 5900, hm.THRESHOLD),
+                                   (1, 4000, hm.THRESHOLD), (2, 3000, hm.THRESHOLD),
+                                   (1, 3300, hm.VALVE_MASK), (2, 4700, hm.VALVE_MASK)):
         scenario.reset(align=align, offset_ps=offset)
-        scenario.write(hm.THRESHOLD, offset)
-        scenario.read(hm.THRESHOLD)
+        # the mask takes the offset in both halves, and its upper half reads 0
+        scenario.write(address, offset * 0x10001 if address == hm.VALVE_MASK else offset)
+        scenario.read(address)
     scenario.wait_init()
-    for edges in (1, 8, 39):
-        scenario.reset_frame(edges, hm.VALVE_DISTANCE, 0x155)
-        scenario.read(hm.VALVE_DISTANCE)
+    for edges, address in ((1, hm.VALVE_DISTANCE), (8, hm.VALVE_DISTANCE), (39, hm.VALVE_DISTANCE),
+                           (39, hm.VALVE_MASK)):
+        scenario.reset_frame(edges, address, 0x155)
+        scenario.read(address)
     scenario.wait_init()
 
     # resets together: soft resets held while rst_n pulses
     configure(scenario)
+    scenario.write(hm.VALVE_MASK, LAST_MASK)
     enable(scenario)
     stream([(5, 9, 2)])
     scenario.write(hm.CONTROL, hm.RX_RESET | hm.PIPE_RESET)
     scenario.reset(align=0, offset_ps=7700)
+    scenario.read(hm.VALVE_MASK)
     scenario.read(hm.CONTROL)
     scenario.wait_init()
     scenario.drain(100)
@@ -888,6 +971,15 @@ def resets():
 # -----------------------------------------------------------------------------
 # run: bist
 # -----------------------------------------------------------------------------
+
+# BIST keeps the mask, which leaves on valves 2 to 5, where a reject kept from
+# before the run would fire. The zero tables then give a slot word with all 16
+# valves, on which timed writes change the mask around a load edge. Every bit
+# rises and falls at both positions.
+BIST_MASK = 0x3C3C
+TIMED_MASKS = [(ON_LOAD_EDGE, 0xC3C3), (BEFORE_LOAD_EDGE, 0x3C3C), (BEFORE_LOAD_EDGE, 0xC3C3),
+               (ON_LOAD_EDGE, 0x3C3C)]
+
 
 def bist():
     rng = random.Random(707)
@@ -916,11 +1008,13 @@ def bist():
     scenario.write(hm.STATUS, hm.BIST_REFUSED)
 
     # the run, with valves held at 0
+    scenario.write(hm.VALVE_MASK, BIST_MASK)
     scenario.write(hm.BIST, 1)
     scenario.read(hm.STATUS, mask=hm.BIST_BUSY | hm.BIST_DONE | hm.BIST_REFUSED)
     scenario.read(hm.BIST, mask=0x7)
     scenario.poll(hm.STATUS, 0, hm.BIST_BUSY, frames=200)
     scenario.model.bist_done(0)
+    scenario.read(hm.VALVE_MASK)
     scenario.read(hm.BIST)
     scenario.irq()
     scenario.wait_init()
@@ -941,11 +1035,128 @@ def bist():
     scenario.write(hm.THRESHOLD, 1)
     scenario.line(ladder_line([4] * hm.PIXELS, 0, rng), steps=1, spacing=200)
     scenario.drain()
-    scenario.step(4, spacing=60)
+    scenario.step(2, spacing=60)
+
+    # mask writes around a load edge, on a slot word that holds every valve
+    if scenario.model.slot_word() != 0xFFFF:
+        raise SystemExit("bist: slot word %04x, not all valves" % scenario.model.slot_word())
+    for position, mask in TIMED_MASKS:
+        scenario.edge_write(hm.VALVE_MASK, mask, position)
+    scenario.read(hm.VALVE_MASK)
+    scenario.step(2, spacing=60)
     scenario.read(hm.REJECT_COUNT)
     scenario.read(hm.OBJECT_COUNT)
+
+    # idle fill count, taken from the cycle in which the fill is taken
+    idle_fill_count(scenario)
+
+    # a post waits while PIPE_RESET holds correction, with the camera stopped
+    control = scenario.model.control
+    scenario.table_address(hm.TABLE_CORRECTION, 5)
+    scenario.write(hm.CONTROL, control | hm.PIPE_RESET)
+    scenario.write(hm.TABLE_DATA_HI, IDENTITY)
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING)
+    scenario.wait(3000)
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING)
+    scenario.read(hm.TABLE_ADDR)
+    scenario.write(hm.CONTROL, control)
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING)
+    scenario.read(hm.TABLE_ADDR)
+    scenario.wait_init()
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING | hm.WRITE_REFUSED)
+
+    note = runt_burst(scenario, rng)
     scenario.end()
-    return scenario, ""
+    return scenario, note
+
+
+# A line of 32 objects keeps object merge busy for about 260 cycles at its
+# own end and the next, and one-sample lines at one edge of blanking follow
+# it, so 13 line ends wait in the scorer behind the line's last pixel. Were
+# every empty end sent, the label FIFO would still be full when the next
+# line's labels come, and a lost label moves its runs left over a valve
+# boundary. The pins cannot tell which empty end closed the first line's
+# objects, only that they are closed inside the next line.
+BURST_LINES = 24
+BURST_REJECT = 0x0002_000A
+
+# Eight one-sample lines end inside the scorer's tail of about 50 cycles after
+# a full line, so nine line ends wait and the count of extra ones reaches 8.
+# Only the first two are sent, and the second closes the full line's objects.
+# A count that wraps to 0 would send one end and leave them open.
+WAITING_LINES = 8
+
+# 32 objects; labels 2 and 4 are rejected, and the one-pixel run at 108 is below the area
+BURST_FIRST = [(4 * k, 4 * k + 1, 2 if k in (1, 20) else 4 if k == 9 else 1 + 2 * (k % 2))
+               for k in range(32) if k != 27] + [(108, 108, 4)]
+
+# after the burst: runs on valve boundaries over the first line's columns, so a
+# lost label moves a valve and an object left open joins them
+BURST_AFTER = [
+    [(8, 15, 2), (40, 47, 4), (64, 79, 1), (96, 103, 2)],
+    [(12, 20, 4), (48, 50, 2), (100, 100, 3), (120, 127, 2)],
+]
+
+
+def runt_burst(scenario, rng):
+    # ladder on the tables that BIST cleared
+    sparse_table(scenario, hm.TABLE_WEIGHTS, 0, band_select_weights(0))
+    words, threshold = ladder_coefficients()
+    sparse_table(scenario, hm.TABLE_COEFFICIENTS, 0, words)
+    scenario.fill(IDENTITY_WORD)
+    scenario.write(hm.THRESHOLD, threshold)
+    scenario.write(hm.REJECT, BURST_REJECT)
+    scenario.write(hm.VALVE_MASK, 0xFFFF)
+    scenario.write(hm.STATUS, hm.STICKY)
+    enable(scenario)
+    objects_before = scenario.model.object_count
+
+    # full line, burst, full lines
+    wanted = label_row(BURST_FIRST)
+    labels = scenario.line(ladder_line(wanted, 0, rng), steps=1, spacing=200)
+    check_labels(scenario, labels, wanted, "bist burst")
+    for _ in range(BURST_LINES):
+        scenario.line([rng.randint(0, 4095)])
+    closed = scenario.model.object_count - objects_before
+    if closed != len(BURST_FIRST):
+        raise SystemExit("bist: %d of %d objects closed in the burst" % (closed, len(BURST_FIRST)))
+    for index, segments in enumerate(BURST_AFTER):
+        wanted = label_row(segments)
+        labels = scenario.line(ladder_line(wanted, 0, rng), steps=1, spacing=200)
+        check_labels(scenario, labels, wanted, "bist burst")
+        if index == 0:
+            # inside the first line after the burst: every burst line counted and
+            # the first line's objects closed
+            scenario.read(hm.LINE_COUNT)
+            scenario.read(hm.OBJECT_COUNT)
+            scenario.read(hm.REJECT_COUNT)
+
+    # a last one-sample line closes the objects of the full lines
+    scenario.line([rng.randint(0, 4095)])
+    scenario.drain(600)
+    scenario.step(8, spacing=120)
+    scenario.read(hm.OBJECT_COUNT)
+    scenario.read(hm.REJECT_COUNT)
+    scenario.read(hm.LINE_COUNT)
+    scenario.read(hm.STATUS, mask=hm.STICKY)
+
+    # nine waiting line ends
+    wanted = label_row(BURST_AFTER[0])
+    labels = scenario.line(ladder_line(wanted, 0, rng), steps=1, spacing=200)
+    check_labels(scenario, labels, wanted, "bist nine ends")
+    closed_before = scenario.model.object_count
+    for _ in range(WAITING_LINES):
+        scenario.line([rng.randint(0, 4095)])
+    closed = scenario.model.object_count - closed_before
+    if closed != len(BURST_AFTER[0]):
+        raise SystemExit("bist: the empty ends after a full line close %d objects" % closed)
+    scenario.drain(600)
+    scenario.step(8, spacing=120)
+    scenario.read(hm.OBJECT_COUNT)
+    scenario.read(hm.REJECT_COUNT)
+    scenario.read(hm.LINE_COUNT)
+    return "burst of %d one-sample lines; objects closed %d, rejects %d" \
+        % (BURST_LINES, scenario.model.object_count - objects_before, scenario.model.reject_count)
 
 
 # -----------------------------------------------------------------------------
@@ -957,15 +1168,46 @@ def shift():
     scenario.reset()
     scenario.read(hm.ID)
     scenario.wait_init()
+
+    # valve 12 shows the round phase in test mode whatever the mask
+    scenario.write(hm.VALVE_MASK, 0)
     scenario.mode(1, 1)
     scenario.shift(6000)
     scenario.mode(0, 0)
     scenario.reset()
+    scenario.read(hm.VALVE_MASK)
     scenario.read(hm.ID)
     scenario.wait_init()
     scenario.read(hm.STATUS)
+
+    # Functional cases after the power window, so that its times stay put.
+    # Fill word 0 commits at every free cycle from 9 before to 8 after sample
+    # 0 of a probe line, so words 1 and 2 cover the same range after it.
+    rng = random.Random(1013)
+    probe_setup(scenario)
+    scenario.table_address(hm.TABLE_NONE, 0)
+    outcomes = []
+    for commit in [-9] + COMMIT_POSITIONS:
+        commits, got = fill_case(scenario, rng, commit)
+        outcomes.append("%s:%s" % (",".join("%d" % c for c in commits), got))
+    scenario.drain(200)
+    scenario.step(4, spacing=120)
+    scenario.read(hm.OBJECT_COUNT)
+    scenario.read(hm.REJECT_COUNT)
+
+    # fills while full-rate lines stream: one overtakes the reads inside pixel
+    # 127, two span a line end at the longest fill time
+    streams = []
+    for taken, second in ((5417, 2731), (5461, 2733), (5461, 2732)):
+        length, accepted, summary = stream_fill(scenario, rng, taken, second)
+        streams.append("%d+%d %s %s" % (taken, length, "accepted" if accepted else "refused", summary))
+    scenario.drain(200)
+    scenario.step(4, spacing=120)
+    scenario.read(hm.OBJECT_COUNT)
+    scenario.read(hm.REJECT_COUNT)
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING | hm.WRITE_REFUSED)
     scenario.end()
-    return scenario, ""
+    return scenario, "fill positions %s; streaming %s" % (" ".join(outcomes), "; ".join(streams))
 
 
 # -----------------------------------------------------------------------------
@@ -980,11 +1222,34 @@ def capture():
     # must give two idle rounds, which shift every later MISO bit by two rounds.
     plan = scenario.capture_read(hm.ID, scan_after=10)
 
+    # a second frame out of rst_n reads the mask, whose flops are on groups 0
+    # to 2 while the register block is on group 3; the pulse falls in bits 15 to 0
+    plan += scenario.capture_read(hm.VALVE_MASK, scan_after=36)
+
     scenario.mode(0, 0)
     scenario.reset()
     scenario.read(hm.ID)
+    scenario.wait_init()
+
+    # single writes to words 0 and 2 committing around sample 0 of a probe line
+    rng = random.Random(1037)
+    probe_setup(scenario)
+    outcomes = []
+    for commit in COMMIT_POSITIONS:
+        for word in (0, 2):
+            outcomes.append("%d@%d:%s" % (word, commit, single_case(scenario, rng, word, commit)))
+
+    # The same after a full-rate line, whose reads fall in cycles -8 and -4
+    # and whose end event reads word 0 in cycle -2.
+    for word, commit in ((0, -6), (0, -3), (0, -1), (2, 5)):
+        outcomes.append("%d@%d+:%s" % (word, commit, single_case(scenario, rng, word, commit, True)))
+    scenario.drain(200)
+    scenario.step(4, spacing=120)
+    scenario.read(hm.OBJECT_COUNT)
+    scenario.read(hm.REJECT_COUNT)
+    scenario.read(hm.STATUS, mask=hm.WRITE_PENDING | hm.WRITE_REFUSED)
     scenario.end()
-    return scenario, "%d test rounds" % len(plan)
+    return scenario, "%d test rounds; single writes %s" % (len(plan), " ".join(outcomes))
 
 
 # -----------------------------------------------------------------------------
@@ -1042,6 +1307,259 @@ def valve_phase():
     scenario.end()
     return scenario, ""
 
+
+
+# -----------------------------------------------------------------------------
+# timed table commits
+# -----------------------------------------------------------------------------
+
+# Probe lines carry pixel 0 only, whose window score sums bands 0 to 5, that
+# is table words 0, 1 and 2 of u_ct0.
+PROBE_BANDS = 6
+PROBE_LINE = hm.BANDS
+PROBE_WORDS = 3
+
+# second values of the words that single writes move back and forth
+SINGLE_WORDS = {
+    0: (hm.correction_entry(25, 0x2C00) << 32) | hm.correction_entry(60, 0x6800),
+    2: (hm.correction_entry(90, 0x5400) << 32) | hm.correction_entry(10, 0x3000),
+}
+
+# the two fill patterns that fills alternate between
+FILL_WORDS = [IDENTITY_WORD,
+              (hm.correction_entry(35, 0x6000) << 32) | hm.correction_entry(70, 0x2A00)]
+
+# commit positions around sample 0 of a line that starts out of idle; cycles
+# 2 and 6 read words 1 and 2, so nothing commits there
+COMMIT_POSITIONS = [c for c in range(-8, 9) if c not in (2, 6)]
+
+
+def bist_clear(scenario):
+    """A BIST run leaves every table at zero, which sparse loads build on."""
+    scenario.write(hm.BIST, 1)
+    scenario.wait(9500)
+    scenario.poll(hm.STATUS, 0, hm.BIST_BUSY, frames=200)
+    scenario.model.bist_done(0)
+    scenario.wait_init()
+    scenario.write(hm.STATUS, hm.BIST_DONE)
+
+
+def probe_setup(scenario):
+    bist_clear(scenario)
+    weights = [0] * 64
+    for band in range(PROBE_BANDS):
+        weights[band * 2 + 1] = 0x1000 << 48
+    sparse_table(scenario, hm.TABLE_WEIGHTS, 0, weights)
+    coefficients, threshold = window_coefficients()
+    sparse_table(scenario, hm.TABLE_COEFFICIENTS, 0, coefficients)
+    scenario.write(hm.THRESHOLD, threshold)
+    scenario.write(hm.REJECT, 0x0001_0001)
+    scenario.write(hm.VALVE_DISTANCE, 4)
+    scenario.fill(IDENTITY_WORD)
+    enable(scenario)
+
+
+def pixel_entries(table, pixel):
+    entries = []
+    for band in range(hm.BANDS):
+        word = table[hm.correction_word_address(pixel, band)]
+        entries.append((word >> (32 * (band & 1))) & ALL)
+    return entries
+
+
+def probe_label(model, samples, entries):
+    corrected = hm.correct_pixel(samples, entries)
+    x = hm.project_pixel(corrected, model.weights, 0)
+    label, _ = hm.score_pixel(x, model.coefficients, 0, model.threshold, model.classes)
+    return label
+
+
+def probe_pixel(scenario, rng, used, old, new, what):
+    """Samples in the window with the entries used and outside it with any
+    other choice of the old or new word per word, word 0 also band by band."""
+    options = []
+    for word in range(PROBE_WORDS):
+        bands = (2 * word, 2 * word + 1)
+        choice = set()
+        for first in (old, new):
+            for second in (old, new):
+                choice.add((first[bands[0]], second[bands[1]]))
+        if word > 0:
+            choice = set([(old[bands[0]], old[bands[1]]), (new[bands[0]], new[bands[1]])])
+        options.append(sorted(choice))
+    alternatives = []
+    for first in options[0]:
+        for second in options[1]:
+            for third in options[2]:
+                trial = list(first + second + third) + list(used[PROBE_BANDS:])
+                if trial != list(used):
+                    alternatives.append(trial)
+    if not alternatives:
+        raise SystemExit("%s: %s has no other outcome to tell apart" % (scenario.name, what))
+    model = scenario.model
+    for _ in range(4000):
+        samples = [0] * hm.BANDS
+        for band in range(PROBE_BANDS):
+            samples[band] = rng.randint(150, 3000)
+        for _ in range(24):
+            total = sum(hm.correct_pixel(samples, used)[:PROBE_BANDS])
+            if abs(total - WINDOW_TARGET) <= 8:
+                break
+            band = rng.randrange(PROBE_BANDS)
+            gain = max(1, (used[band] >> 12) & 0xFFFF)
+            samples[band] = max(0, min(4095, samples[band] + ((WINDOW_TARGET - total) * 16384) // gain))
+        if probe_label(model, samples, used) != 1:
+            continue
+        if all(probe_label(model, samples, trial) != 1 for trial in alternatives):
+            return samples
+    raise SystemExit("%s: no samples tell the outcomes of %s apart" % (scenario.name, what))
+
+
+def outcome_text(used, old, new):
+    text = ""
+    for band in range(PROBE_BANDS):
+        if old[band] == new[band]:
+            text += "-"
+        else:
+            text += "n" if used[band] == new[band] else "o"
+    return text
+
+
+def specified_outcome(word, commit, fill):
+    """Old (o) or new (n) entry per band of words 0 to 2, by the commit table."""
+    if word == 0:
+        if fill or commit >= -1:
+            return "oo"
+        return "on" if commit == -2 else "nn"
+    read = 2 if word == 1 else 6
+    return "nn" if commit < read else "oo"
+
+
+def single_case(scenario, rng, word, commit, streaming=False):
+    """A single write to word 0 or 2 that commits in cycle commit of the probe
+    line, which follows a full line at full rate where streaming is set."""
+    model = scenario.model
+    old_word = model.correction[word]
+    new_word = SINGLE_WORDS[word] if old_word != SINGLE_WORDS[word] else IDENTITY_WORD
+    taken = commit - 1
+    lines = [(0, PROBE_LINE)]
+    if streaming:
+        lines.insert(0, (-STREAM_PERIOD, hm.SAMPLES))
+    port = hm.TablePort(model.correction).run(lines, [(taken, False, word, new_word)])
+    if port.commits[0][0] != commit:
+        raise SystemExit("%s: write to word %d commits at %d, not %d" % (scenario.name, word,
+                                                                       port.commits[0][0], commit))
+    used = port.line_entries(len(lines) - 1, PROBE_LINE)
+    old = pixel_entries(model.correction, 0)
+    new = pixel_entries(port.table, 0)
+    wanted = "--" * word + specified_outcome(word, commit, False) + "--" * (2 - word)
+    got = outcome_text(used, old, new)
+    if got != wanted:
+        raise SystemExit("%s: write to word %d at %d gives %s, the commit table %s"
+                         % (scenario.name, word, commit, got, wanted))
+    samples = probe_pixel(scenario, rng, used, old, new, "word %d at %d" % (word, commit))
+    scenario.table_address(hm.TABLE_CORRECTION, word)
+    scenario.write(hm.TABLE_DATA_LO, new_word & ALL)
+    timed_lines = [(0, samples, 1)]
+    if streaming:
+        timed_lines.insert(0, (-STREAM_PERIOD, [0] * hm.SAMPLES, 0))
+    _, labels = scenario.timed(lines=timed_lines, writes=[(taken, hm.TABLE_DATA_HI, new_word >> 32)])
+    check_labels(scenario, labels[-1][:1], [1], "word %d at %d" % (word, commit))
+    scenario.line([0], steps=1)
+    return got
+
+
+def fill_case(scenario, rng, commit):
+    """A fill whose word 0 commits in cycle commit of the probe line, words 1 and 2 after it."""
+    model = scenario.model
+    old_word = model.correction[0]
+    new_word = FILL_WORDS[1] if old_word == FILL_WORDS[0] else FILL_WORDS[0]
+    taken = commit - 1
+    port = hm.TablePort(model.correction).run([(0, PROBE_LINE)], [(taken, True, 0, new_word)])
+    commits = [cycle for (cycle, _) in port.commits[:PROBE_WORDS]]
+    if commits[0] != commit:
+        raise SystemExit("%s: fill word 0 commits at %d, not %d" % (scenario.name, commits[0], commit))
+    used = port.line_entries(0, PROBE_LINE)
+    old = pixel_entries(model.correction, 0)
+    new = pixel_entries(port.table, 0)
+    wanted = "".join(specified_outcome(word, commits[word], True) for word in range(PROBE_WORDS))
+    got = outcome_text(used, old, new)
+    if got != wanted:
+        raise SystemExit("%s: fill at %s gives %s, the commit table %s" % (scenario.name, commits, got, wanted))
+    samples = probe_pixel(scenario, rng, used, old, new, "fill at %d" % commit)
+    scenario.write(hm.TABLE_DATA_LO, new_word & ALL)
+    scenario.write(hm.TABLE_DATA_HI, new_word >> 32)
+    _, labels = scenario.timed(lines=[(0, samples, 1)], writes=[(taken, hm.FILL, 1)])
+    check_labels(scenario, labels[0][:1], [1], "fill at %d" % commit)
+    scenario.line([0], steps=1)
+    scenario.wait_write()
+    return commits, got
+
+
+# full-rate lines of the streaming fills, and their probe pixels
+STREAM_PERIOD = 2 * (hm.SAMPLES + 1)
+STREAM_PROBES = [(5, 40, 90, 127), (0, 20, 60, 100)]
+
+
+def stream_fill(scenario, rng, taken, second):
+    """A fill taken in cycle taken of the first of two full-rate lines, and a
+    second fill taken second cycles after it, refused or accepted."""
+    model = scenario.model
+    old_word = model.correction[0]
+    new_word = FILL_WORDS[1] if old_word == FILL_WORDS[0] else FILL_WORDS[0]
+    lines = [(0, hm.SAMPLES), (STREAM_PERIOD, hm.SAMPLES)]
+    posts = [(taken, True, 0, new_word), (taken + second, True, 0, new_word)]
+    port = hm.TablePort(model.correction).run(lines, posts)
+    length = port.fill_time(taken)
+    if length > hm.STREAM_FILL_CYCLES:
+        raise SystemExit("%s: fill taken at %d takes %d cycles, over the bound" % (scenario.name, taken, length))
+    accepted = second >= length
+    if port.outcomes[1][1] != accepted:
+        raise SystemExit("%s: second fill outcome differs from the fill time" % scenario.name)
+
+    # probe pixels of each line, bands 0 to 5 in the window with the entries used
+    rows = []
+    summary = []
+    for index, probes in enumerate(STREAM_PROBES):
+        used_line = port.line_entries(index, hm.SAMPLES)
+        samples = [0] * hm.SAMPLES
+        for pixel in probes:
+            used = used_line[pixel * hm.BANDS:(pixel + 1) * hm.BANDS]
+            old = pixel_entries(model.correction, pixel)
+            new = pixel_entries(port.table, pixel)
+            samples[pixel * hm.BANDS:(pixel + 1) * hm.BANDS] = \
+                probe_pixel(scenario, rng, used, old, new, "line %d pixel %d" % (index, pixel))
+            summary.append("%d:%s" % (pixel, outcome_text(used, old, new)))
+        rows.append(samples)
+
+    scenario.write(hm.TABLE_DATA_LO, new_word & ALL)
+    scenario.write(hm.TABLE_DATA_HI, new_word >> 32)
+    scenario.write(hm.STATUS, hm.WRITE_REFUSED)
+    reads = [(taken + second + 110, hm.STATUS, hm.WRITE_PENDING | hm.WRITE_REFUSED)]
+    _, labels = scenario.timed(lines=[(at, row, 1) for ((at, _), row) in zip(lines, rows)],
+                               writes=[(taken, hm.FILL, 1), (taken + second, hm.FILL, 1)], reads=reads)
+    for index, probes in enumerate(STREAM_PROBES):
+        check_labels(scenario, [labels[index][pixel] for pixel in probes], [1] * len(probes),
+                     "streaming fill line %d" % index)
+    # the scorer ends its last pixel before the one-sample line's end comes
+    scenario.wait(150)
+    scenario.line([0], steps=1)
+    scenario.wait_write()
+    scenario.write(hm.STATUS, hm.WRITE_REFUSED)
+    return length, accepted, " ".join(summary)
+
+
+def idle_fill_count(scenario):
+    """Two fills taken 2,048 and 2,049 cycles apart: refused, then accepted."""
+    count = hm.IDLE_FILL_CYCLES
+    for second in (count - 1, count):
+        scenario.write(hm.STATUS, hm.WRITE_REFUSED)
+        port, _ = scenario.timed(writes=[(0, hm.FILL, 1), (second, hm.FILL, 1)],
+                                 reads=[(count + 110, hm.STATUS, hm.WRITE_PENDING | hm.WRITE_REFUSED)])
+        if port.fill_time(0) != count or port.outcomes[1][1] != (second >= count):
+            raise SystemExit("%s: idle fill time %d" % (scenario.name, port.fill_time(0)))
+        scenario.wait_write()
+    scenario.write(hm.STATUS, hm.WRITE_REFUSED)
 
 # -----------------------------------------------------------------------------
 # run: scenes
@@ -1281,6 +1799,21 @@ def scenes():
     scenario.read(hm.OBJECT_COUNT)
     scenario.read(hm.REJECT_COUNT)
     scenario.read(hm.STATUS)
+
+    # A one-sample line right after a full line ends the full line's objects
+    # at its own end event. The end event reaches the scorer while the full
+    # line's last pixel is still in it.
+    row = label_row([(10, 13, 2), (70, 72, 4)])
+    samples = []
+    for position in range(hm.PIXELS):
+        for band in range(hm.BANDS):
+            samples.append(rng.randint(*levels[row[position]]) if band == LADDER_BAND else 0)
+    labels = scenario.line(samples, steps=1, spacing=200)
+    check_labels(scenario, labels, row, "scenes runt line")
+    scenario.line([0], steps=1, spacing=200)
+    scenario.drain(300)
+    scenario.read(hm.OBJECT_COUNT)
+    scenario.read(hm.LINE_COUNT)
     scenario.end()
     return scenario, "objects closed %d" % scenario.model.object_count
 

@@ -13,7 +13,8 @@ QUEUE_DEPTH = 4
 OBJECT_IDS = 256
 MAX_RUNS = 32
 
-ID_VALUE = 0x48524531
+ID_VALUE = 0x48524533
+VALVE_MASK_RESET = 0xFFFF
 
 # register addresses
 ID = 0x00
@@ -33,6 +34,7 @@ SLOT = 0x0D
 LINE_COUNT = 0x0E
 REJECT_COUNT = 0x0F
 OBJECT_COUNT = 0x10
+VALVE_MASK = 0x11
 
 # CONTROL bits
 RX_ENABLE = 1 << 0
@@ -303,6 +305,124 @@ def close_decision(record, reject_register, classes=CLASSES):
     return (record.slot_first, length, valves)
 
 
+
+# -----------------------------------------------------------------------------
+# correction table port
+# -----------------------------------------------------------------------------
+
+TABLE_WORDS = 2048
+IDLE_FILL_CYCLES = 2049
+STREAM_FILL_CYCLES = 2733
+PIN_DELAY = 2
+
+
+class TablePort:
+    """Reads and commits of the correction table, cycle by cycle.
+
+    Cycles count from any origin. A line is (cycle of sample 0, samples,
+    pixel offset); its samples come every second cycle and its end event two
+    cycles after the last one. A post is (cycle in which its write is taken,
+    fill, word address, word). The window opens with no line open, no post
+    pending and word 0 current in the pin register of u_ct0.
+    """
+
+    def __init__(self, table):
+        self.table = list(table)
+        self.pins = {0: [(None, 0, self.table[0])], 1: [(None, None, None)]}
+        self.stale = False
+        self.commits = []
+        self.outcomes = []
+        self.pending_spans = []
+        self.entries = {}
+        self.faults = []
+
+    def held(self, macro, cycle):
+        """Word address and value in the pin register in a cycle."""
+        reads = self.pins[macro]
+        index = len(reads) - 1
+        while index > 0 and reads[index][0] > cycle - PIN_DELAY:
+            index -= 1
+        return reads[index][1], reads[index][2]
+
+    def run(self, lines, posts):
+        samples = {}
+        ends = {}
+        spans = []
+        for index, (start, count) in enumerate(lines):
+            for n in range(count):
+                samples[start + 2 * n] = (index, n)
+            ends[start + 2 * count] = index
+            spans.append((start, start + 2 * count))
+        queue = sorted(posts)
+        last = max([end for (_, end) in spans] + [0])
+        cycle = min([start for (start, _) in spans] + [post[0] for post in queue]) - 4
+        pending = None
+        while queue or pending is not None or cycle <= last + 4:
+            # a post sees WRITE_PENDING of its own cycle
+            while queue and queue[0][0] == cycle:
+                taken, fill, address, word = queue.pop(0)
+                if pending is not None:
+                    self.outcomes.append((taken, False))
+                    continue
+                self.outcomes.append((taken, True))
+                pending = {"taken": taken, "fill": fill, "address": 0 if fill else address,
+                           "word": word, "commits": []}
+
+            waiting = pending is not None and pending["taken"] < cycle
+            inside = any(start <= cycle <= end for (start, end) in spans)
+            read = None
+            if cycle in samples:
+                index, n = samples[cycle]
+                pixel, band = divmod(n, 32)
+                if band & 1:
+                    read = (pixel * 16 + band // 2 + 1) % TABLE_WORDS
+                self.sample_entry(cycle, index, pixel, band)
+            elif cycle in ends:
+                read = 0
+            elif not inside and self.stale and not waiting:
+                read = 0
+
+            if read is not None:
+                self.pins[read >> 10].append((cycle, read, self.table[read]))
+                if read == 0:
+                    self.stale = False
+            elif waiting:
+                address = pending["address"]
+                self.table[address] = pending["word"]
+                pending["commits"].append(cycle)
+                self.commits.append((cycle, address))
+                if address == 0:
+                    self.stale = True
+                if pending["fill"] and address < TABLE_WORDS - 1:
+                    pending["address"] = address + 1
+                else:
+                    self.pending_spans.append((pending["taken"] + 1, cycle + 1, pending["commits"]))
+                    pending = None
+            cycle += 1
+        return self
+
+    def sample_entry(self, cycle, index, pixel, band):
+        address, word = self.held(pixel >> 6, cycle)
+        wanted = pixel * 16 + band // 2
+        if address != wanted or word is None:
+            self.faults.append((cycle, index, pixel, band, address))
+            self.entries[(index, pixel * 32 + band)] = None
+            return
+        self.entries[(index, pixel * 32 + band)] = (word >> (32 * (band & 1))) & 0xFFFFFFFF
+
+    def pending_at(self, cycle):
+        return any(first <= cycle < clear for (first, clear, _) in self.pending_spans)
+
+    def fill_time(self, taken):
+        """Cycles from the take of a post to the first cycle without WRITE_PENDING."""
+        for (first, clear, _) in self.pending_spans:
+            if first == taken + 1:
+                return clear - taken
+        return None
+
+    def line_entries(self, index, count):
+        return [self.entries[(index, n)] for n in range(count)]
+
 # -----------------------------------------------------------------------------
 # chip
 # -----------------------------------------------------------------------------
@@ -331,6 +451,7 @@ class HreModel:
         self.reject = 0
         self.valve_distance = 0
         self.enc_pitch = 1
+        self.valve_mask = VALVE_MASK_RESET
         self.table_addr = 0
         self.data_lo = 0
         self.data_hi = 0
@@ -412,6 +533,8 @@ class HreModel:
             return self.reject_count
         if address == OBJECT_COUNT:
             return self.object_count
+        if address == VALVE_MASK:
+            return self.valve_mask
         return 0
 
     # RX_RESET is written in the middle of a line, after pixel 64 has arrived;
@@ -434,6 +557,10 @@ class HreModel:
                     self.open_line = None
             if (old & PIPE_RESET) and not (self.control & PIPE_RESET):
                 self.pipe_reset()
+                # a post held by the reset commits once its owner runs again
+                if self.pending is not None and not self.pending[0] \
+                        and not (self.streaming and self.pending[1] == TABLE_WEIGHTS):
+                    self.commit()
         elif address == STATUS:
             self.status &= ~(data & STICKY)
         elif address == IRQ_ENABLE:
@@ -446,6 +573,8 @@ class HreModel:
             self.valve_distance = data & 0x3FF
         elif address == ENC_PITCH:
             self.enc_pitch = data & 0xFFFF
+        elif address == VALVE_MASK:
+            self.valve_mask = data & 0xFFFF
         elif address == TABLE_ADDR:
             self.table_addr = data & 0x37FF
         elif address == TABLE_DATA_LO:
@@ -467,7 +596,14 @@ class HreModel:
             return
         word = (self.data_hi << 32) | self.data_lo
         self.pending = (fill, table, self.table_addr & 0x7FF, word)
-        # a fill takes its own time, and weights wait for the end of the line in flight
+        # Without a timed window the sample at which a fill overtakes the reads is
+        # unknown, so such a fill is refused here rather than guessed.
+        if fill and self.streaming and self.open_line is not None:
+            raise ValueError("a fill posted while a line streams needs a timed window")
+        # a fill takes its own time, weights wait for the end of the line in
+        # flight, and every table waits while PIPE_RESET holds its owner
+        if self.control & PIPE_RESET:
+            return
         if not fill and not (self.streaming and table == TABLE_WEIGHTS):
             self.commit()
 
@@ -526,7 +662,7 @@ class HreModel:
             entries.append((word >> (32 * (band & 1))) & 0xFFFFFFFF)
         return entries
 
-    def labels_of_line(self, samples, recipe):
+    def labels_of_line(self, samples, recipe, entries=None):
         labels = []
         pixels = []
         for pixel in range(PIXELS):
@@ -535,7 +671,13 @@ class HreModel:
                 labels.append(0)
                 pixels.append(None)
                 continue
-            corrected = correct_pixel(chunk, self.entries_of_pixel(pixel))
+            if entries is None:
+                used = self.entries_of_pixel(pixel)
+            else:
+                used = entries[pixel * BANDS:(pixel + 1) * BANDS]
+                if None in used:
+                    raise ValueError("pixel %d corrected with another word" % pixel)
+            corrected = correct_pixel(chunk, used)
             for band in range(BANDS):
                 for phase in range(2):
                     if self.weights[recipe * 64 + band * 2 + phase] is None:
@@ -549,8 +691,11 @@ class HreModel:
             pixels.append((corrected, x, scores))
         return labels, pixels
 
-    def line(self, samples):
-        """A line starts: the previous one ends, this one takes slot and recipe."""
+    def line(self, samples, entries=None):
+        """A line starts: the previous one ends, this one takes slot and recipe.
+
+        Entries, where given, are those of a timed window, one per sample.
+        """
         self.finish_line()
         underflow = self.underflow_next
         self.underflow_next = False
@@ -571,7 +716,7 @@ class HreModel:
         if self.control & PIPE_RESET:
             self.open_line = ("count", None, None, None, None, 0)
             return None
-        labels, _ = self.labels_of_line(samples, recipe)
+        labels, _ = self.labels_of_line(samples, recipe, entries)
         self.open_line = ("line", labels, self.slot, samples, recipe, PIXELS)
         return labels
 
@@ -587,7 +732,8 @@ class HreModel:
         self.correction_dirty = False
         if self.streaming:
             self.streaming = False
-            self.commit()
+            if not self.control & PIPE_RESET:
+                self.commit()
         if self.open_line is None:
             return
         kind, labels, line_slot = self.open_line[:3]
@@ -666,13 +812,21 @@ class HreModel:
         self.timeline[self.slot] = 0
         self.hold_zero = False
 
-    def valve_output(self):
-        """Returns the valve pins, or None where the model cannot tell."""
+    def slot_word(self):
+        """Returns the valve pins before VALVE_MASK, or None where the model cannot tell."""
         if self.test_mode:
+            return None
+        # the valves while PIPE_RESET is held are not specified
+        if self.control & PIPE_RESET:
             return None
         if self.init_busy or self.bist_busy or self.hold_zero or not (self.control & VALVE_ENABLE):
             return 0
         return self.valve_q
+
+    def valve_output(self):
+        """Returns the valve pins, or None where the model cannot tell."""
+        word = self.slot_word()
+        return None if word is None else word & self.valve_mask
 
 
 # -----------------------------------------------------------------------------

@@ -345,8 +345,10 @@ module class_scorer #(
   // Label stream
   // ---------------------------------------------------------------------------
 
-  logic pipeline_empty;
-  logic last_pending;
+  logic       pipeline_empty;
+  logic       last_pending;
+  logic [3:0] last_extra;
+  logic [1:0] quiet_ends;
 
   assign pipeline_empty = !busy && !operand_valid && !partial_valid && !value_valid
                           && !product_valid && !decide_valid && !compare_valid;
@@ -360,20 +362,38 @@ module class_scorer #(
       lb_pixel     <= '0;
       lb_slot      <= '0;
       last_pending <= 1'b0;
+      last_extra   <= '0;
+      quiet_ends   <= '0;
     end else begin
       lb_valid <= compare_valid;
       lb_last  <= 1'b0;
       if (compare_valid) begin
+        quiet_ends <= '0;
         lb_first <= first_q;
         lb_class <= above ? 3'(best_q) + 3'd1 : 3'd0;
         lb_pixel <= pixel_q;
         lb_slot  <= slot_q;
       end
+      // A short line can end while the previous line's end still waits for
+      // the pipeline, so further line ends are counted and sent one by one.
+      // A third line end without a label between is dropped, because object
+      // merge has nothing left to close then and would fill its FIFO with
+      // such ends.
       if (pj_last) begin
         last_pending <= 1'b1;
+        if (last_pending) begin
+          last_extra <= last_extra + 4'd1;
+        end
       end else if (last_pending && pipeline_empty) begin
-        last_pending <= 1'b0;
-        lb_last      <= 1'b1;
+        if (quiet_ends != 2'd2) begin
+          lb_last    <= 1'b1;
+          quiet_ends <= quiet_ends + 2'd1;
+        end
+        if (last_extra != 4'd0) begin
+          last_extra <= last_extra - 4'd1;
+        end else begin
+          last_pending <= 1'b0;
+        end
       end
     end
   end

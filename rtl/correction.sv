@@ -6,6 +6,7 @@ module correction (
   input  logic        clk_g0,
   input  logic        rst_n,
 
+  input  logic        rx_stop,
   input  logic        rx_valid,
   input  logic        rx_first,
   input  logic        rx_last,
@@ -59,10 +60,12 @@ module correction (
 
   assign accept = rx_valid && (rx_first || in_line);
 
+  // A line stopped by RX_RESET never sends its end event, so it is closed
+  // here while the receiver is held.
   always_ff @(posedge clk_g0 or negedge rst_n) begin
     if (!rst_n) begin
       in_line <= 1'b0;
-    end else if (rx_last) begin
+    end else if (rx_last || rx_stop) begin
       in_line <= 1'b0;
     end else if (rx_valid && rx_first) begin
       in_line <= 1'b1;
@@ -75,10 +78,14 @@ module correction (
 
   // The odd sample of a pair reads the word of the next pair, which reaches
   // the pin register with the next even sample and stays there for both
-  // samples. Word 0 is read at each line end, and while idle after a reset
-  // or a table write, because the first pair of a line has no sample ahead
-  // of it.
+  // samples. Word 0 is read at each line end. Outside a line it is read
+  // again where the held word may be wrong: at once after a reset or a
+  // stopped line, when the pin register holds no word 0, and after a commit
+  // to word 0 only once no write is waiting, so that a fill runs in
+  // consecutive cycles.
+  logic        running;
   logic        prefetch_pending;
+  logic        word0_stale;
   logic        read_pair;
   logic        read_start;
   logic        read;
@@ -90,11 +97,12 @@ module correction (
   logic [10:0] table_address;
 
   assign read_pair     = accept && rx_band[0];
-  assign read_start    = rx_last || (prefetch_pending && !in_line && !rx_valid);
+  assign read_start    = rx_last || (!in_line && !rx_valid && (prefetch_pending || (word0_stale && !write_request)));
   assign read          = read_pair || read_start;
   assign read_address  = read_pair ? {rx_pixel, rx_band[4:1]} + 11'd1 : 11'd0;
 
-  assign write_request = tw_valid && (tw_fill || (tw_table == 2'd0));
+  // no commit while PIPE_RESET holds correction, whatever the receiver does
+  assign write_request = running && tw_valid && (tw_fill || (tw_table == 2'd0));
   assign write         = write_request && !read;
   assign write_address = tw_fill ? fill_address : tw_addr;
   assign tw_ready      = write && (!tw_fill || (fill_address == 11'h7ff));
@@ -111,13 +119,21 @@ module correction (
 
   always_ff @(posedge clk_g0 or negedge rst_n) begin
     if (!rst_n) begin
+      running          <= 1'b0;
       prefetch_pending <= 1'b1;
+      word0_stale      <= 1'b0;
       fill_address     <= '0;
     end else begin
-      if (read_start) begin
-        prefetch_pending <= 1'b0;
-      end else if (write) begin
+      running <= 1'b1;
+      if (rx_stop && in_line) begin
         prefetch_pending <= 1'b1;
+      end else if (read_start) begin
+        prefetch_pending <= 1'b0;
+      end
+      if (read_start) begin
+        word0_stale <= 1'b0;
+      end else if (write && (write_address == 11'd0)) begin
+        word0_stale <= 1'b1;
       end
       if (write && tw_fill) begin
         fill_address <= fill_address + 11'd1;

@@ -103,6 +103,7 @@ module hre_core
   logic [4:0]  reject_mask;
   logic [15:0] min_area;
   logic [9:0]  valve_distance;
+  logic [15:0] valve_mask;
   logic [15:0] enc_pitch;
   logic        bist_start;
 
@@ -150,6 +151,7 @@ module hre_core
     .IDLE_UNITS (6)
   ) u_registers (
     .clk               (clk_g[3]),
+    .clk_g             (clk_g),
     .rst_n             (core_rst_n),
     .spi_cs_n          (spi_cs_n),
     .spi_write_request (spi_write_request),
@@ -191,6 +193,7 @@ module hre_core
     .min_area          (min_area),
     .valve_distance    (valve_distance),
     .enc_pitch         (enc_pitch),
+    .valve_mask        (valve_mask),
     .bist_start        (bist_start),
     .spi_irq           (spi_irq)
   );
@@ -342,6 +345,7 @@ module hre_core
   correction u_correction (
     .clk_g0    (clk_g[0]),
     .rst_n     (pipe_rst_n),
+    .rx_stop   (rx_soft_reset),
     .rx_valid  (rx_valid),
     .rx_first  (rx_first),
     .rx_last   (rx_last),
@@ -513,6 +517,7 @@ module hre_core
     .pipe_reset       (pipe_soft_reset),
     .bist_busy        (bist_busy),
     .valve_enable     (valve_enable),
+    .valve_mask       (valve_mask),
     .valve_distance   (valve_distance),
     .slot_tick        (slot_tick),
     .rj_valid         (rj_valid),

@@ -33,8 +33,9 @@ package hre_pkg;
   parameter logic [6:0] ADDR_LINE_COUNT = 7'h0E;
   parameter logic [6:0] ADDR_REJECT_COUNT = 7'h0F;
   parameter logic [6:0] ADDR_OBJECT_COUNT = 7'h10;
+  parameter logic [6:0] ADDR_VALVE_MASK = 7'h11;
 
-  parameter logic [31:0] ID_VALUE = 32'h4852_4531;
+  parameter logic [31:0] ID_VALUE = 32'h4852_4533;
 
   // CONTROL bits
   parameter int CONTROL_RX_ENABLE = 0;

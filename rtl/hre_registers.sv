@@ -8,6 +8,7 @@ module hre_registers
   parameter int IDLE_UNITS = 6
 ) (
   input  logic                  clk,
+  input  logic [3:0]            clk_g,
   input  logic                  rst_n,
 
   // SPI slave
@@ -59,6 +60,7 @@ module hre_registers
   output logic [15:0]           min_area,
   output logic [9:0]            valve_distance,
   output logic [15:0]           enc_pitch,
+  output logic [15:0]           valve_mask,
   output logic                  bist_start,
   output logic                  spi_irq
 );
@@ -166,6 +168,7 @@ module hre_registers
   logic write_table_data_hi;
   logic write_fill;
   logic write_bist;
+  logic write_valve_mask;
 
   assign write_control = write_strobe_q && access_address_q == ADDR_CONTROL;
   assign write_status = write_strobe_q && access_address_q == ADDR_STATUS;
@@ -179,6 +182,7 @@ module hre_registers
   assign write_table_data_hi = write_strobe_q && access_address_q == ADDR_TABLE_DATA_HI;
   assign write_fill = write_strobe_q && access_address_q == ADDR_FILL;
   assign write_bist = write_strobe_q && access_address_q == ADDR_BIST;
+  assign write_valve_mask = write_strobe_q && access_address_q == ADDR_VALVE_MASK;
 
   // ---------------------------------------------------------------------------
   // Settings
@@ -242,6 +246,34 @@ module hre_registers
     end
   end
 
+  // The mask bits are spread over group clocks 0 to 2 so that the scan
+  // chains stay balanced. In functional mode every group clock is clk.
+  logic [15:0] valve_mask_q;
+
+  always_ff @(posedge clk_g[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      valve_mask_q[5:0] <= '1;
+    end else if (write_valve_mask) begin
+      valve_mask_q[5:0] <= access_data_q[5:0];
+    end
+  end
+
+  always_ff @(posedge clk_g[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      valve_mask_q[13:6] <= '1;
+    end else if (write_valve_mask) begin
+      valve_mask_q[13:6] <= access_data_q[13:6];
+    end
+  end
+
+  always_ff @(posedge clk_g[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      valve_mask_q[15:14] <= '1;
+    end else if (write_valve_mask) begin
+      valve_mask_q[15:14] <= access_data_q[15:14];
+    end
+  end
+
   assign rx_enable = control_q[CONTROL_RX_ENABLE];
   assign valve_enable = control_q[CONTROL_VALVE_ENABLE];
   assign recipe = control_q[CONTROL_RECIPE_LSB +: 2];
@@ -252,6 +284,7 @@ module hre_registers
   assign min_area = min_area_q;
   assign valve_distance = valve_distance_q;
   assign enc_pitch = enc_pitch_q;
+  assign valve_mask = valve_mask_q;
 
   // ---------------------------------------------------------------------------
   // Posted table write
@@ -528,6 +561,9 @@ module hre_registers
       end
       ADDR_OBJECT_COUNT: begin
         read_value[15:0] = object_count_q;
+      end
+      ADDR_VALVE_MASK: begin
+        read_value[15:0] = valve_mask_q;
       end
       default: begin
         read_value = '0;

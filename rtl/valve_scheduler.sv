@@ -8,6 +8,7 @@ module valve_scheduler (
   input  logic        pipe_reset,
   input  logic        bist_busy,
   input  logic        valve_enable,
+  input  logic [15:0] valve_mask,
   input  logic [9:0]  valve_distance,
   input  logic        slot_tick,
   input  logic        rj_valid,
@@ -289,7 +290,7 @@ module valve_scheduler (
     end else begin
       load_phase_q <= ~load_phase_q;
       if (load_phase_q) begin
-        valve_q <= valve_open ? valve_next_q : 16'd0;
+        valve_q <= valve_open ? (valve_next_q & valve_mask) : 16'd0;
       end
     end
   end

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# chip_common.toml  views, modes and crossings of both releases
+# chip_common.toml  views, modes and crossings of the chip
 # -----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- kit views

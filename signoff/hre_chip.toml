@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# hre_chip.toml  sign-off configuration of release 1.0
+# hre_chip.toml  sign-off configuration of the chip
 # -----------------------------------------------------------------------------
 
 include = ["signoff/hre_chip.limits.toml", "signoff/variant_$variant.toml", "signoff/chip_common.toml",
@@ -20,6 +20,14 @@ layout  = "build/flow"
 synth = "$syn/hre_chip.v"
 def   = "$layout/final.def"
 gds   = "$layout/hre_chip.gds"
+
+# ---------------------------------------------------------------- faults
+# The bench must see an idle fill that a word-0 read interrupts after every
+# commit, as in release 1.1.
+[[fault]]
+name  = "rearm_after_write"
+build = "grep -q 'if (rx_stop && in_line) begin' rtl/correction.sv && sed -i 's/if (rx_stop \\&\\& in_line) begin/if ((rx_stop \\&\\& in_line) || write) begin/' rtl/correction.sv"
+fails = "bench"
 
 # ---------------------------------------------------------------- hand-off tables
 [[rebuilt]]

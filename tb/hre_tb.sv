@@ -14,6 +14,13 @@ module hre_tb;
   localparam int ROUND_DEPTH = 256;
   localparam int FILL_ROUNDS = 320;
   localparam int BUSY_LINE = 5;
+  localparam logic [6:0] ADDR_VALVE_MASK = 7'h11;
+
+  // A write request passes two synchronizer flops and the strobe flop, so the
+  // register takes its value on the fourth clk edge after the 40th rising
+  // spi_sclk edge, as a read does in test mode.
+  localparam int WRITE_TAKE_EDGES = 4;
+  localparam int MASK_SETTLE = 12;
 
   // script operations
   localparam logic [7:0] OP_CONFIG = 8'h01;
@@ -36,7 +43,18 @@ module hre_tb;
   localparam logic [7:0] OP_PAUSE = 8'h12;
   localparam logic [7:0] OP_ROUNDS = 8'h13;
   localparam logic [7:0] OP_CAPTURE = 8'h14;
+  localparam logic [7:0] OP_EDGE_WRITE = 8'h15;
+  localparam logic [7:0] OP_TIMED_LINE = 8'h16;
+  localparam logic [7:0] OP_TIMED_WRITE = 8'h17;
+  localparam logic [7:0] OP_TIMED_READ = 8'h18;
+  localparam logic [7:0] OP_TIMED_GO = 8'h19;
+  localparam logic [7:0] OP_FILL_SEARCH = 8'h1A;
   localparam logic [7:0] OP_END = 8'hFF;
+
+  // SPI edges from the fall of spi_cs_n, in ns
+  localparam real EDGE_8_NS = 750.0;
+  localparam real EDGE_40_NS = 3950.0;
+  localparam real TIMED_MARGIN_NS = 500.0;
 
   // ---------------------------------------------------------------------------
   // chip pins
@@ -93,6 +111,8 @@ module hre_tb;
   int          valve_checks = 0;
   int          phase_changes = 0;
   int          test_rounds = 0;
+  int          mask_checks = 0;
+  int          timed_writes = 0;
 
   logic [159:0] script [SCRIPT_DEPTH];
   logic [11:0]  samples [SAMPLE_DEPTH];
@@ -108,6 +128,8 @@ module hre_tb;
   task automatic finish_run();
     $display("checked: %0d register reads, %0d encoder steps, %0d valve cycles, %0d valve phase changes, %0d test rounds",
              reads_checked, step_index, valve_checks, phase_changes, test_rounds);
+    $display("checked: %0d cycles under a valve mask, %0d timed mask writes", mask_checks, timed_writes);
+    $display("checked: %0d timed windows", timed_windows);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -154,7 +176,12 @@ module hre_tb;
     end
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    clk_rise_time = $realtime;
+  end
 
   // watchdog
   initial begin
@@ -188,6 +215,31 @@ module hre_tb;
     valve_care = care;
     armed = 1'b1;
   endtask
+
+  // ---------------------------------------------------------------------------
+  // valve mask
+  // ---------------------------------------------------------------------------
+
+  // Valves that VALVE_MASK lets fire. While a write is on its way both the old
+  // and the new set are allowed, and rst_n allows every valve at once.
+  logic [15:0] mask_allowed = 16'hFFFF;
+
+  // Leaving test mode keeps the scan bits in the valve register until the next
+  // rst_n, and the valves are not defined there, so the check rests from the
+  // cycle in which test_mode falls to the release.
+  logic        scan_exit = 1'b0;
+
+  always @(posedge rst_n) scan_exit = 1'b0;
+
+  always @(negedge clk) begin
+    if (!test_mode && !scan_exit && mask_allowed !== 16'hFFFF) begin
+      mask_checks <= mask_checks + 1;
+      if ((valve & ~mask_allowed) !== 16'd0) begin
+        fail($sformatf("valve %04h with mask %04h: a masked valve fires", valve, mask_allowed));
+        mask_allowed = 16'hFFFF;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // valve load phase
@@ -224,6 +276,7 @@ module hre_tb;
   logic   measure = 1'b0;
   longint line_start_cycle [$];
   realtime line_start_time [$];
+  realtime sample0_time [$];
 
   initial begin
     int offset;
@@ -247,6 +300,7 @@ module hre_tb;
         for (int k = 0; k < 2; k++) if (i == stall_at[k]) cam_skip = stall_periods[k];
         if (i == 0) begin
           lines_started++;
+          sample0_time.push_back($realtime);
           if (measure) begin
             line_start_cycle.push_back(cycle);
             line_start_time.push_back($realtime);
@@ -257,7 +311,7 @@ module hre_tb;
       @(negedge cam_clk);
       cam_lval = 1'b0;
       cam_data = 12'($urandom);
-      if (length < 2) lines_middle++;
+      if (length < 1) lines_middle++;
       lines_done++;
     end
   end
@@ -304,6 +358,10 @@ module hre_tb;
 
   realtime cs_rise_time = 0;
 
+  // last rising spi_sclk of a frame
+  longint  last_edge_cycle = 0;
+  realtime last_edge_phase = 0;
+
   task automatic spi_frame(input int count, input logic [63:0] bits, output logic [63:0] received);
     received = 64'd0;
     while ($realtime - cs_rise_time < 100.0) #1;
@@ -313,6 +371,10 @@ module hre_tb;
     for (int i = 0; i < count; i++) begin
       received = {received[62:0], spi_miso};
       spi_sclk = 1'b1;
+      if (i == count - 1) begin
+        last_edge_cycle = cycle;
+        last_edge_phase = $realtime - clk_rise_time;
+      end
       #50;
       spi_sclk = 1'b0;
       if (i < count - 1) begin
@@ -328,6 +390,19 @@ module hre_tb;
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
     logic [63:0] received;
     spi_frame(40, {24'd0, 1'b0, address, data}, received);
+  endtask
+
+  // The mask checker allows the old and new valves for MASK_SETTLE cycles
+  // after the frame, which covers the take and the next load edge.
+  task automatic register_write(input logic [6:0] address, input logic [31:0] data);
+    if (address != ADDR_VALVE_MASK) begin
+      spi_write(address, data);
+    end else begin
+      mask_allowed = mask_allowed | data[15:0];
+      spi_write(address, data);
+      repeat (MASK_SETTLE) @(posedge clk);
+      mask_allowed = data[15:0];
+    end
   endtask
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
@@ -367,6 +442,7 @@ module hre_tb;
     if (align == 2) @(posedge clk);
     #(offset_ps / 1000.0);
     rst_n = 1'b0;
+    mask_allowed = 16'hFFFF;
     #(low_ns);
     rst_n = 1'b1;
     release_cycle = cycle;
@@ -375,6 +451,7 @@ module hre_tb;
   task automatic do_reset_frame(input int edges, input logic [63:0] bits);
     logic [63:0] received;
     rst_n = 1'b0;
+    mask_allowed = 16'hFFFF;
     #150;
     fork
       spi_frame(40, bits, received);
@@ -448,6 +525,7 @@ module hre_tb;
     @(posedge clk);
     #3;
     rst_n = 1'b0;
+    mask_allowed = 16'hFFFF;
     #(low_ns);
     rst_n = 1'b1;
     release_cycle = cycle;
@@ -472,6 +550,358 @@ module hre_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     cs_rise_time = $realtime;
+  endtask
+
+  // A write timed so that the register takes it on a valve load edge
+  // (position 0) or on the edge before one (position 1). The 40th rising
+  // spi_sclk comes 0.3 period after a clk edge. A load edge that meets the
+  // write still loads the old mask, so the valves show the old word up to the
+  // first load edge after the write and the new word from there on.
+  task automatic edge_write(input int position, input logic [6:0] address, input logic [31:0] data,
+                            input logic [15:0] old_word, input logic [15:0] new_word);
+    real     lead;
+    real     offset;
+    longint  ahead;
+    longint  last_edge;
+    longint  taken;
+    longint  change;
+    realtime phase;
+    logic [15:0] wanted;
+    timed_writes++;
+    arm(old_word, 16'hFFFF);
+    if (address == ADDR_VALVE_MASK) mask_allowed = mask_allowed | data[15:0];
+
+    // frame start against the clk edges
+    lead = 50.0 + 39.0 * 100.0;
+    offset = 0.3 * period_ns - lead;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    ahead = longint'($floor((offset + lead) / period_ns)) + WRITE_TAKE_EDGES + 1;
+    repeat (12) @(negedge clk);
+    while (((cycle + ahead - release_cycle) % 2) != position) @(negedge clk);
+    #(period_ns / 2.0 + offset);
+
+    fork
+      spi_write(address, data);
+      begin
+        wait (spi_cs_n === 1'b0);
+        repeat (40) @(posedge spi_sclk);
+        armed = 1'b0;
+        last_edge = cycle;
+        phase = $realtime - clk_rise_time;
+        taken = last_edge + WRITE_TAKE_EDGES;
+        change = ((taken - release_cycle) % 2 == 0) ? taken + 2 : taken + 1;
+        if (phase < 0.15 * period_ns || phase > 0.85 * period_ns || ((taken - release_cycle) % 2) != position)
+          fail($sformatf("timed write: 40th spi_sclk edge %0.2f ns after clk edge %0d, not at position %0d",
+                         phase, last_edge, position));
+        for (int j = 0; j <= 8; j++) begin
+          @(negedge clk);
+          wanted = (cycle < change) ? old_word : new_word;
+          if (valve !== wanted) begin
+            fail($sformatf("write taken on clk edge %0d, %0d after rst_n release: valve %04h on edge %0d, expected %04h",
+                           taken, taken - release_cycle, valve, cycle, wanted));
+            break;
+          end
+        end
+      end
+    join
+    if (address == ADDR_VALVE_MASK) mask_allowed = data[15:0];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // timed windows
+  // ---------------------------------------------------------------------------
+
+  // Events of a window count core cycles from sample 0 of a line that would
+  // start at the reference, a falling cam_clk edge. The 40th rising spi_sclk
+  // edge of a write, the 8th of a read and the 4th rising cam_clk edge of a
+  // line then share one phase to clk, so their core cycles differ exactly by
+  // the listed offsets. A window without lines takes its reference 3 ns after
+  // a clk edge.
+  int          timed_line_offset [$];
+  int          timed_line_length [$];
+  int          timed_line_at [$];
+  int          timed_line_steps [$];
+  int          timed_frame_kind [$];
+  int          timed_frame_at [$];
+  logic [6:0]  timed_frame_address [$];
+  logic [31:0] timed_frame_data [$];
+  logic [31:0] timed_frame_mask [$];
+  logic [31:0] timed_read_values [$];
+  // 40th rising spi_sclk edge of each write
+  longint      write_edge_cycle [$];
+  realtime     write_edge_phase [$];
+  int          timed_windows = 0;
+
+  task automatic timed_window(input int index);
+    realtime reference;
+    realtime origin;
+    realtime earliest;
+    realtime start;
+    realtime phase;
+    int      first_id;
+    int      lines;
+    int      frames;
+    logic [31:0] data;
+    timed_windows++;
+    timed_read_values.delete();
+    write_edge_cycle.delete();
+    write_edge_phase.delete();
+    lines = timed_line_at.size();
+    frames = timed_frame_at.size();
+    wait (lines_done == lines_queued);
+
+    if (lines > 0) begin
+      phase = cam_phase_ns - period_ns * $floor(cam_phase_ns / period_ns);
+      if (phase < 1.5 || phase > period_ns - 1.5)
+        fail($sformatf("op %0d: cam_clk edges %0.2f ns from clk edges, too close for a timed window", index, phase));
+      @(negedge cam_clk);
+      reference = $realtime;
+      origin = reference + 7.0 * period_ns;
+    end else begin
+      @(posedge clk);
+      #3.0;
+      reference = $realtime;
+      origin = reference;
+    end
+
+    // first event no earlier than the margin, in whole cam_clk periods
+    earliest = 0.0;
+    for (int k = 0; k < lines; k++)
+      if (timed_line_at[k] * period_ns - period_ns < earliest) earliest = timed_line_at[k] * period_ns - period_ns;
+    for (int k = 0; k < frames; k++) begin
+      start = (origin - reference) + timed_frame_at[k] * period_ns - (timed_frame_kind[k] == 0 ? EDGE_40_NS : EDGE_8_NS);
+      if (start < earliest) earliest = start;
+    end
+    reference = reference + 2.0 * period_ns * $ceil((TIMED_MARGIN_NS - earliest) / (2.0 * period_ns));
+    origin = (lines > 0) ? reference + 7.0 * period_ns : reference;
+    first_id = lines_queued;
+
+    fork
+      begin
+        for (int k = 0; k < lines; k++) begin
+          start = reference + timed_line_at[k] * period_ns - period_ns;
+          if (start < $realtime) fail($sformatf("op %0d: timed line %0d late", index, k));
+          else #(start - $realtime);
+          if (lines_done != lines_queued) fail($sformatf("op %0d: timed line %0d meets a line in flight", index, k));
+          lines_queued++;
+          line_offset.push_back(timed_line_offset[k]);
+          line_length.push_back(timed_line_length[k]);
+          for (int j = 0; j < 2; j++) begin
+            line_pause_at.push_back(-1);
+            line_pause_periods.push_back(0);
+          end
+        end
+      end
+      begin
+        for (int k = 0; k < lines; k++) begin
+          if (timed_line_steps[k] > 0) begin
+            wait (lines_middle > first_id + k);
+            for (int j = 0; j < timed_line_steps[k]; j++) encoder_step(0, 200);
+          end
+        end
+      end
+      begin
+        for (int k = 0; k < frames; k++) begin
+          start = origin + timed_frame_at[k] * period_ns - (timed_frame_kind[k] == 0 ? EDGE_40_NS : EDGE_8_NS);
+          if (start < $realtime || start - cs_rise_time < 100.0) begin
+            fail($sformatf("op %0d: timed frame %0d cannot start in time", index, k));
+          end else begin
+            #(start - $realtime);
+          end
+          if (timed_frame_kind[k] == 0) begin
+            spi_write(timed_frame_address[k], timed_frame_data[k]);
+            write_edge_cycle.push_back(last_edge_cycle);
+            write_edge_phase.push_back(last_edge_phase);
+          end else begin
+            spi_read(timed_frame_address[k], data);
+            timed_read_values.push_back(data);
+            if (timed_frame_mask[k] != 32'd0) reads_checked++;
+            if ((data & timed_frame_mask[k]) !== timed_frame_data[k])
+              fail($sformatf("op %0d: timed read at cycle %0d: register %02h read %08h, expected %08h (mask %08h)",
+                             index, timed_frame_at[k], timed_frame_address[k], data, timed_frame_data[k],
+                             timed_frame_mask[k]));
+          end
+        end
+      end
+    join
+    wait (lines_done == lines_queued);
+
+    for (int k = 0; k < lines; k++) begin
+      start = reference + timed_line_at[k] * period_ns;
+      if (sample0_time[first_id + k] - start > 0.001 || start - sample0_time[first_id + k] > 0.001)
+        fail($sformatf("op %0d: timed line %0d started at %0.3f ns, planned %0.3f ns", index, k,
+                       sample0_time[first_id + k], start));
+    end
+    timed_line_offset.delete();
+    timed_line_length.delete();
+    timed_line_at.delete();
+    timed_line_steps.delete();
+    timed_frame_kind.delete();
+    timed_frame_at.delete();
+    timed_frame_address.delete();
+    timed_frame_data.delete();
+    timed_frame_mask.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // idle fill time
+  // ---------------------------------------------------------------------------
+
+  localparam logic [6:0] ADDR_STATUS = 7'h02;
+  localparam logic [6:0] ADDR_FILL = 7'h0B;
+  localparam logic [31:0] WRITE_PENDING = 32'h0000_0001;
+  localparam logic [31:0] WRITE_REFUSED = 32'h0000_0002;
+  localparam int FILL_POLLS = 40;
+
+  task automatic timed_frame(input int kind, input int at, input logic [6:0] address, input logic [31:0] data);
+    timed_frame_kind.push_back(kind);
+    timed_frame_at.push_back(at);
+    timed_frame_address.push_back(address);
+    timed_frame_data.push_back(data);
+    timed_frame_mask.push_back(32'd0);
+  endtask
+
+  // A FILL taken in cycle 0 of a timed window and a second one in cycle
+  // offset. STATUS is read in cycle check_at, where the first must be pending,
+  // and read_after cycles after the second post, whose WRITE_REFUSED tells
+  // whether it was accepted. The reads are left unchecked by the window and
+  // judged here. ok stays 0 when the probe could not be made, which has then
+  // been reported as an error.
+  task automatic fill_probe(input int index, input int offset, input int check_at, input int read_after,
+                            output logic accepted, output logic ok);
+    int          errors_before;
+    int          polls;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] data;
+    ok = 1'b0;
+    accepted = 1'b0;
+    errors_before = errors;
+
+    // the two posts and their reads
+    timed_frame(0, 0, ADDR_FILL, 32'd1);
+    timed_frame(1, check_at, ADDR_STATUS, 32'd0);
+    timed_frame(0, offset, ADDR_FILL, 32'd1);
+    timed_frame(1, offset + read_after, ADDR_STATUS, 32'd0);
+    timed_window(index);
+    if (errors != errors_before) return;
+
+    // both writes on their planned cycles
+    if (write_edge_cycle.size() != 2 || timed_read_values.size() != 2) begin
+      fail($sformatf("op %0d: fill probe at %0d saw %0d write and %0d read frames, not 2 and 2", index, offset,
+                     write_edge_cycle.size(), timed_read_values.size()));
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (write_edge_phase[k] < 0.15 * period_ns || write_edge_phase[k] > 0.85 * period_ns) begin
+        fail($sformatf("op %0d: fill probe at %0d: 40th spi_sclk edge %0.2f ns after a clk edge", index, offset,
+                       write_edge_phase[k]));
+        return;
+      end
+    end
+    if (write_edge_cycle[1] - write_edge_cycle[0] != offset) begin
+      fail($sformatf("op %0d: fill probe at %0d: second FILL taken %0d cycles after the first", index, offset,
+                     write_edge_cycle[1] - write_edge_cycle[0]));
+      return;
+    end
+
+    // first post pending, second refused or pending
+    first = timed_read_values[0];
+    second = timed_read_values[1];
+    reads_checked += 2;
+    if ((first & (WRITE_PENDING | WRITE_REFUSED)) !== WRITE_PENDING) begin
+      fail($sformatf("op %0d: fill probe at %0d: STATUS %08h in cycle %0d, the first FILL is not pending", index,
+                     offset, first, check_at));
+      return;
+    end
+    if ((second & (WRITE_PENDING | WRITE_REFUSED)) === 32'd0 || $isunknown(second[1:0])) begin
+      fail($sformatf("op %0d: fill probe at %0d: STATUS %08h after the second FILL, neither refused nor pending",
+                     index, offset, second));
+      return;
+    end
+    accepted = (second[1] === 1'b0);
+
+    // port idle and WRITE_REFUSED clear for the next probe
+    polls = 0;
+    do begin
+      spi_read(ADDR_STATUS, data);
+      polls++;
+    end while ((data & WRITE_PENDING) !== 32'd0 && polls < FILL_POLLS);
+    if ((data & WRITE_PENDING) !== 32'd0) begin
+      fail($sformatf("op %0d: fill probe at %0d: WRITE_PENDING still set after %0d reads", index, offset, polls));
+      return;
+    end
+    if (!accepted) spi_write(ADDR_STATUS, WRITE_REFUSED);
+    $display("fill probe: second FILL %0d cycles after the first %s", offset, accepted ? "accepted" : "refused");
+    ok = 1'b1;
+  endtask
+
+  // Binary search for the first offset at which the second FILL is accepted.
+  // Only the ends of the range are assumed, and a search that never saw an
+  // acceptance or a refusal probes that end before it reports a figure. The
+  // figure must equal the model's fill time carried in the script.
+  task automatic fill_time_search(input int index, input int low, input int high, input int check_at,
+                                  input int read_after, input int expected);
+    int   refused_at;
+    int   accepted_at;
+    int   middle;
+    int   probes;
+    logic refused_seen;
+    logic accepted_seen;
+    logic accepted;
+    logic ok;
+    refused_at = low;
+    accepted_at = high;
+    refused_seen = 1'b0;
+    accepted_seen = 1'b0;
+    probes = 0;
+    if (expected <= low || expected > high) begin
+      fail($sformatf("op %0d: expected fill time %0d outside the search range %0d to %0d", index, expected, low,
+                     high));
+      return;
+    end
+
+    while (accepted_at - refused_at > 1) begin
+      middle = (refused_at + accepted_at) / 2;
+      fill_probe(index, middle, check_at, read_after, accepted, ok);
+      probes++;
+      if (!ok) return;
+      if (accepted) begin
+        accepted_at = middle;
+        accepted_seen = 1'b1;
+      end else begin
+        refused_at = middle;
+        refused_seen = 1'b1;
+      end
+    end
+
+    // range ends
+    if (!accepted_seen) begin
+      fill_probe(index, high, check_at, read_after, accepted, ok);
+      probes++;
+      if (!ok) return;
+      if (!accepted) begin
+        fail($sformatf("op %0d: no second FILL accepted up to %0d cycles after the first", index, high));
+        return;
+      end
+    end
+    if (!refused_seen) begin
+      fill_probe(index, low, check_at, read_after, accepted, ok);
+      probes++;
+      if (!ok) return;
+      if (accepted) begin
+        fail($sformatf("op %0d: a second FILL %0d cycles after the first is accepted, below the search range",
+                       index, low));
+        return;
+      end
+    end
+
+    $display("fill search: %0d probes, refused at %0d, accepted at %0d cycles after the first FILL", probes,
+             refused_at, accepted_at);
+    $display("FIGURE fill_time_idle %0d", accepted_at);
+    if (accepted_at != expected) begin
+      fail($sformatf("op %0d: idle fill time %0d cycles, the model gives %0d", index, accepted_at, expected));
+    end
   endtask
 
   task automatic print_throughput();
@@ -519,7 +949,7 @@ module hre_tb;
     if (!quiet) armed = 1'b0;
     case (code)
       OP_CONFIG: ;
-      OP_WRITE: spi_write(a[6:0], b);
+      OP_WRITE: register_write(a[6:0], b);
       OP_READ: begin
         spi_read(a[6:0], data);
         reads_checked++;
@@ -561,6 +991,7 @@ module hre_tb;
       end
       OP_FRAME: spi_frame(a, {b, c}, received);
       OP_MODE: begin
+        if (test_mode && !a[0]) scan_exit = 1'b1;
         test_mode = a[0];
         scan_en = a[1];
       end
@@ -569,6 +1000,22 @@ module hre_tb;
         words = {d, c, b};
         for (int k = 0; k < 12; k++) if (int'(a) + k < ROUND_DEPTH) round_plan[int'(a) + k] = words[8*k +: 8];
       end
+      OP_EDGE_WRITE: edge_write(a[7:0], a[14:8], b, c[15:0], c[31:16]);
+      OP_TIMED_LINE: begin
+        timed_line_steps.push_back(int'(a));
+        timed_line_offset.push_back(int'(b));
+        timed_line_length.push_back(int'(c));
+        timed_line_at.push_back(int'(d));
+      end
+      OP_TIMED_WRITE, OP_TIMED_READ: begin
+        timed_frame_kind.push_back(code == OP_TIMED_WRITE ? 0 : 1);
+        timed_frame_address.push_back(a[6:0]);
+        timed_frame_data.push_back(b);
+        timed_frame_mask.push_back(c);
+        timed_frame_at.push_back(int'(d));
+      end
+      OP_TIMED_GO: timed_window(index);
+      OP_FILL_SEARCH: fill_time_search(index, int'(b), int'(c), int'(a), int'(d[15:0]), int'(d[31:16]));
       OP_CAPTURE: begin
         if (a > ROUND_DEPTH) fail($sformatf("op %0d: %0d rounds, more than the plan holds", index, a));
         else do_capture(a, b[7:0], d);

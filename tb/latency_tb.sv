@@ -254,7 +254,7 @@ module latency_tb;
       end
     join
     spi_read(ADDR_ID, data);
-    if (data !== 32'h48524531) fail($sformatf("ID %08h", data));
+    if (data !== 32'h48524533) fail($sformatf("ID %08h", data));
     wait_status_clear(STATUS_INIT_BUSY, "INIT_BUSY");
 
     // BIST leaves every macro at zero, so no table holds unknown words

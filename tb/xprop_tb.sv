@@ -13,6 +13,7 @@ module xprop_tb;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_STATUS = 7'h02;
+  localparam logic [6:0] ADDR_VALVE_MASK = 7'h11;
   localparam int STATUS_INIT_BUSY = 12;
 
   logic        clk = 1'b0;
@@ -117,7 +118,7 @@ module xprop_tb;
     checking = 1'b1;
 
     spi_read(ADDR_ID, data);
-    if (data !== 32'h48524531) fail($sformatf("ID read %h", data));
+    if (data !== 32'h48524533) fail($sformatf("ID read %h", data));
 
     // INIT_BUSY is set after the reset and clears after the timeline sweep
     reads = 0;
@@ -130,6 +131,8 @@ module xprop_tb;
     end while (data[STATUS_INIT_BUSY] !== 1'b0 && reads < 10);
     if (data[STATUS_INIT_BUSY] !== 1'b0) fail($sformatf("INIT_BUSY still set after %0d reads", reads));
     if (busy_reads == 0) fail("INIT_BUSY never seen set after the reset");
+    spi_read(ADDR_VALVE_MASK, data);
+    if (data !== 32'h0000FFFF) fail($sformatf("VALVE_MASK read %h", data));
 
     while (checked < CHECK_CYCLES) @(posedge clk);
     $display("%0d cycles checked after the reset, INIT_BUSY seen set in %0d of %0d STATUS reads",
