@@ -445,6 +445,32 @@ $(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shif
         tools/activity.mk
 	$(call run_activity_scan,$(ACTIVITY_NETLIST),$(ACTIVITY_CHAINS),$(ACTIVITY_DIR)/flop_loads.txt,$(ACTIVITY_DIR)/scan)
 
+# Power and drop of each shift slot of one round in the middle of the shift
+# window, from partial sign-off runs with the variants slot0 to slot3. Not
+# part of make signoff. The layout is not a prerequisite, so that the table
+# never starts a layout run.
+SLOT_RUNS := $(foreach slot,0 1 2 3,$(SIGNOFF_DIR)/slot$(slot))
+
+.PHONY: slot-power slot-power-test
+
+slot-power:
+	@test -f $(FLOW_DIR)/final.def || { echo "no layout $(FLOW_DIR)/final.def"; exit 1; }
+	@for slot in 0 1 2 3; do \
+	    signoff run $(SIGNOFF_CONFIG) -j 4 -D variant=slot$$slot --only power,ir \
+	        --out $(SIGNOFF_DIR)/slot$$slot > $(SIGNOFF_DIR)/slot$$slot.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_DIR)/slot$$slot.log; exit 1; }; \
+	done
+	python3 scripts/slot_power.py $(SLOT_RUNS)
+
+# a drop item in a unit that the table does not read, in a copy of slot 3
+slot-power-test:
+	@test -f $(SIGNOFF_DIR)/slot3/report.json || { echo "no $(SIGNOFF_DIR)/slot3; run make slot-power first"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)/slot_power_test
+	@sed 's/ mV at / millivolts at /' $(SIGNOFF_DIR)/slot3/report.json > $(VERIFY_DIR)/slot_power_test/report.json
+	@! python3 scripts/slot_power.py $(VERIFY_DIR)/slot_power_test > $(VERIFY_DIR)/slot_power_test/table.log
+	@grep -q "unreadable drop item" $(VERIFY_DIR)/slot_power_test/table.log
+	@echo "slot-power-test: the table fails on a drop item it cannot read, as it must"
+
 # =============================================================================
 # Hand-off
 # =============================================================================
