@@ -63,7 +63,7 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
 	$(call run_stage,pdn)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_pdn.odb FORCE
-	@$(STAMP) $@ -t "$(SCAN_HOOKS)" $(FLOW_DIR)/pdn.stamp $(SDC_FILES) flow/place.tcl \
+	@$(STAMP) $@ -t "$(SCAN_HOOKS)" $(FLOW_DIR)/pdn.stamp $(SDC_FILES) flow/place.tcl flow/spares.tcl \
 	    $(LAYOUT_COMMON) $(SCAN_FILES)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
@@ -444,6 +444,55 @@ $(ACTIVITY_DIR)/net_loads.txt $(ACTIVITY_DIR)/flop_loads.txt &: $(ACTIVITY_DIR)/
 $(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shift_tb.sv tb/scan_activity.sv \
         tools/activity.mk
 	$(call run_activity_scan,$(ACTIVITY_NETLIST),$(ACTIVITY_CHAINS),$(ACTIVITY_DIR)/flop_loads.txt,$(ACTIVITY_DIR)/scan)
+
+# Switched capacitance of each shift slot by unit and by register bank, from
+# the results of make activity. The simulations are no prerequisite, so that
+# the split never starts them.
+ACTIVITY_SPLIT        := $(ACTIVITY_DIR)/split
+ACTIVITY_SPLIT_INPUTS := net_loads.txt flop_loads.txt scan/scan_shift.log scan/scan_nets.vcd
+
+.PHONY: activity-split activity-split-test
+
+activity-split:
+	@for file in $(ACTIVITY_SPLIT_INPUTS); do \
+	    test -f $(ACTIVITY_DIR)/$$file || { echo "no $(ACTIVITY_DIR)/$$file; run make activity first"; exit 1; }; \
+	done
+	@mkdir -p $(ACTIVITY_SPLIT)
+	@python3 scripts/activity_split.py --dir $(ACTIVITY_DIR) --netlist $(ACTIVITY_NETLIST) \
+	    --chains $(ACTIVITY_CHAINS) --csv $(ACTIVITY_SPLIT)/split.csv > $(ACTIVITY_SPLIT)/split.rpt \
+	    || { cat $(ACTIVITY_SPLIT)/split.rpt; exit 1; }
+	@cat $(ACTIVITY_SPLIT)/split.rpt
+
+# a dump cut short, a load file with a net missing and a chain list with a
+# wrong group, each in a copy of the results of make activity
+ACTIVITY_SPLIT_TEST := $(ACTIVITY_SPLIT)/test
+
+activity-split-test:
+	@for file in $(ACTIVITY_SPLIT_INPUTS); do \
+	    test -f $(ACTIVITY_DIR)/$$file || { echo "no $(ACTIVITY_DIR)/$$file; run make activity first"; exit 1; }; \
+	done
+	@rm -rf $(ACTIVITY_SPLIT_TEST) && mkdir -p $(ACTIVITY_SPLIT_TEST)/scan
+	@for file in net_loads.txt flop_loads.txt scan/scan_shift.log; do \
+	    ln -s $(abspath $(ACTIVITY_DIR))/$$file $(ACTIVITY_SPLIT_TEST)/$$file; \
+	done
+	@head -n $$(( $$(wc -l < $(ACTIVITY_DIR)/scan/scan_nets.vcd) / 2 )) $(ACTIVITY_DIR)/scan/scan_nets.vcd \
+	    > $(ACTIVITY_SPLIT_TEST)/scan/scan_nets.vcd
+	@! python3 scripts/activity_split.py --dir $(ACTIVITY_SPLIT_TEST) --netlist $(ACTIVITY_NETLIST) \
+	    --chains $(ACTIVITY_CHAINS) > $(ACTIVITY_SPLIT_TEST)/cut.log
+	@grep -q "scan_nets.vcd ends at .* before the end of the last round" $(ACTIVITY_SPLIT_TEST)/cut.log
+	@ln -sf $(abspath $(ACTIVITY_DIR))/scan/scan_nets.vcd $(ACTIVITY_SPLIT_TEST)/scan/scan_nets.vcd
+	@rm $(ACTIVITY_SPLIT_TEST)/net_loads.txt
+	@sed '0,/^net[0-9]/{/^net[0-9]/d}' $(ACTIVITY_DIR)/net_loads.txt > $(ACTIVITY_SPLIT_TEST)/net_loads.txt
+	@! python3 scripts/activity_split.py --dir $(ACTIVITY_SPLIT_TEST) --netlist $(ACTIVITY_NETLIST) \
+	    --chains $(ACTIVITY_CHAINS) > $(ACTIVITY_SPLIT_TEST)/missing.log
+	@grep -q "net_loads.txt: no load for net net" $(ACTIVITY_SPLIT_TEST)/missing.log
+	@ln -sf $(abspath $(ACTIVITY_DIR))/net_loads.txt $(ACTIVITY_SPLIT_TEST)/net_loads.txt
+	@awk '!/^#/ && !moved { $$4 = ($$4 + 1) % 4; moved = 1 } { print }' $(ACTIVITY_CHAINS) \
+	    > $(ACTIVITY_SPLIT_TEST)/scan_chains.txt
+	@! python3 scripts/activity_split.py --dir $(ACTIVITY_SPLIT_TEST) --netlist $(ACTIVITY_NETLIST) \
+	    --chains $(ACTIVITY_SPLIT_TEST)/scan_chains.txt > $(ACTIVITY_SPLIT_TEST)/group.log
+	@grep -q "the chain list gives group [0-9] (chain [0-9]*), its clock is group" $(ACTIVITY_SPLIT_TEST)/group.log
+	@echo "activity-split-test: the split fails on a cut dump, a missing load and a wrong group, as it must"
 
 # Power and drop of each shift slot of one round in the middle of the shift
 # window, from partial sign-off runs with the variants slot0 to slot3. Not
