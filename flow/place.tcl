@@ -21,6 +21,8 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.65
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+source [file join $flow_dir spares.tcl]
+
 # chains are stitched in the order that the cells now stand
 run_scan_hook scan_stitch
 
