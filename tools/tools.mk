@@ -39,7 +39,7 @@ define run_stage
 	    $(PNR) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
-	@grep -E "^(WARNING: |scan hook|die |macro |.* utilisation|wns |tns |net |VDD |VSS |static drop)|^[a-z_]+ (slow|fast) |^(hold buffers|scan enable tree|supply pins|macros|[a-z ]+ (repair|route|trees|fill)):" \
+	@grep -E "^(WARNING: |scan hook|die |macro |spares |.* utilisation|wns |tns |net |VDD |VSS |static drop)|^[a-z_]+ (slow|fast) |^(hold buffers|scan enable tree|supply pins|macros|[a-z ]+ (repair|route|trees|fill|sweep)):" \
 	    $(FLOW_DIR)/logs/$(1).log || true
 endef
 
@@ -247,6 +247,17 @@ define run_scan_shift
 	@grep -E "^(PASS|capture|group)" $(3)/scan_shift.log
 endef
 
+# $(call run_bank_slack,LIST,SPEF,REPORT)  worst setup slack of each bank in LIST
+define run_bank_slack
+	@mkdir -p $(dir $(3))
+	@echo "bank slack of $(FLOW_DIR)/final.def"
+	@RESULTS_DIR=$(FLOW_DIR) BANK_LIST=$(1) BANK_SPEF=$(2) BANK_REPORT=$(3) \
+	    $(PNR) -exit flow/bank_slack.tcl > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+	@test -s $(3) || { echo "no report written to $(3)"; exit 1; }
+	@cat $(3)
+endef
+
 # =============================================================================
 # Equivalence
 # =============================================================================
@@ -286,6 +297,20 @@ define run_equiv_rtl
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	@echo "equivalence of $(1) with the RTL"
 	$(call run_eqcheck,tools/equiv.yaml,$(3))
+endef
+
+# $(call run_equiv_release,BASE_RTL,NETLIST,DIR)  synthesized netlist against
+# an earlier release's RTL
+define run_equiv_release
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@cp $(2) $(3)/in/netlist.v
+	@cp tools/equiv_pads.v $(3)/in/pads.v
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads 4 -o $(3)/in/base.v \
+	    --findings $(3)/base_findings.txt tools/equiv_pads.v tools/equiv_supplies.v $(1) \
+	    > $(3)/base.log 2>&1 \
+	    || { tail -20 $(3)/base.log; exit 1; }
+	@echo "equivalence of $(2) with the RTL in $(dir $(firstword $(1)))"
+	$(call run_eqcheck,tools/equiv_release.yaml,$(3))
 endef
 
 # $(call run_equiv_layout,NETLIST,SYNTHESIZED,DIR)  layout netlist against synthesis
