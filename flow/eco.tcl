@@ -40,6 +40,42 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 
+# Repair can leave a buffer or inverter whose output drives nothing. Such a
+# cell is removed, and the wires of its input nets are routed again. Spare
+# cells and the kit cells of the RTL are kept.
+set swept_nets [dict create]
+set swept 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            set loaded 1
+        }
+    }
+    if {$outputs == 0 || $loaded || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set swept_nets [$net getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+}
+puts "eco sweep: $swept unloaded buffers and inverters removed"
+
 # Only new and resized cells move in legalisation, so the others are locked.
 set locked {}
 foreach inst [$block getInsts] {
@@ -74,6 +110,17 @@ set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {
         incr removed
+    }
+}
+foreach name [dict keys $swept_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    } else {
+        dict set changed $name $net
     }
 }
 foreach net [dict values $changed] {

@@ -85,11 +85,20 @@ if {$core_side < $least_side} {
     set core_side $least_side
 }
 
-# square to within one row: width on the site, height on the rows
-set site_width 0.48
-set row_height 3.78
-set core_width  [expr {round($core_side / $site_width) * $site_width}]
-set core_height [expr {round($core_side / $row_height) * $row_height}]
+# The core of release 1.2 is held, not sized again from this netlist. The
+# outline goal of 6,110,000 um2 allows a 2,470 um die, and the next 2 um step
+# of the die (2,472 um) is over it, so the utilization above is a report and
+# the measured figure stands.
+set site_width  0.48
+set row_height  3.78
+set held_width  1690.08
+set held_height 1689.66
+set core_width  [expr {round($held_width / $site_width) * $site_width}]
+set core_height [expr {round($held_height / $row_height) * $row_height}]
+if {max($core_width, $core_height) < $core_side} {
+    puts [format "WARNING: the held core side %.1f um is under the %.1f um that 53 %% asks" \
+        [expr {max($core_width, $core_height)}] $core_side]
+}
 
 # =============================================================================
 # Die and pad ring
