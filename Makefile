@@ -202,6 +202,29 @@ hold-area-test: $(FINAL_DEF)
 	@grep -q "not closed" $(VERIFY_DIR)/hold_area_test/short.log
 	@echo "hold-area-test: the check fails on too much hold buffer area and on a cut DEF, as it must"
 
+# Worst setup slack launched by each bank of BANK_LIST, in functional mode at
+# the slow corner, from the final layout and BANK_SPEF. Neither is a
+# prerequisite, so that the report never starts a layout or sign-off run.
+BANK_LIST   ?= flow/hold_banks.txt
+BANK_SPEF   ?= $(SIGNOFF_DIR)/$(TOP)-func/parasitics/slow_1p08V_125C.spef
+BANK_REPORT ?= $(FLOW_DIR)/reports/bank_slack.rpt
+
+.PHONY: bank-slack bank-slack-test
+
+bank-slack: flow/bank_slack.tcl $(BANK_LIST) constraints/hre_chip_func.sdc
+	@test -f $(FLOW_DIR)/final.def || { echo "no layout $(FLOW_DIR)/final.def"; exit 1; }
+	$(call run_bank_slack,$(BANK_LIST),$(BANK_SPEF),$(BANK_REPORT))
+
+# a bank that matches no flop, which fails before the parasitics are read
+bank-slack-test: flow/bank_slack.tcl
+	@rm -rf $(VERIFY_DIR)/bank_slack_test && mkdir -p $(VERIFY_DIR)/bank_slack_test
+	@echo "u_core/u_scorer/no_such_bank" > $(VERIFY_DIR)/bank_slack_test/banks.txt
+	@! $(MAKE) --no-print-directory bank-slack BANK_LIST=$(VERIFY_DIR)/bank_slack_test/banks.txt \
+	    BANK_REPORT=$(VERIFY_DIR)/bank_slack_test/bank_slack.rpt > $(VERIFY_DIR)/bank_slack_test/make.log 2>&1
+	@grep -q "1 bank(s) match no flop: u_core/u_scorer/no_such_bank" $(VERIFY_DIR)/bank_slack_test/bank_slack.rpt.log
+	@test ! -e $(VERIFY_DIR)/bank_slack_test/bank_slack.rpt
+	@echo "bank-slack-test: the report fails on a bank that matches no flop, as it must"
+
 # Metal fill is not in final.def, which the sign-off extraction reads. The
 # report extracts the layout twice, the second time with every fill shape of
 # FILL_GDS as grounded metal, and times each mode from both. The GDS is not
@@ -302,6 +325,25 @@ EQUIV_JOBS    := tools/equiv.yaml tools/equiv_layout.yaml tools/equiv_pads.v too
 
 equiv-rtl: $(SYN_DIR)/$(TOP).v $(EQUIV_JOBS) $(RTL_FILES)
 	$(call run_equiv_rtl,$(SYN_DIR)/$(TOP).v,$(SYN_DIR)/stages,$(EQUIV_DIR)/rtl)
+
+# The synthesized netlist, which equiv-rtl proves equal to the RTL, against
+# the RTL of release 1.2, which commit f8e9eea holds with both of its patches
+# folded in, in functional mode (scan_en and test_mode at 0). Run once for
+# release 2.0 and recorded; not part of make ci.
+EQUIV_BASE_COMMIT := f8e9eea
+EQUIV_BASE_DIR    := $(EQUIV_DIR)/base_rtl
+
+.PHONY: equiv-1.2 equiv-1.2-run
+
+equiv-1.2: $(SYN_DIR)/$(TOP).v tools/equiv_release.yaml
+	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
+	git archive $(EQUIV_BASE_COMMIT) rtl design.json | tar -x -C $(EQUIV_BASE_DIR)
+	@$(MAKE) --no-print-directory equiv-1.2-run EQUIV_BASE_FILES="$$(cd $(EQUIV_BASE_DIR) && \
+	    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+
+equiv-1.2-run:
+	@test -n "$(EQUIV_BASE_FILES)" || { echo "no RTL files of commit $(EQUIV_BASE_COMMIT)"; exit 1; }
+	$(call run_equiv_release,$(addprefix $(EQUIV_BASE_DIR)/,$(EQUIV_BASE_FILES)),$(SYN_DIR)/$(TOP).v,$(EQUIV_DIR)/release_1_2)
 
 equiv: equiv-rtl $(EQUIV_NETLIST) $(EQUIV_JOBS)
 ifneq ($(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v)
