@@ -404,7 +404,7 @@ signoff-quick: gds
 signoff: gds
 	@failed=""; \
 	for step in signoff-func signoff-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
-	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area; do \
+	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area activity-targets; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
@@ -486,6 +486,38 @@ $(ACTIVITY_DIR)/net_loads.txt $(ACTIVITY_DIR)/flop_loads.txt &: $(ACTIVITY_DIR)/
 $(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shift_tb.sv tb/scan_activity.sv \
         tools/activity.mk
 	$(call run_activity_scan,$(ACTIVITY_NETLIST),$(ACTIVITY_CHAINS),$(ACTIVITY_DIR)/flop_loads.txt,$(ACTIVITY_DIR)/scan)
+
+# Scan shift switching targets of release 2.0, judged on the report of make
+# activity, which runs first when its inputs have changed.
+.PHONY: activity-targets activity-targets-test
+
+activity-targets: activity
+	@python3 scripts/check_activity_targets.py $(ACTIVITY_DIR)/activity.rpt
+
+# The figures of release 1.2 and a report cut short, which must both fail.
+# Release 1.2's figures are counted again from the results of make activity
+# in a build of commit 7feaad3, given as ACTIVITY_R12_DIR, with the final
+# netlist and SPEF of that build.
+ACTIVITY_R12_DIR      ?=
+ACTIVITY_R12_NETLIST  ?=
+ACTIVITY_R12_SPEF     ?=
+ACTIVITY_TARGETS_TEST := $(ACTIVITY_DIR)/targets_test
+
+activity-targets-test:
+	@test -f $(ACTIVITY_DIR)/activity.rpt || { echo "no $(ACTIVITY_DIR)/activity.rpt; run make activity first"; exit 1; }
+	@test -d "$(ACTIVITY_R12_DIR)" -a -f "$(ACTIVITY_R12_NETLIST)" -a -f "$(ACTIVITY_R12_SPEF)" \
+	    || { echo "give ACTIVITY_R12_DIR, ACTIVITY_R12_NETLIST and ACTIVITY_R12_SPEF of a build of release 1.2"; exit 1; }
+	@rm -rf $(ACTIVITY_TARGETS_TEST) && mkdir -p $(ACTIVITY_TARGETS_TEST)
+	@python3 scripts/activity_figures.py --dir $(ACTIVITY_R12_DIR) --netlist $(ACTIVITY_R12_NETLIST) \
+	    --spef $(ACTIVITY_R12_SPEF) > $(ACTIVITY_TARGETS_TEST)/r12.rpt \
+	    || { cat $(ACTIVITY_TARGETS_TEST)/r12.rpt; exit 1; }
+	@! python3 scripts/check_activity_targets.py $(ACTIVITY_TARGETS_TEST)/r12.rpt > $(ACTIVITY_TARGETS_TEST)/r12.log
+	@grep -q "^FAIL slot balance: busiest shift slot" $(ACTIVITY_TARGETS_TEST)/r12.log
+	@grep -q "^FAIL shift round: [0-9.]* pF switched" $(ACTIVITY_TARGETS_TEST)/r12.log
+	@head -n -3 $(ACTIVITY_DIR)/activity.rpt > $(ACTIVITY_TARGETS_TEST)/cut.rpt
+	@! python3 scripts/check_activity_targets.py $(ACTIVITY_TARGETS_TEST)/cut.rpt > $(ACTIVITY_TARGETS_TEST)/cut.log
+	@grep -q "^FAIL busiest cycle: unreadable figure" $(ACTIVITY_TARGETS_TEST)/cut.log
+	@echo "activity-targets-test: the check fails on the figures of release 1.2 and on a report cut short, as it must"
 
 # Switched capacitance of each shift slot by unit and by register bank, from
 # the results of make activity. The simulations are no prerequisite, so that

@@ -9,11 +9,16 @@ import os
 import re
 import sys
 
-from activity_probe import read_netlist
+from activity_probe import NAME, read_netlist
 
 SLOT_NS = 10.0
 SLOTS = 4
 BUSY_ROUNDS = 100
+
+# group clock pulses of each slot of a round
+ROUND_PULSES = {(1, 2, 4, 8): 'shift', (15, 0, 0, 0): 'capture', (0, 0, 0, 0): 'idle'}
+CYCLE_KINDS = ['shift, fill rounds', 'shift, other rounds', 'idle', 'idle, hold release', 'idle, hold set',
+               'capture']
 
 
 class InputError(Exception):
@@ -81,6 +86,34 @@ def read_loads(path):
             raise InputError('%s:%d: unreadable line: %s' % (path, number, line.strip()))
         loads[parts[0]] = float(parts[1])
     return loads
+
+
+# clk pad output, group clocks and applied scan enable, as named in the netlist
+def clock_root_nets(path):
+    roles = {}
+    statement = re.compile(r'^\s*(\w+)\s+' + NAME + r'\s*\(([^;]*)\);', re.M)
+    for cell, name, body in statement.findall(open(path).read()):
+        name = bare(name)
+        gate = re.match(r'^u_core/u_clock_root/u_gate(\d)/u_cell$', name)
+        if cell.startswith('sg13g2_IOPadIn') and re.search(r'\.pad\(\s*clk\s*\)', body):
+            role, pin = 'clk', 'p2c'
+        elif gate:
+            role, pin = 'group %s' % gate.group(1), 'GCLK'
+        elif re.match(r'^u_core/u_clock_root/applied_q(\$|$)', name) and re.match(r'^sg13g2_s?df', cell):
+            role, pin = 'applied', 'Q'
+        else:
+            continue
+        if role in roles:
+            raise InputError('%s: two instances for the %s net, the second %s' % (path, role, name))
+        match = re.search(r'\.' + pin + r'\(\s*' + NAME + r'\s*\)', body)
+        if not match:
+            raise InputError('%s: %s has no %s connection' % (path, name, pin))
+        roles[role] = bare(match.group(1))
+    missing = [role for role in ['clk', 'applied'] + ['group %d' % group for group in range(SLOTS)]
+               if role not in roles]
+    if missing:
+        raise InputError('%s: no net found for %s' % (path, ', '.join(missing)))
+    return roles
 
 
 # =============================================================================
@@ -387,6 +420,239 @@ def scan_tables(scan, sums, window_sums, window_rounds, flop_count):
 
 
 # =============================================================================
+# Cycles
+# =============================================================================
+
+# Toggles and switched capacitance of every clk cycle of a dump, counted as
+# vcd_slots counts them. A cycle runs from a rising edge of the clk pad output
+# up to the next one, so a change at the edge's own time stamp opens the new
+# cycle. Each cycle also holds the group clocks that rose in it, the changes of
+# the applied enable and its level at the end of the cycle.
+def vcd_cycles(path, loads, nets, roles):
+    role_net = {net: role for role, net in roles.items()}
+    code_net = {}
+    code_role = {}
+    value = {}
+    scale = None
+    now = 0.0
+    cycles = []
+    before = 0
+    stamp_toggles = 0
+    stamp_ff = 0.0
+    stamp_roles = []
+    applied_code = None
+
+    def close_stamp():
+        nonlocal before
+        if 'clk' in stamp_roles:
+            cycles.append({'start': now, 'toggles': 0, 'ff': 0.0, 'pulses': 0, 'changes': 0, 'applied': None})
+        if not cycles:
+            before += stamp_toggles
+            return
+        cycle = cycles[-1]
+        cycle['toggles'] += stamp_toggles
+        cycle['ff'] += stamp_ff
+        for role in stamp_roles:
+            if role.startswith('group'):
+                cycle['pulses'] |= 1 << int(role.split()[1])
+            elif role == 'applied':
+                cycle['changes'] += 1
+        cycle['applied'] = value.get(applied_code)
+
+    with open(path) as vcd:
+        for line in vcd:
+            first = line[:1]
+            if first == '#':
+                if stamp_toggles:
+                    close_stamp()
+                elif cycles:
+                    cycles[-1]['applied'] = value.get(applied_code)
+                stamp_toggles = 0
+                stamp_ff = 0.0
+                stamp_roles = []
+                now = int(line[1:]) * scale
+                continue
+            if first in '01xz':
+                code = line[1:].rstrip('\n')
+                net = code_net.get(code)
+                if net is None:
+                    continue
+                old = value.get(code)
+                value[code] = first
+                if old is None or old == first or old not in '01' or first not in '01':
+                    continue
+                stamp_toggles += 1
+                stamp_ff += loads[net]
+                role = code_role.get(code)
+                if role is not None and (first == '1' or role == 'applied'):
+                    stamp_roles.append(role)
+                continue
+            if line.startswith('$timescale'):
+                text = ''.join(line.replace('$timescale', '').replace('$end', '').split())
+                if not text:
+                    text = ''.join(next(vcd).replace('$end', '').split())
+                match = re.match(r'^(\d+)(s|ms|us|ns|ps|fs)$', text)
+                if not match:
+                    raise InputError('%s: unreadable timescale %s' % (path, text))
+                scale = int(match.group(1)) * {'s': 1e9, 'ms': 1e6, 'us': 1e3, 'ns': 1.0,
+                                               'ps': 1e-3, 'fs': 1e-6}[match.group(2)]
+            elif line.startswith('$var'):
+                parts = line.split()
+                name = bare(parts[4])
+                if parts[2] == '1' and name in nets:
+                    if name not in loads:
+                        raise InputError('no load for net %s' % name)
+                    code_net[parts[3]] = name
+                    if name in role_net:
+                        code_role[parts[3]] = role_net[name]
+            elif line.startswith('$enddefinitions'):
+                if scale is None:
+                    raise InputError('%s: no timescale' % path)
+                dumped = set(code_role.values())
+                missing = [role for role in roles if role not in dumped]
+                if missing:
+                    raise InputError('%s holds no net for %s' % (path, ', '.join(
+                        '%s (%s)' % (role, roles[role]) for role in missing)))
+                applied_code = next(code for code, role in code_role.items() if role == 'applied')
+    if stamp_toggles:
+        close_stamp()
+    if len(cycles) < 2:
+        raise InputError('%s: fewer than two clk edges' % path)
+    return cycles, now, before
+
+
+# Round kind of every cycle, from the group clock pulses of four cycles at a
+# time, starting at the first shift round. The fill and capture marks of the
+# testbench must fall on round starts of their kind. The applied enable holds
+# one level in every shift round and the other in every capture round, and may
+# change only in slot 0 of an idle round: towards the capture level it
+# releases the hold, towards the shift level it sets it.
+def classify_cycles(cycles, end, fills, captures):
+    for this, following in zip(cycles, cycles[1:]):
+        if abs(following['start'] - this['start'] - SLOT_NS) > 0.01:
+            raise InputError('clk cycle at %.2f ns lasts %.2f ns, not %.0f ns'
+                             % (this['start'], following['start'] - this['start'], SLOT_NS))
+    pulses = [cycle['pulses'] for cycle in cycles]
+    first = next((index for index in range(len(cycles) - SLOTS + 1)
+                  if ROUND_PULSES.get(tuple(pulses[index:index + SLOTS])) == 'shift'), None)
+    if first is None:
+        raise InputError('no shift round in the scan shift dump')
+    rounds = []
+    for index in range(first, len(cycles) - SLOTS + 1, SLOTS):
+        rounds.append([index, ROUND_PULSES.get(tuple(pulses[index:index + SLOTS]))])
+    last = max(number for number, (_, kind) in enumerate(rounds) if kind == 'shift')
+    rounds = rounds[:last + 1]
+    for index, kind in rounds:
+        if kind is None:
+            raise InputError('the round at %.2f ns fits no kind: group pulse masks %s in slots 0 to 3'
+                             % (cycles[index]['start'], ', '.join('%x' % mask for mask in pulses[index:index + SLOTS])))
+
+    # marks of the testbench
+    starts = {round(cycles[index]['start'] * 100): number for number, (index, _) in enumerate(rounds)}
+    for mark, kind in [(time, 'fill') for time in fills] + [(time, 'capture') for time in captures]:
+        number = starts.get(round(mark * 100))
+        if number is None or rounds[number][1] != ('shift' if kind == 'fill' else kind):
+            raise InputError('%s round mark at %.2f ns is the start of no %s round of the dump'
+                             % (kind, mark, 'shift' if kind == 'fill' else kind))
+        if kind == 'fill':
+            rounds[number][1] = 'fill'
+    if sum(1 for _, kind in rounds if kind == 'capture') != len(captures):
+        raise InputError('%d capture rounds in the dump, %d capture marks'
+                         % (sum(1 for _, kind in rounds if kind == 'capture'), len(captures)))
+
+    # applied enable
+    levels = {}
+    for kind, members in (('shift', ('shift', 'fill')), ('capture', ('capture',))):
+        levels[kind] = {cycles[index + slot]['applied'] for index, round_kind in rounds
+                        if round_kind in members for slot in range(SLOTS)}
+        if len(levels[kind]) != 1 or not levels[kind] <= {'0', '1'}:
+            raise InputError('the applied enable is %s in the %s rounds, one known level expected'
+                             % (', '.join(sorted(str(level) for level in levels[kind])), kind))
+    if levels['shift'] == levels['capture']:
+        raise InputError('the applied enable has the same level in shift and capture rounds')
+    capture_level = levels['capture'].pop()
+
+    kinds = ['outside'] * len(cycles)
+    slots = [None] * len(cycles)
+    names = {'fill': 'shift, fill rounds', 'shift': 'shift, other rounds', 'idle': 'idle', 'capture': 'capture'}
+    for index, kind in rounds:
+        for slot in range(SLOTS):
+            cycle = cycles[index + slot]
+            kinds[index + slot] = names[kind]
+            slots[index + slot] = slot
+            if not cycle['changes']:
+                continue
+            if kind != 'idle' or slot != 0 or cycle['changes'] != 1:
+                raise InputError('the applied enable changes %d times in slot %d of a %s round at %.2f ns, '
+                                 'once in slot 0 of an idle round expected'
+                                 % (cycle['changes'], slot, kind, cycle['start']))
+            kinds[index + slot] = 'idle, hold release' if cycle['applied'] == capture_level else 'idle, hold set'
+
+    # The dump ends at the testbench's last strobe, inside the last cycle.
+    cut = end < cycles[-1]['start'] + SLOT_NS - 0.01
+    if cut:
+        kinds[-1] = 'outside'
+        slots[-1] = None
+    after = len(cycles) - (rounds[-1][0] + SLOTS)
+    return kinds, slots, {'first': first, 'after': after, 'cut': cut}
+
+
+def cycle_table(cycles, kinds, slots, outside, end, before, sums, fills, captures):
+    # against the slot sums of the fill and capture rounds
+    for kind, rounds, count in (('shift, fill rounds', sums['fill'], len(fills)),
+                                ('capture', sums['capture'], len(captures))):
+        for slot in range(SLOTS):
+            members = [cycle for cycle, cycle_kind, cycle_slot in zip(cycles, kinds, slots)
+                       if cycle_kind == kind and cycle_slot == slot]
+            toggles = sum(cycle['toggles'] for cycle in members)
+            switched = sum(cycle['ff'] for cycle in members)
+            if (len(members) != count or toggles != rounds[slot][0]
+                    or abs(switched - rounds[slot][1]) > 1e-6 * max(1.0, switched)):
+                raise InputError('%s, slot %d: %d cycles with %d toggles and %.3f fF, the slot sums give '
+                                 '%d rounds with %d toggles and %.3f fF'
+                                 % (kind, slot, len(members), toggles, switched, count,
+                                    rounds[slot][0], rounds[slot][1]))
+
+    rows = []
+    for kind in CYCLE_KINDS + ['outside', 'whole dump']:
+        members = [(cycle, slot) for cycle, cycle_kind, slot in zip(cycles, kinds, slots)
+                   if cycle_kind == kind or kind == 'whole dump']
+        if not members:
+            raise InputError('no %s cycle in the scan shift dump' % kind)
+        largest, slot = max(members, key=lambda member: member[0]['ff'])
+        rows.append((kind, len(members), sum(cycle['ff'] for cycle, _ in members) / len(members) / 1000.0,
+                     largest['ff'] / 1000.0, largest['start'], slot))
+
+    print('Scan shift simulation: every clk cycle by round kind, capacitance of wire and input pins switched')
+    print()
+    widths = [24, 6, 8, 8, 10, 4]
+    rule = '  '.join('=' * width for width in widths)
+    print(rule)
+    print('%-24s  %6s  %8s  %8s  %10s  %4s' % ('Cycles', 'Count', 'Mean', 'Largest', 'Largest', 'Slot'))
+    print('%-24s  %6s  %8s  %8s  %10s  %4s' % ('', '', '(pF)', '(pF)', 'at (ns)', ''))
+    print(rule)
+    for kind, count, mean, largest, start, slot in rows:
+        print('%-24s  %6s  %8.2f  %8.2f  %10.2f  %4s' % (kind, '{:,}'.format(count), mean, largest, start,
+                                                         '-' if slot is None else slot))
+    print(rule)
+    print()
+    first = cycles[outside['first']]['start']
+    print('outside: %d cycles from the first clk edge at %.2f ns up to the first shift round at %.2f ns, '
+          '%d after the last shift round%s'
+          % (outside['first'], cycles[0]['start'], first, outside['after'],
+             ', and the last cycle, cut %.2f ns after its edge at %.2f ns by the end of the dump'
+             % (end - cycles[-1]['start'], cycles[-1]['start']) if outside['cut'] else ''))
+    if before:
+        print('outside: %d toggles before the first clk edge, in no cycle' % before)
+    judged = [row for row in rows if row[0] != 'capture' and row[0] in CYCLE_KINDS]
+    busiest = max(judged, key=lambda row: row[3])
+    capture = rows[CYCLE_KINDS.index('capture')]
+    print('largest cycle of the shift and idle rounds: %.2f pF at %.2f ns (%s, slot %d), %.3f times the largest '
+          'capture cycle, %.2f pF at %.2f ns'
+          % (busiest[3], busiest[4], busiest[0], busiest[5], busiest[3] / capture[3], capture[3], capture[4]))
+
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -427,6 +693,12 @@ def main():
             start += SLOTS * SLOT_NS
         window_sums = vcd_slots(os.path.join(folder, 'shift_nets.vcd'), {'window': window}, loads, nets, flop_nets)
         scan_tables(scan, sums, window_sums, len(window), len(flop_nets))
+
+        roles = clock_root_nets(args.netlist)
+        cycles, end, before = vcd_cycles(os.path.join(folder, 'scan', 'scan_nets.vcd'), loads, nets, roles)
+        kinds, slots, outside = classify_cycles(cycles, end, scan['fill'], scan['capture'])
+        print()
+        cycle_table(cycles, kinds, slots, outside, end, before, sums, scan['fill'], scan['capture'])
     except (InputError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
         print('activity_figures: %s' % error)
         sys.exit(1)
