@@ -38,3 +38,7 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 36,20_release_1_2_probes,GDS,7feaad3,,,,,,,"r12_power_func_whole, load end to run end: 37.85 mW, drop 1.58 mV VSS"
 37,20_release_1_2_probes,GDS,7feaad3,,,,,,,"r12_power_shift_whole, whole shift run of 1,606.96 us: 29.08 mW, drop 1.16 mV VSS"
 38,20_release_1_2_probes,GDS,7feaad3,,,,,,,"r12_power_shift_before, reset and read before test mode: 24.21 mW, drop 1.07 mV VSS"
+39,21_shift_slot_analysis,GDS,7feaad3,,,,,,540229,"r12-activity-2, make activity on the rebuilt layout of release 1.2: tables equal to r12-activity, fill slots 69.17/45.82/48.71/102.10 pF"
+40,21_shift_slot_analysis,GDS,7feaad3,,,,,,,"r12-split, make activity-split on release 1.2: slot 3 heavy from group 3's multiplier operands (value 21.87 pF, u_coeffs rdata_q 8.16 pF) and the table write bus (11.51 pF)"
+41,21_shift_slot_analysis,GDS,7feaad3,,,,,,,"r12_slot0 to r12_slot3, make slot-power on release 1.2: core 17.34/12.94/15.99/22.17 mW, VSS drop 0.875/0.879/0.845/1.220 mV"
+42,21_shift_slot_analysis,GDS,7feaad3,,,,,,,"r12_slack and bank-slack on release 1.2: every candidate bank has positive slack, least u_scorer/value +1.254 ns"
