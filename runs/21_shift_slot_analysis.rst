@@ -15,17 +15,19 @@ Runs
 ``make activity`` ran in the clone with the typical SPEF of run
 ``r12_slot0`` (run ``r12-activity-2``, 16 minutes 25 seconds). Its tables equal
 those of run ``r12-activity`` of the specification to the last digit, so the
-rebuilt layout is that of release 1.2. ``make activity-split`` then split
+rebuilt layout is that of release 1.2. ``make activity-split``, run from this tree on the clone's results, then split
 every slot of the fill rounds (324 rounds of the first load in which every
 chain holds random bits) by the unit of each net's driver and by the
 register banks of the slot's group in each net's fan-in cone (run
 ``r12-split``, 55 seconds). The split adds up to the activity figures in
 every slot.
 
-Four partial sign-off runs of the power and drop checks (``make
-slot-power``, runs ``r12_slot0`` to ``r12_slot3``) each counted one 10 ns
-slot of round 590 of the shift window, from 2.5 ns before the slot's
-``clk`` edge.
+Four partial sign-off runs of the power and drop checks (runs ``r12_slot0``
+to ``r12_slot3``, ``signoff run signoff/hre_chip_r12.toml -j 4 -D
+variant=slotN --only power,ir`` in the clone, with the variants that ``make
+slot-power`` now uses, tabulated by ``scripts/slot_power.py``) each counted
+one 10 ns slot of round 590 of the shift window, from 2.5 ns before the
+slot's ``clk`` edge.
 
 Cause
 =====
