@@ -166,6 +166,25 @@ xcheck-test:
 	@grep -q "unknown output" $(VERIFY_DIR)/xcheck_test/xprop.log
 	@echo "xcheck-test: the check fails on a valve register without reset, as it must"
 
+# The applied scan enable taken at the end of slot 1 instead of slot 3, in a
+# copy of the clock root, so that it changes inside a round; the bench's
+# shift run must stop on the clock root's assertion.
+HOLD_TEST_DIR := $(VERIFY_DIR)/hold_assert_test
+
+.PHONY: hold-assert-test
+
+hold-assert-test:
+	@mkdir -p $(HOLD_TEST_DIR)
+	@grep -q "^      if (slot_q == 2'd3) begin$$" rtl/hre_clock_root.sv
+	@sed "s/^      if (slot_q == 2'd3) begin$$/      if (slot_q == 2'd1) begin/" rtl/hre_clock_root.sv \
+	    > $(HOLD_TEST_DIR)/hre_clock_root.sv
+	$(call run_bench_sim,shift,$(subst rtl/hre_clock_root.sv,$(HOLD_TEST_DIR)/hre_clock_root.sv,$(RTL_FILES)),tb/hre_tb.sv,$(HOLD_TEST_DIR))
+	@grep -q "applied_at_idle_round" $(HOLD_TEST_DIR)/shift.log
+	$(call run_bench_sim,shift,$(RTL_FILES),tb/hre_tb.sv,$(HOLD_TEST_DIR)/clean)
+	@! grep -q "applied_at_idle_round" $(HOLD_TEST_DIR)/clean/shift.log
+	@grep -q "^BENCH PASS" $(HOLD_TEST_DIR)/clean/shift.log
+	@echo "hold-assert-test: the assertion stops a clock root that applies the enable inside a round, and passes the design, as it must"
+
 # The report is written again on each call, from TREE_DB (final by default).
 # The database is not a prerequisite, so that the check never starts a layout
 # run.

@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/shift_hold.sv",
     "rtl/scan_out_mux.sv",
     "rtl/mbist_collar.sv",
     "rtl/sram_1024x64.sv",

@@ -17,6 +17,8 @@ source constraints/common.tcl
 
 source constraints/ports_test.tcl
 
+source constraints/shift_hold.tcl
+
 # scan enable
 # The clock root synchronizes scan_en on clk and applies it at a round
 # boundary after an idle round, so the port is bounded to one core period.

@@ -90,6 +90,9 @@ set_input_delay -clock clk 0.0 [get_ports {rst_n enc_a enc_b spi_cs_n scan_en}]
 # likewise the interrupt, bounded to the pin above
 set_output_delay -clock clk 0.0 [get_ports spi_irq]
 
+# hold gates
+source constraints/shift_hold.tcl
+
 # test mode
 set_input_delay -clock clk 0.0 [get_ports test_mode]
 # test_mode is set before the clocks start and held for the whole test, so no

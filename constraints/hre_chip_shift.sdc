@@ -19,6 +19,8 @@ source constraints/common.tcl
 
 source constraints/ports_test.tcl
 
+source constraints/shift_hold.tcl
+
 # camera register in shift
 # cam_data[3] to cam_data[11] feed chains of groups 1 to 3, and also the
 # camera input register, which takes the group 0 clock in test. While scan_en

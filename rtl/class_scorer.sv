@@ -16,6 +16,7 @@ module class_scorer #(
   input  logic         clk_g2,
   input  logic         clk_g3,
   input  logic         rst_n,
+  input  logic         shift_hold_n,
 
   input  logic         pj_valid,
   input  logic         pj_first,
@@ -174,6 +175,18 @@ module class_scorer #(
     end
   end
 
+  logic signed [15:0] multiply_a;
+  logic signed [15:0] multiply_b;
+
+  // pair multiplier operands
+  shift_hold #(
+    .WIDTH (32)
+  ) u_hold_operands (
+    .hold_n (shift_hold_n),
+    .d      ({operand_a, operand_b}),
+    .q      ({multiply_a, multiply_b})
+  );
+
   // The 16 x 16 product is split on operand_b into a signed high byte and an
   // unsigned low byte, so each half fits one stage.
   logic signed [23:0] partial_high;
@@ -194,8 +207,8 @@ module class_scorer #(
       if (operand_valid) begin
         partial_first <= operand_first;
         partial_last  <= operand_last;
-        partial_high  <= operand_a * $signed(operand_b[15:8]);
-        partial_low   <= operand_a * $signed({1'b0, operand_b[7:0]});
+        partial_high  <= multiply_a * $signed(multiply_b[15:8]);
+        partial_low   <= multiply_a * $signed({1'b0, multiply_b[7:0]});
       end
     end
   end
@@ -244,10 +257,15 @@ module class_scorer #(
   // Class MACs
   // ---------------------------------------------------------------------------
 
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic signed [39:0] score [CLASSES];
+  logic                  product_valid;
+  logic                  product_first;
+  logic                  product_last;
+  logic signed [39:0]    score [CLASSES];
+  logic signed [19:0]    mac_value;
+  logic [12*CLASSES-1:0] mac_coefficients;
+  logic                  mac_value_valid;
+  logic                  mac_product_valid;
+  logic                  mac_product_first;
 
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,15 +281,24 @@ module class_scorer #(
     end
   end
 
+  // MAC operands and enables, the heaviest cone of the chip in shift
+  shift_hold #(
+    .WIDTH (20 + 12 * CLASSES + 3)
+  ) u_hold_macs (
+    .hold_n (shift_hold_n),
+    .d      ({value, coeffs_rdata[12*CLASSES-1:0], value_valid, product_valid, product_first}),
+    .q      ({mac_value, mac_coefficients, mac_value_valid, mac_product_valid, mac_product_first})
+  );
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     class_mac u_mac (
       .clk           (clk_group[class_group(c)]),
       .rst_n         (rst_n),
-      .value_valid   (value_valid),
-      .coefficient   (coeffs_rdata[12*c +: 12]),
-      .value         (value),
-      .product_valid (product_valid),
-      .product_first (product_first),
+      .value_valid   (mac_value_valid),
+      .coefficient   (mac_coefficients[12*c +: 12]),
+      .value         (mac_value),
+      .product_valid (mac_product_valid),
+      .product_first (mac_product_first),
       .score         (score[c])
     );
   end

@@ -5,6 +5,7 @@
 module correction (
   input  logic        clk_g0,
   input  logic        rst_n,
+  input  logic        shift_hold_n,
 
   input  logic        rx_stop,
   input  logic        rx_valid,
@@ -207,8 +208,19 @@ module correction (
   logic        gain_defect;
   logic        gain_last;
   logic [13:0] rounded;
+  logic [11:0] multiply_value;
+  logic [15:0] multiply_gain;
 
-  assign rounded = 14'((28'(dark_value) * 28'(dark_gain) + 28'd8192) >> 14);
+  // multiplier operands
+  shift_hold #(
+    .WIDTH (28)
+  ) u_hold_operands (
+    .hold_n (shift_hold_n),
+    .d      ({dark_value, dark_gain}),
+    .q      ({multiply_value, multiply_gain})
+  );
+
+  assign rounded = 14'((28'(multiply_value) * 28'(multiply_gain) + 28'd8192) >> 14);
 
   always_ff @(posedge clk_g0 or negedge rst_n) begin
     if (!rst_n) begin

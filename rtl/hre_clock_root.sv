@@ -9,6 +9,7 @@ module hre_clock_root (
   input  logic       scan_en,
   output logic [3:0] clk_g,
   output logic       scan_enable,
+  output logic       shift_hold_n,
   output logic       round_phase
 );
 
@@ -150,6 +151,19 @@ module hre_clock_root (
     .B (test_mode),
     .X (scan_enable)
   );
+  // The applied enable also holds the functional fanout of the heaviest
+  // registers at 0 in shift. It changes only at a round boundary and that round
+  // is idle, which is the proof for the one-round multicycle of the paths from
+  // applied_q through these gates.
+  sg13g2_nand2_1 u_hold_cell (
+    .A (applied_q),
+    .B (test_mode),
+    .Y (shift_hold_n)
+  );
+
+  applied_at_idle_round : assert property (@(posedge clk) disable iff (!rst_n)
+    (applied_q != $past(applied_q)) |-> (slot_q == 2'd0) && idle_q);
+
   assign round_phase = round_phase_q;
 
 endmodule

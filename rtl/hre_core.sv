@@ -28,6 +28,7 @@ module hre_core
 
   logic [3:0] clk_g;
   logic       scan_enable;
+  logic       shift_hold_n;
   logic       round_phase;
   logic       cam_clk_i;
   logic       spi_clk_i;
@@ -40,13 +41,14 @@ module hre_core
   logic       pipe_soft_reset;
 
   hre_clock_root u_clock_root (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .clk_g       (clk_g),
-    .scan_enable (scan_enable),
-    .round_phase (round_phase)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .clk_g        (clk_g),
+    .scan_enable  (scan_enable),
+    .shift_hold_n (shift_hold_n),
+    .round_phase  (round_phase)
   );
 
   // camera and SPI domains take their group clock in test
@@ -153,6 +155,7 @@ module hre_core
     .clk               (clk_g[3]),
     .clk_g             (clk_g),
     .rst_n             (core_rst_n),
+    .shift_hold_n      (shift_hold_n),
     .spi_cs_n          (spi_cs_n),
     .spi_write_request (spi_write_request),
     .spi_read_request  (spi_read_request),
@@ -213,6 +216,7 @@ module hre_core
   mbist_sequencer u_mbist (
     .clk         (clk_g[3]),
     .rst_n       (core_rst_n),
+    .shift_hold_n (shift_hold_n),
     .start       (bist_start),
     .macro_fail  (macro_fail),
     .bist_active (bist_active),
@@ -343,8 +347,9 @@ module hre_core
   );
 
   correction u_correction (
-    .clk_g0    (clk_g[0]),
-    .rst_n     (pipe_rst_n),
+    .clk_g0       (clk_g[0]),
+    .rst_n        (pipe_rst_n),
+    .shift_hold_n (shift_hold_n),
     .rx_stop   (rx_soft_reset),
     .rx_valid  (rx_valid),
     .rx_first  (rx_first),
@@ -381,12 +386,14 @@ module hre_core
     .idle      (unit_idle[1])
   );
 
-  // Scan groups are balanced on the netlist's flop counts: each group must
-  // give three chains within 1% of the mean chain length.
+  // Scan groups are balanced on the netlist's flop counts, so that each group
+  // gives three chains within 1% of the mean chain length, and on the
+  // capacitance that each group switches in its shift slot. Lane 1 takes
+  // group 2, and u_ot0 and u_timeline group 0, for the second.
   projection #(
     .GROUP_CONTROL (0),
     .GROUP_LANE0   (0),
-    .GROUP_LANE1   (0),
+    .GROUP_LANE1   (2),
     .GROUP_LANE2   (2),
     .GROUP_LANE3   (3)
   ) u_projection (
@@ -395,6 +402,7 @@ module hre_core
     .clk_g2        (clk_g[2]),
     .clk_g3        (clk_g[3]),
     .rst_n         (pipe_rst_n),
+    .shift_hold_n  (shift_hold_n),
     .cr_valid      (cr_valid),
     .cr_first      (cr_first),
     .cr_last       (cr_last),
@@ -438,6 +446,7 @@ module hre_core
     .clk_g2       (clk_g[2]),
     .clk_g3       (clk_g[3]),
     .rst_n        (pipe_rst_n),
+    .shift_hold_n (shift_hold_n),
     .pj_valid     (pj_valid),
     .pj_first     (pj_first),
     .pj_last      (pj_last),
@@ -623,7 +632,7 @@ module hre_core
   );
 
   sram_256x64 u_ot0 (
-    .clk         (clk_g[2]),
+    .clk         (clk_g[0]),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .scan_enable (scan_enable),
@@ -683,7 +692,7 @@ module hre_core
   );
 
   sram_1024x16 u_timeline (
-    .clk         (clk_g[2]),
+    .clk         (clk_g[0]),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .scan_enable (scan_enable),

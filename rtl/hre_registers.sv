@@ -10,6 +10,7 @@ module hre_registers
   input  logic                  clk,
   input  logic [3:0]            clk_g,
   input  logic                  rst_n,
+  input  logic                  shift_hold_n,
 
   // SPI slave
   input  logic                  spi_cs_n,
@@ -381,7 +382,15 @@ module hre_registers
   assign tw_fill = word_fill_q;
   assign tw_table = word_fill_q ? TABLE_CORRECTION : table_select_q;
   assign tw_addr = table_addr_q;
-  assign tw_data = {data_hi_q, word_lo_q};
+
+  // The table bus crosses the die to every unit and macro input.
+  shift_hold #(
+    .WIDTH (64)
+  ) u_hold_table_data (
+    .hold_n (shift_hold_n),
+    .d      ({data_hi_q, word_lo_q}),
+    .q      (tw_data)
+  );
 
   // ---------------------------------------------------------------------------
   // Memory BIST

@@ -5,6 +5,7 @@
 module mbist_sequencer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       shift_hold_n,
   input  logic       start,
   input  logic [7:0] macro_fail,
   output logic       bist_active,
@@ -166,12 +167,20 @@ module mbist_sequencer (
   assign bist_active = active_q;
   assign bist_req = req_q;
   assign bist_we = we_q;
-  assign bist_addr = bus_addr_q;
   assign bist_data = data_q;
   assign bist_check = check_q;
   assign bist_expect = expect_q;
   assign busy = state_q != IDLE;
   assign done = done_q;
   assign fail = fail_q;
+
+  // address bus to the eight collars
+  shift_hold #(
+    .WIDTH (10)
+  ) u_hold_address (
+    .hold_n (shift_hold_n),
+    .d      (bus_addr_q),
+    .q      (bist_addr)
+  );
 
 endmodule

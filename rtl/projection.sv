@@ -14,6 +14,7 @@ module projection #(
   input  logic         clk_g2,
   input  logic         clk_g3,
   input  logic         rst_n,
+  input  logic         shift_hold_n,
 
   input  logic         cr_valid,
   input  logic         cr_first,
@@ -168,28 +169,41 @@ module projection #(
   // Lanes
   // ---------------------------------------------------------------------------
 
-  logic product_enable;
-  logic restart;
-  logic even_round;
-  logic odd_round;
+  logic        product_enable;
+  logic        restart;
+  logic        even_round;
+  logic        odd_round;
+  logic [11:0] lane_sample;
+  logic [63:0] lane_weights;
+  logic [5:0]  lane_control;
 
   assign product_enable = stage_valid[2] || stage_valid[3];
   assign restart        = (stage_valid[3] && stage_restart[3]) || (stage_valid[4] && stage_restart[4]);
   assign even_round     = stage_valid[4] && stage_final[4];
   assign odd_round      = stage_valid[5] && stage_final[5];
 
+  // lane operands and enables
+  shift_hold #(
+    .WIDTH (82)
+  ) u_hold_lanes (
+    .hold_n (shift_hold_n),
+    .d      ({multiply_sample, weights_rdata, product_enable, stage_valid[3], stage_valid[4], restart,
+              even_round, odd_round}),
+    .q      ({lane_sample, lane_weights, lane_control})
+  );
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
     projection_lane u_lane (
       .clk            (clk_group[lane_group(l)]),
       .rst_n          (rst_n),
-      .sample         (multiply_sample),
-      .weight         (weights_rdata[16*l +: 16]),
-      .product_enable (product_enable),
-      .even_enable    (stage_valid[3]),
-      .odd_enable     (stage_valid[4]),
-      .restart        (restart),
-      .even_round     (even_round),
-      .odd_round      (odd_round),
+      .sample         (lane_sample),
+      .weight         (lane_weights[16*l +: 16]),
+      .product_enable (lane_control[5]),
+      .even_enable    (lane_control[4]),
+      .odd_enable     (lane_control[3]),
+      .restart        (lane_control[2]),
+      .even_round     (lane_control[1]),
+      .odd_round      (lane_control[0]),
       .x_even         (pj_x[32*l +: 16]),
       .x_odd          (pj_x[32*l+16 +: 16])
     );
