@@ -112,8 +112,9 @@ set sta_gated_clock_checks_enabled 1
 # the reduced nets.
 read_spef $spef
 
-# Only the ports and the pads' outer pins may lack parasitics. Any other
-# unannotated driver means the SPEF belongs to another layout.
+# Only the ports, the pads' outer pins and outputs that drive no net, such
+# as those of the spare gates, may lack parasitics. Any other unannotated
+# driver means the SPEF belongs to another layout.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -134,6 +135,12 @@ foreach line [lrange [split $annotation \n] 1 end] {
     set inst [$block findInst [string range $name 0 $slash-1]]
     if {$inst ne "NULL" && [[$inst getMaster] isPad]} {
         continue
+    }
+    if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name $slash+1 end]]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            continue
+        }
     }
     lappend bare $name
 }
