@@ -292,3 +292,65 @@ specification describes the result in section 7.4 and section 17.1.
 |      | to 928 flops), whose chains the          |          | of 306 to 310 flops within 304.67 to 310.83          |                                      |
 |      | arithmetic was not counted for.          |          | (specification, section 11.1).                       |                                      |
 +------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+
+5. Review of the release 2.0 change
+===================================
+
+The plan of release 2.0 (specification, section 18) was reviewed once before
+the change was made, by a reviewer who had the requirements, the plan and the
+specification, interface, RTL, constraints, scripts and locked testbench of
+release 1.2. Held: groups of 915 to 930 flops keep each slot's flop toggles at
+24.8% to 25.2%; the scan enable is the applied enable AND ``test_mode``, so the
+hold gates are transparent in functional mode, under the equivalence constants
+and in the four-state reset check; the applied enable changes only at a round
+boundary followed by an idle round, whatever slot ``scan_en`` changes in; SPI
+reads in capture do not depend on the groups; cross-group hold in shift gains
+10 to 30 ns from the stagger; the lock holds the folded testbench. The
+findings are listed below.
+
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                              | Covered by                           |
++======+==========================================+==========+======================================================+======================================+
+| P1   | The floorplan sized the core at 53% of   | major    | The floorplan holds the die and core of release 1.2  | check-layout utilisation; goals      |
+|      | the new netlist and rounded the die to 2 |          | (2,470 um die, core 1,690.08 by 1,689.66 um) and     | die_area_um2 of the sign-off runs    |
+|      | um. Release 1.2's die is 2,470 um        |          | reports starting utilization as measured, 53.3%,     |                                      |
+|      | (6,100,900 um2), and the next step,      |          | inside the 1% band of the floorplan check.           |                                      |
+|      | 2,472 um, gives 6,110,784 um2, over the  |          |                                                      |                                      |
+|      | outline goal of 6,110,000 um2. The       |          |                                                      |                                      |
+|      | folded patches, hold gates and spares    |          |                                                      |                                      |
+|      | add cells, so the die would grow a step  |          |                                                      |                                      |
+|      | and the goal fail.                       |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| P2   | Spare flops created with all inputs tied | major    | Spare flops are scan flops on their cluster's group  | check-layout scan chains and         |
+|      | are plain flops, or scan flops in no     |          | clock, with SE on the scan enable net, D tied low    | lengths; scan shift simulation of    |
+|      | chain with SE from a tie, so the         |          | and the reset tied inactive. They are created after  | the final netlist                    |
+|      | floorplan and scan check fails, and a    |          | the first global placement, before the chains are    |                                      |
+|      | tied clock stops the clock trace that    |          | stitched, and are stitched into their group's chains |                                      |
+|      | counts the groups.                       |          | and counted in the balance, one cluster of six in    |                                      |
+|      |                                          |          | each group.                                          |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| P3   | The per-cycle target quoted 129.4 pF,    | major    | make activity counts every cycle of the scan shift   | activity-targets in make signoff;    |
+|      | the whole capture round, where the       |          | dump and classes it as shift, idle, hold release,    | activity-targets-test fails it on    |
+|      | busiest cycle is capture slot 0 at 125.8 |          | hold set or capture from the group clock pulses and  | release 1.2                          |
+|      | pF. The hold's release and set fall in   |          | the applied enable. Shift and idle cycles, release   |                                      |
+|      | slot 0 of the idle rounds, which the     |          | and set included, are judged against the capture     |                                      |
+|      | activity count did not mark, so they     |          | cycle of the same simulation. The release 1.2 figure |                                      |
+|      | were never measured.                     |          | is 125.77 pF.                                        |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| P4   | Shift timing holds only the              | major    | Paths from applied_q through u_hold_cell, the NAND   | slack of every mode in the sign-off  |
+|      | synchronizer's first stage constant, so  |          | that drives every hold gate, get a multicycle of one | runs; the assertion in every         |
+|      | the applied-enable register is a live    |          | round (setup 4, hold 3, counted from the launching   | simulation of the RTL; hold-assert-  |
+|      | startpoint, and a gated cone is timed    |          | clk edge) in the shift, capture and flow             | test                                 |
+|      | from clk to a test clock in one slot     |          | constraints. The clock root's assertion              |                                      |
+|      | with 1.2 ns of uncertainty. The pair     |          | applied_at_idle_round checks that the applied enable |                                      |
+|      | product into the class MACs cannot pay   |          | changes only at a round boundary and that the round  |                                      |
+|      | for the enable tree, an inverter and the |          | is idle.                                             |                                      |
+|      | AND gate there.                          |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| P5   | The per-slot sign-off windows started on | minor    | Each window opens 2.5 ns before its slot's edge and  | make slot-power on release 1.2 (run  |
+|      | their slot's clk edge. Toggles of a      |          | closes 7.5 ns after it (configuration variants slot0 | record 21) and on the tree           |
+|      | zero-delay run fall exactly on the       |          | to slot3).                                           |                                      |
+|      | edges, so a slot's launch could be       |          |                                                      |                                      |
+|      | counted in both neighbouring windows, in |          |                                                      |                                      |
+|      | neither, or in the wrong one.            |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+

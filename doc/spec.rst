@@ -607,8 +607,8 @@ specification, section 10.
 
 Every timing exception of the three sign-off modes is listed below with the
 line in ``constraints/`` that sets it, the endpoints that the timing audit of
-the closing sign-off run ``close-func`` counts for it at the slow corner, and
-its reason.
+the sign-off run ``hre_chip-func`` of release 2.0 (run record 23) counts for
+it at the slow corner, and its reason.
 
 =======  ====================================  ===========================  =============  ====================================================
 Mode     Exception                             Where                        Endpoints      Reason
@@ -643,38 +643,47 @@ func     to ``spi_irq``, max delay 10 ns and   ports_func.tcl:56, 58        1 + 
 shift    case analysis, ``test_mode`` = 1      hre_chip_shift.sdc:14        (0)            muxes pass the group clocks
 shift    case analysis, ``scan_en`` = 1        hre_chip_shift.sdc:16        (1)            shift, first stage of the scan enable synchronizer
                                                                                            held at 1
-shift    ``cam_data[11:3]`` to ``test_clk0``,  hre_chip_shift.sdc:27        9              camera input register ``input_data[11:3]`` loads its
+shift    ``cam_data[11:3]`` to ``test_clk0``,  hre_chip_shift.sdc:29        9              camera input register ``input_data[11:3]`` loads its
          false path                                                                        scan input while ``scan_en`` is high
+shift    ``applied_q`` through                 shift_hold.tcl:14, 16        1,254 + 1,254  the applied enable changes only at a round boundary
+         ``u_hold_cell``, multicycle 4 and                                                 and that round is idle (section 11.4), assertion
+         hold 3 from the launching edge                                                    ``applied_at_idle_round``; the held cones' registers
+                                                                                           and the macro inputs behind the table bus
 shift    ``round_phase_q`` to ``valve[12]``,   ports_test.tcl:34, 36        1 + 1          round phase changes on every second ``clk`` edge,
          multicycle 2, hold 1                                                              assertion ``round_phase_two_cycles``
-shift    from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,298 + 2,298  reset bypass to every register clear that is not
-         hold cut                                                                          tied (2,296), pad pin (1), bypass mux input (1)
+shift    from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,322 + 2,322  reset bypass to every register clear that is not
+         hold cut                                                                          tied (2,320), pad pin (1), bypass mux input (1)
 capture  case analysis, ``test_mode`` = 1      hre_chip_capture.sdc:14      (0)            muxes pass the group clocks
 capture  ``round_phase_q`` to ``valve[12]``,   ports_test.tcl:34, 36        1 + 1          as in shift
          multicycle 2, hold 1
-capture  from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,298 + 2,298  as in shift
+capture  from ``rst_n``, max delay 10 ns and   ports_test.tcl:41, 43        2,322 + 2,322  as in shift
          hold cut
-capture  from ``scan_en``, max delay 10 ns     hre_chip_capture.sdc:23, 25  3 + 3          scan enable synchronizer on ``clk`` (1), pad pin (1),
+capture  ``applied_q`` through                 shift_hold.tcl:14, 16        1,254 + 1,254  as in shift
+         ``u_hold_cell``, multicycle 4 and
+         hold 3 from the launching edge
+capture  from ``scan_en``, max delay 10 ns     hre_chip_capture.sdc:25, 27  3 + 3          scan enable synchronizer on ``clk`` (1), pad pin (1),
          and hold cut                                                                      antenna diode (1)
 =======  ====================================  ===========================  =============  ====================================================
 
 The audit counts no endpoints for a case analysis, so a figure in parentheses
 gives the register data pins that it holds constant, which are the pins missing
-from the audit's list of live data pins. Each path exception runs between two
-asynchronous clocks or starts or ends at a port. The audits of runs ``full2``
-and ``close-func`` find exactly the same endpoints with and without the path
-exceptions for every pair of one clock (``clk``, ``cam_clk`` and ``spi_sclk``
-in func, ``clk`` and ``test_clk0`` to ``test_clk3`` in shift and capture), so no
-path between two registers of one clock is cut.
+from the audit's list of live data pins. Each path exception but one runs
+between two asynchronous clocks or starts or ends at a port. The multicycle of
+the hold gates starts at ``applied_q`` on ``clk`` and ends on the test clocks,
+which are generated from ``clk`` with the shift or capture edges. It is not
+proved by the timing audit; its proof is the assertion named above, which
+holds in every simulation of the RTL, and ``make hold-assert-test`` shows it
+failing on a clock root that applies the enable inside a round. The same
+constraint in the flow SDC covers the functional copies of ``clk`` at the
+group gates, where ``test_mode`` is free.
 
-The 9,639 excepted endpoints of run ``close-func`` are the sum of the counts
-above over the path exceptions (428 in func, 4,607 in shift and 4,604 in
-capture), in which a bound and its hold cut count the same endpoints twice.
-The data pins held by case analysis (3,682 in func, 1 in shift) are neither in
-that figure nor among the 39,498 timed endpoints. Run ``full2``, on the layout
-of commit d7e0a72, gave the same totals with 23 endpoints for
-``ports_func.tcl:49, 51`` and 2 for ``hre_chip_capture.sdc:23, 25``, because
-its antenna diode sat on ``enc_a`` and not on the ``scan_en`` input.
+The 14,751 excepted endpoints of run ``hre_chip-func`` are the sum of the
+counts above over the path exceptions (428 in func, 7,163 in shift and 7,160
+in capture), in which a bound and its hold cut count the same endpoints
+twice. Release 1.2 had 9,639; the 24 spare flops add 24 reset bypass
+endpoints a mode, and the hold gates 1,254 endpoints twice in each test mode.
+The data pins held by case analysis are neither in that figure nor among the
+39,879 timed endpoints.
 
 11. Scan and test
 =================
@@ -801,6 +810,53 @@ collar's enable register gated by ``test_mode`` after the register, so a scan
 load of that register never switches a macro to its test port. Camera and SPI
 clocks are unused in test mode and are held low by the tester.
 
+11.4 Hold of the functional logic in shift
+------------------------------------------
+
+In shift the chains load random bits into every flop once a round, and the
+logic behind the flops switches with them although nothing uses its result:
+the macros are disabled and no capture edge comes. The heaviest of that logic
+is held still. An AND gate after each flop of the banks listed below passes
+the flop's value to its functional fanout only while ``shift_hold_n`` is 1.
+``shift_hold_n`` is the NAND of the applied enable and ``test_mode``
+(``u_core/u_clock_root/u_hold_cell``), so it is 0 exactly while the applied
+enable holds the chip in shift, and 1 in functional mode, in capture rounds
+and under the equivalence constants. The gates are kit cells in
+``rtl/shift_hold.sv``, so each stands after its flop in the layout and never
+in the scan path, which runs from the flop's output pin to the next scan
+input.
+
+The held banks are listed below.
+
+==================  =========================================================  ======
+Unit                Banks                                                      Gates
+==================  =========================================================  ======
+class scorer        ``value``, ``u_coeffs`` read register (bits 0 to 59) and    83
+                    the MAC enables ``value_valid``, ``product_valid``,
+                    ``product_first``, into the five class MACs
+class scorer        ``operand_a``, ``operand_b``, into the pair multiplier      32
+projection          ``multiply_sample``, ``u_weights`` read register and the    82
+                    six lane enables, into the four lanes
+correction          ``dark_value``, ``dark_gain``, into the gain multiply       28
+register block      table write bus ``{data_hi_q, word_lo_q}``                  64
+memory BIST         address bus ``bus_addr_q``                                  10
+==================  =========================================================  ======
+
+The banks were chosen from the split of each shift slot's switched
+capacitance by launching bank on the layout of release 1.2 (run record 21),
+and every path that they launch had setup slack there, at least +1.254 ns.
+The slack of each before and after is given in section 18.2.
+
+The hold is set when the applied enable rises and released when it falls.
+Both happen at the ``clk`` edge that opens slot 0 of the idle round on each
+side of a capture: the release in the idle round before the capture round,
+and the set in the idle round after it. In that cycle every held cone
+switches at once, from 0 to the flops' values or back, with no group pulse.
+The paths from ``applied_q`` through ``u_hold_cell`` are therefore given one
+round: the first group edge after a change of the applied enable comes one
+round later, which the clock root's assertion ``applied_at_idle_round``
+checks in every simulation of the RTL (section 10.4).
+
 12. Memory BIST
 ===============
 
@@ -909,6 +965,61 @@ north    ``clk`` (centre), ``rst_n``, SPI (5), ``enc_a``,       2       1       
          ``enc_b``
 south    ``test_mode``, ``scan_en``                             1       1       6
 =======  ====================================================  ======  ======  =====
+
+13.4 Spare cells
+----------------
+
+The layout carries spare cells, so that a later change of function can be made
+in the metal layers alone. They are sized from the ECOs of releases 1.1 and
+1.2, which together added 24 flops and about 120 gates, and stand in four
+clusters beside the units that those releases changed most. Each cluster is
+centred on the centroid of its unit's standard cells after the first global
+placement (``flow/spares.tcl``), and is legalized with the other cells. The
+clusters are listed below, with their centres in die coordinates from the
+placement log of the layout of commit 9ab442a.
+
+==========  ========================  =====  ============================  ========  ========
+Cluster     Unit                      Group  Cells                         Centre x  Centre y
+                                                                           (um)      (um)
+==========  ========================  =====  ============================  ========  ========
+registers   ``u_core/u_registers``    3      6 flops, 30 gates, 10 ties    1,237.25  1,193.96
+correction  ``u_core/u_correction``   0      6 flops, 30 gates, 10 ties    1,125.52  1,555.47
+scorer      ``u_core/u_scorer``       1      6 flops, 30 gates, 10 ties    1,543.32  1,474.91
+valves      ``u_core/u_scheduler``    2      6 flops, 30 gates, 10 ties    1,306.70    776.72
+==========  ========================  =====  ============================  ========  ========
+
+Every cluster holds the cells listed below. Every gate input and every flop
+data input is tied to a tie-low cell, and each tie cell drives at most eight
+pins. The gate outputs are left open. Gates and tie cells are kept from
+repair. Instances are named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_scorer_mux2_2``).
+
+==================  ===================================  =====
+Kind                Cells                                Count
+==================  ===================================  =====
+scan flop           ``sg13g2_sdfrbpq_1``                 6
+NAND2               ``sg13g2_nand2_1``, ``_2``           3 + 1
+NOR2                ``sg13g2_nor2_1``, ``_2``            3 + 1
+AND2                ``sg13g2_and2_1``                    3
+OR2                 ``sg13g2_or2_1``                     3
+XOR2                ``sg13g2_xor2_1``                    2
+inverter            ``sg13g2_inv_1``, ``_2``             3 + 1
+2:1 mux             ``sg13g2_mux2_1``                    3
+AOI21               ``sg13g2_a21oi_1``                   2
+OAI21               ``sg13g2_o21ai_1``                   2
+buffer              ``sg13g2_buf_1``, ``_2``             2 + 1
+tie-low             ``sg13g2_tielo``                     9
+tie-high            ``sg13g2_tiehi``                     1
+==================  ===================================  =====
+
+A spare flop takes the clock of its cluster's group at the group gate's
+output, so the tree builder makes it a sink of that group's tree. Its scan
+enable is the ``scan_enable`` net, its reset is tied high, and it is stitched
+into a chain of its group like any other scan flop and counted in the chain
+balance. Each group takes one cluster, six flops. The scorer cluster takes
+group 1, where the class 0 MAC has its leaves, although most scorer flops are
+in group 3, because two clusters in group 3 would put its chains outside 1%
+of the mean.
 
 14. Power grid and IR budget
 ============================
@@ -1236,6 +1347,9 @@ reset simulation (four states)      no control output unknown after reset
 hold buffer area                    under 8% of cell area across all modes
 group tree skew                     each group's tree at the fast corner
 latency                             the measured count against 77 cycles
+shift switching (section 18.3)      slot balance, switched capacitance of a round, the largest
+                                    shift or idle cycle against the capture cycle, and the flop
+                                    toggle share of each slot, from the activity figures
 ==================================  =============================================================
 
 In shift at the fast corner, the skew of each group's tree over all of its
@@ -1569,3 +1683,70 @@ layout with the routed layout of release 1.1 (placement, pins, pin order,
 outline, ports and clock tree), with the eight new flops as the only new
 clock sinks and one new leaf buffer of group 3. No cell of release 1.1 may move. The own checks of section 15 run on
 the RTL and testbenches of that copy or on the ECO netlist and layout.
+
+18. Release 2.0
+===============
+
+18.1 Change
+-----------
+
+Release 2.0 has the function of release 1.2 and reads the same ID
+(0x48524533). Its stagger of the shift clocks spreads the flop toggles of a
+round evenly over the four slots, as before, and now spreads the switched
+capacitance of the logic behind them as well, because the peak shift current
+follows a slot's switched capacitance, not its flop count. In release 1.2 slot
+3 switched 1.54 times the mean slot (run ``r12-activity``): group 3 held the
+operands of six multipliers and the table write bus, and groups 1 and 2 none
+(run record 21). Release 2.0 holds the heaviest cones at 0 in shift (section
+11.4) and balances the groups by switched capacitance as well as flop count
+(section 11.1). Group membership is set by the clocks in the RTL, so the
+change is a new implementation from the RTL through the whole flow, with the
+floorplan, pads, macro placement and power grid of release 1.0 and the die and
+core of release 1.2. Spare cells go in for a later change in metal alone
+(section 13.4).
+
+The RTL, testbenches, model and test cases of release 1.2, with both of its
+patches folded in, are the start of release 2.0, and the testbench and cases
+of release 1.2 are its test base, unchanged. The synthesized netlist of
+release 2.0 is proved equal to the RTL of release 1.2 (commit f8e9eea) with
+``scan_en`` and ``test_mode`` at 0 (``make equiv-1.2``, run record 23).
+
+18.2 Implementation
+-------------------
+
+The hold gates (section 11.4) sit only on paths with slack. The worst setup
+slack of the paths that each held bank launches, in functional mode at the
+slow corner with extracted parasitics, is listed below on the layout of
+release 1.2 (commit 7feaad3, run ``r12_slack``) and on that of release 2.0
+(run ``hre_chip-func`` of run record 23), from ``make bank-slack``. The
+report also lists the other candidate banks of ``flow/hold_banks.txt``.
+
+==================================  =====  ===========  ===========
+Held bank                           Flops  Release 1.2  Release 2.0
+==================================  =====  ===========  ===========
+``u_scorer/value``                  20     +1.254 ns    +1.455 ns
+``u_scorer/operand_a``              16     +2.548 ns    +2.349 ns
+``u_scorer/operand_b``              16     +2.403 ns    +2.314 ns
+``u_scorer/value_valid``            1      +3.277 ns    +4.231 ns
+``u_scorer/product_valid``          1      +3.314 ns    +4.884 ns
+``u_scorer/product_first``          1      +1.329 ns    +1.960 ns
+``u_coeffs/rdata_q``                64     +1.513 ns    +1.468 ns
+``u_projection/multiply_sample``    12     +1.332 ns    +1.259 ns
+``u_projection/stage_valid``        4      +1.609 ns    +2.208 ns
+``u_weights/rdata_q``               64     +1.942 ns    +1.629 ns
+``u_correction/dark_value``         12     +2.072 ns    +2.355 ns
+``u_correction/dark_gain``          16     +2.269 ns    +2.477 ns
+``u_registers/word_lo_q``           32     +6.887 ns    +7.192 ns
+``u_registers/data_hi_q``           32     +5.098 ns    +6.252 ns
+``u_mbist/bus_addr_q``              10     +6.016 ns    +5.882 ns
+==================================  =====  ===========  ===========
+
+The groups were chosen from the split of the shift slots by launching bank on
+a layout with the hold gates and the groups of release 1.2 (run record 22),
+which gave slot 2 the most, at 1.10 times the mean slot. Lane 1 moved from
+group 0 to group 2, and the memory wrappers ``u_ot0`` and ``u_timeline``
+from group 2 to group 0, 126 flops each way, so that no chain changed length.
+The object merge was not split, since the balance was met without it. The
+floorplan keeps the die and core of release 1.2 (section 13.1), and its
+starting utilization is 53.3% as measured, with the hold gates and spare
+cells.
