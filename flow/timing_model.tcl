@@ -34,13 +34,39 @@ cd $project_dir
 set_propagated_clock [all_clocks]
 
 read_spef $::env(MODEL_SPEF)
-utl::teeStringBegin
-report_parasitic_annotation
-set annotation [utl::teeStringEnd]
-if {![regexp {Found 0 unannotated drivers} $annotation]
-        || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    error "the SPEF leaves drivers without parasitics"
+
+# Only outputs that drive no net, such as those of the spare gates, may
+# lack parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "the SPEF leaves drivers partly without parasitics"
 }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "cannot read the parasitic annotation report"
+}
+set block [ord::get_db_block]
+set bare {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 $slash-1]]
+    if {$slash > 0 && $inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name $slash+1 end]]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            continue
+        }
+    }
+    lappend bare $name
+}
+if {[llength $bare] > 0} {
+    error "the SPEF leaves [llength $bare] driver(s) without parasitics, first [lindex $bare 0]"
+}
+puts "parasitics: $unannotated unannotated driver(s), each an output without a net"
 
 report_worst_slack -max
 report_worst_slack -min
