@@ -1,46 +1,48 @@
 name,figure,value
-hre_chip-func,bench_busy_line_end_ns,1.55432e+06
-hre_chip-func,bench_busy_line_start_ns,1.47238e+06
-hre_chip-func,bench_cycles,193615
+hre_chip-func,bench_busy_line_end_ns,1.52982e+06
+hre_chip-func,bench_busy_line_start_ns,1.44788e+06
+hre_chip-func,bench_cycles,191655
+hre_chip-func,bench_fill_time_idle,2049
 hre_chip-func,bench_lines_per_s,12204.1
-hre_chip-func,bench_load_end_ns,1.14012e+06
-hre_chip-func,bench_shift_end_ns,75560
-hre_chip-func,bench_shift_start_ns,28360
-hre_chip-func,cell_area_um2,537159
+hre_chip-func,bench_load_end_ns,1.11562e+06
+hre_chip-func,bench_shift_end_ns,79680
+hre_chip-func,bench_shift_start_ns,32480
+hre_chip-func,cell_area_um2,543269
 hre_chip-func,core_area_um2,2.85566e+06
 hre_chip-func,die_area_um2,6.1009e+06
-hre_chip-func,excepted_endpoints,9639
-hre_chip-func,exceptions,28
-hre_chip-func,hold_slack_ns,0.027554
+hre_chip-func,excepted_endpoints,14751
+hre_chip-func,exceptions,30
+hre_chip-func,hold_slack_ns,0.076434
 hre_chip-func,max_delays_ns,10
-hre_chip-func,multicycles,3
+hre_chip-func,multicycles,10
 hre_chip-func,period_ns,10
-hre_chip-func,power_mw,39.4503
-hre_chip-func,setup_slack_ns,0.979592
-hre_chip-func,synth_cells,30386
-hre_chip-func,timed_endpoints,39498
-hre_chip-func,wire_length_um,1.93944e+06
-hre_chip-shift,bench_busy_line_end_ns,1.55432e+06
-hre_chip-shift,bench_busy_line_start_ns,1.47238e+06
-hre_chip-shift,bench_cycles,9576
+hre_chip-func,power_mw,40.4183
+hre_chip-func,setup_slack_ns,0.492488
+hre_chip-func,synth_cells,31321
+hre_chip-func,timed_endpoints,39879
+hre_chip-func,wire_length_um,2.00438e+06
+hre_chip-shift,bench_busy_line_end_ns,1.52982e+06
+hre_chip-shift,bench_busy_line_start_ns,1.44788e+06
+hre_chip-shift,bench_cycles,160696
+hre_chip-shift,bench_fill_time_idle,2049
 hre_chip-shift,bench_lines_per_s,12204.1
-hre_chip-shift,bench_load_end_ns,1.14012e+06
-hre_chip-shift,bench_shift_end_ns,75560
-hre_chip-shift,bench_shift_start_ns,28360
-hre_chip-shift,cell_area_um2,537159
+hre_chip-shift,bench_load_end_ns,1.11562e+06
+hre_chip-shift,bench_shift_end_ns,79680
+hre_chip-shift,bench_shift_start_ns,32480
+hre_chip-shift,cell_area_um2,543269
 hre_chip-shift,core_area_um2,2.85566e+06
 hre_chip-shift,die_area_um2,6.1009e+06
-hre_chip-shift,excepted_endpoints,9639
-hre_chip-shift,exceptions,28
-hre_chip-shift,hold_slack_ns,0.027554
+hre_chip-shift,excepted_endpoints,14751
+hre_chip-shift,exceptions,30
+hre_chip-shift,hold_slack_ns,0.076434
 hre_chip-shift,max_delays_ns,10
-hre_chip-shift,multicycles,3
+hre_chip-shift,multicycles,10
 hre_chip-shift,period_ns,10
-hre_chip-shift,power_mw,34.319
-hre_chip-shift,setup_slack_ns,0.979592
-hre_chip-shift,synth_cells,30386
-hre_chip-shift,timed_endpoints,39498
-hre_chip-shift,wire_length_um,1.93944e+06
+hre_chip-shift,power_mw,32.5398
+hre_chip-shift,setup_slack_ns,0.492488
+hre_chip-shift,synth_cells,31321
+hre_chip-shift,timed_endpoints,39879
+hre_chip-shift,wire_length_um,2.00438e+06
 hre_chip_eco-func,bench_busy_line_end_ns,1.55432e+06
 hre_chip_eco-func,bench_busy_line_start_ns,1.47238e+06
 hre_chip_eco-func,bench_cycles,194105
