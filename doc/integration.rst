@@ -14,13 +14,14 @@ hre_chip Pad Ring table, and the order of every scan chain in the hre_chip Scan
 Chains table. Both are generated from the final layout. The ports, registers
 and frames are given in the interface specification.
 
-These notes describe release 1.2. The figures of power, drop and slack below
+These notes describe release 2.0. The figures of power, drop and slack below
 come from two whole sign-off runs on its final layout, built from commit
-17afadb by one ``make signoff`` from a clean clone. Run ``hre_chip_r12-func``
-is the functional power case and run ``hre_chip_r12-shift`` the scan shift
-power case; the tables below shorten them to ``r12-func`` and ``r12-shift``.
-The two runs report identical slack, and the slack figures below name
-``r12-func``. Release 1.1 differs in the ID, the idle fill time of the
+@REC@ by one ``make signoff`` from a clean clone (run record 23). Run
+``hre_chip-func`` is the functional power case and run ``hre_chip-shift`` the
+scan shift power case; the tables below shorten them to ``func`` and
+``shift``. The two runs report identical slack, and the slack figures below
+name ``func``. Release 2.0 has the pins, registers and timing at the pins of
+release 1.2. Release 1.1 differs in the ID, the idle fill time of the
 correction table and three faults that release 1.2 mends (section 3.4), and
 release 1.0 also in VALVE_MASK; their own figures stand in their run
 records.
@@ -51,23 +52,23 @@ typical corner, is listed below.
 ==========  ===========  ==========  =====================  ==========================
 Case        Run          Power (mW)  Pad cells' share (mW)  Activity
 ==========  ===========  ==========  =====================  ==========================
-functional  r12-func     39.62       0.04                   workload run, 1,447,880 to
+functional  func         40.42       0.04                   workload run, 1,447,880 to
                                                             1,529,820 ns
-scan shift  r12-shift    35.02       17.98                  shift run, 32,480 to
+scan shift  shift        32.54       18.06                  shift run, 32,480 to
                                                             79,680 ns
 ==========  ===========  ==========  =====================  ==========================
 
 The activity comes from simulations without cell delays, so glitch power is
 not included. The worst static drop of each core rail is listed below.
 
-==========  ===========  ====  =========  ========  ======================  ==================
-Case        Run          Rail  Drop (mV)  Drop (%)  Worst at                Position (um)
-==========  ===========  ====  =========  ========  ======================  ==================
-functional  r12-func     VDD   0.848      0.071     fanout9622              911.97, 1,428.67
-functional  r12-func     VSS   1.64       0.137     clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-scan shift  r12-shift    VDD   0.421      0.035     clkbuf_leaf_5__036_     1,398.79, 952.28
-scan shift  r12-shift    VSS   0.730      0.061     clkbuf_leaf_9__036_     1,381.32, 941.60
-==========  ===========  ====  =========  ========  ======================  ==================
+==========  ===========  ====  =========  ========  ===========================  ==================
+Case        Run          Rail  Drop (mV)  Drop (%)  Worst at                     Position (um)
+==========  ===========  ====  =========  ========  ===========================  ==================
+functional  func         VDD   0.898      0.075     clkbuf_0_u_core__1439_       1,004.40, 1,331.07
+functional  func         VSS   1.76       0.146     clkbuf_4_6__f_u_core__1439_  1,008.72, 1,235.67
+scan shift  shift        VDD   0.344      0.029     clkbuf_0_u_core__1440_       1,287.12, 1,065.45
+scan shift  shift        VSS   0.61       0.051     clkbuf_0_u_core__1440_       1,287.12, 1,062.57
+==========  ===========  ====  =========  ========  ===========================  ==================
 
 The drop is static, with every core supply pad held at its nominal voltage by
 the board, and leaves out the current of the pad cells themselves. The I/O
@@ -100,7 +101,7 @@ must track, because the camera crossing is balanced only on average.
 ``cam_lval`` and ``cam_data`` change 0 to 9 ns after a rising ``cam_clk`` edge
 at the pins and are sampled on the next rising edge. A line is 4,096 edges with
 ``cam_lval`` high, followed by at least one edge low. At one edge of blanking
-the workload run of ``r12-func`` measured a line period of 8,194 core cycles,
+the workload run of ``func`` measured a line period of 8,194 core cycles,
 or 12,204 lines/s.
 
 3.3 SPI
@@ -123,23 +124,24 @@ MISO after falling ``spi_sclk``                     30 ns max
 ``spi_irq`` is an active-high level.
 
 The sign-off margins of the camera and SPI ports are listed below. Each is the
-least slack, over the three corners, of the reported paths that start or end
-at the port.
+least slack, over the three corners, of every timed path that starts or ends
+at the port, read from the timing tables of ``func``.
 
-============  ==========  ===========  ===============  ==========  ================
-Check         Run         Mode         Corner           Slack (ns)  Port
-============  ==========  ===========  ===============  ==========  ================
-input setup   r12-func    func         slow_1p08V_125C  6.155       ``cam_data[10]``
-input setup   r12-func    func         slow_1p08V_125C  23.779      ``spi_mosi``
-output setup  r12-func    func         slow_1p08V_125C  18.301      ``spi_miso``
-input hold    r12-func    shift and    fast_1p32V_m40C  0.026       ``spi_cs_n``
-                          capture
-============  ==========  ===========  ===============  ==========  ================
+============  ===========  ===============  ==========  ================
+Check         Mode         Corner           Slack (ns)  Port
+============  ===========  ===============  ==========  ================
+input setup   func         slow_1p08V_125C  6.092       ``cam_data[3]``
+input setup   func         slow_1p08V_125C  6.635       ``cam_lval``
+input hold    func         fast_1p32V_m40C  0.664       ``cam_data[0]``
+input hold    func         fast_1p32V_m40C  1.000       ``cam_lval``
+input setup   func         slow_1p08V_125C  24.028      ``spi_mosi``
+output setup  func         slow_1p08V_125C  18.684      ``spi_miso``
+input hold    shift and    fast_1p32V_m40C  0.101       ``spi_cs_n``
+              capture
+============  ===========  ===============  ==========  ================
 
-The timing reports list only the five worst paths of each path group, and no
-other path of the camera and SPI ports is among them. The hold margins of these
-ports in the functional mode and every margin of ``cam_lval`` are therefore not
-known from the sign-off runs.
+The timing tables of ``func`` hold no hold check of ``spi_mosi`` in the
+functional mode, so none is listed for it.
 
 3.4 Valves
 ----------
@@ -147,7 +149,7 @@ known from the sign-off runs.
 Every output drives the board's 10 pF. This load is above the capacitance limit
 of the pad cell ``sg13g2_IOPadOut30mA`` but inside its delay tables, and the
 cell drives it in 4.56 to 4.65 ns at the slow corner (rising output, in the
-timing reports of ``r12-func``). A larger load is not covered by the sign-off
+timing reports of release 1.2; not read again on release 2.0). A larger load is not covered by the sign-off
 timing.
 
 The valve register loads every second core cycle. Its load edges are fixed by
@@ -161,12 +163,12 @@ outside that window the valves still change only every second edge, but their
 phase is not fixed. The sign-off margins of the valve outputs are listed
 below.
 
-=============  ==========  ===============  ==========  =============
-Check          Run         Corner           Slack (ns)  Port
-=============  ==========  ===============  ==========  =============
-output setup   r12-func    slow_1p08V_125C  3.150       ``valve[15]``
-output hold    r12-func    fast_1p32V_m40C  2.433       ``valve[4]``
-=============  ==========  ===============  ==========  =============
+=============  ===============  ==========  =============
+Check          Corner           Slack (ns)  Port
+=============  ===============  ==========  =============
+output setup   slow_1p08V_125C  3.364       ``valve[13]``
+output hold    fast_1p32V_m40C  2.481       ``valve[5]``
+=============  ===============  ==========  =============
 
 Valve v covers pixels 8v to 8v+7 of the camera line. All valves are 0 during
 reset, while the chip clears its timeline (INIT_BUSY) and while it runs its
@@ -231,7 +233,7 @@ runs the test with the register sequence below.
 
 The 12,000 cycles are the bound of the specification. The length of a run was
 not measured by itself in any sign-off run. The bist run of the testbench in
-``r12-func`` polls STATUS until BIST_BUSY falls, without timing it, and
+``func`` polls STATUS until BIST_BUSY falls, without timing it, and
 passed. The result bits are listed below.
 
 ==============  ============  ==============================================================
@@ -272,8 +274,8 @@ slot 2 or slot 3, the two cycles while ``valve[12]`` is low. The chip samples
 boundary. That round is idle, with no pulse, so the scan enable net settles and
 every capture path has at least 40 ns after the last shift edge. In test mode
 ``rst_n`` reaches the flops directly and is held high through shift and
-capture. In the sign-off timing of ``r12-func`` the round phase output has a
-worst setup slack of 1.676 ns (shift and capture, slow corner). After the test
+capture. In the sign-off timing of ``func`` the round phase output has a
+worst setup slack of 1.970 ns (shift and capture, slow corner). After the test
 the chip must be reset with ``rst_n`` before functional use. Until then the
 valves carry whatever scan has left in the valve register, masked valves
 included.

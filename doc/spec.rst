@@ -702,34 +702,43 @@ quarter of the scan flops, and every chain is within 1% of the mean length.
 
 Groups are fixed in the RTL by the group clock that each register takes, so the
 RTL describes the real test clocking and equivalence needs only ``scan_en``
-held at 0. The assignment below was tuned from the flop counts of the
-synthesized netlist with ``CLASSES`` = 5, through the ``GROUP_<BANK>``
-parameters of the units and the clocks that ``hre_core`` gives the memory
-wrappers. Camera flops count in group 0 and SPI flops in group 3, the groups
-whose clocks they take in test. Any RTL change that moves flops must be
-followed by a new count (``make scan-groups``), because the chain tolerance is
-only about three flops.
+held at 0. The assignment is set through the ``GROUP_<BANK>`` parameters of the
+units, the clocks that ``hre_core`` gives the memory wrappers and the
+VALVE_MASK bits, and the spare flops take the group of their cluster (section
+13.4). Camera flops count in group 0 and SPI flops in group 3, the groups whose
+clocks they take in test. Each group must hold a quarter of the scan flops, so
+that its three chains lie within 1% of the mean chain length, and since
+release 2.0 it must also switch about a quarter of a shift round's
+capacitance. Any RTL change that moves flops must be followed by a new count
+(``make scan-groups``) and a new split of the shift slots (``make
+activity-split``), because the chain tolerance is only about three flops.
 
-=====  ====================================================================================================  =====  =====  =====
-Group  Registers                                                                                             1.0    1.1    1.2
-=====  ====================================================================================================  =====  =====  =====
-0      receiver (both sides), correction, u_ct0, u_ct1, projection control, lanes 0 and 1, u_weights,          915    921    923
-       VALVE_MASK bits 0 to 5
-1      object merge, class 0 MAC, VALVE_MASK bits 6 to 13                                                      913    921    921
-2      projection lane 2, class 1 to 3 MACs, u_ot0, u_ot1, u_runs, valve scheduler, encoder, u_timeline,       919    921    921
-       VALVE_MASK bits 14 and 15
-3      projection lane 3, class 4 MAC, scorer pair multiplier and sequencer, u_coeffs, registers, SPI, BIST    922    922    928
-=====  ====================================================================================================  =====  =====  =====
+The groups of release 2.0 are listed below with their scan flops in each
+release and the capacitance that the scan shift simulation switches in their
+slot (run ``r12-activity`` for release 1.2, run record 23 for release 2.0).
 
-The 1.0 counts are those of the synthesis of this assignment (3,669 scan flops,
-mean chain 305.75, tolerance 302.69 to 308.81). Release 1.1 adds the 16
-VALVE_MASK flops (3,685 scan flops, mean chain 307.08, tolerance 304.01 to
-310.15). The 1.0 chains hold 304 to 308 flops, so group 1, whose chains 4 and
-5 hold 304, must take at least one new flop in each. The split of 6, 8 and 2
-brings every group to 921 or 922. Release 1.2 adds the two correction flops
-``running`` and ``word0_stale`` to group 0 and the six scorer flops
-``last_extra`` and ``quiet_ends`` to group 3 (3,693 scan flops, mean chain
-307.75, tolerance 304.67 to 310.83), and its chains hold 306 to 310 flops.
+=====  ==================================================================  =====  =====  =====  =====  =========  =========
+Group  Registers of release 2.0                                            1.0    1.1    1.2    2.0    1.2 (pF)   2.0 (pF)
+=====  ==================================================================  =====  =====  =====  =====  =========  =========
+0      receiver (both sides), correction, u_ct0, u_ct1, u_weights, u_ot0,  915    921    923    929    69.17      46.05
+       u_timeline, projection control, lane 0, VALVE_MASK bits 0 to 5,
+       correction spares
+1      object merge, class 0 MAC, VALVE_MASK bits 6 to 13, scorer spares   913    921    921    927    45.82      45.34
+2      lanes 1 and 2, class 1 to 3 MACs, u_ot1, u_runs, valve scheduler,   919    921    921    927    48.71      49.39
+       encoder, VALVE_MASK bits 14 and 15, valve path spares
+3      lane 3, class 4 MAC, scorer pair multiplier and sequencer,          922    922    928    934    102.10     49.07
+       u_coeffs, registers, SPI, BIST, register spares
+=====  ==================================================================  =====  =====  =====  =====  =========  =========
+
+The 1.0 counts are those of the synthesis of that assignment (3,669 scan
+flops). Release 1.1 added the 16 VALVE_MASK flops, split 6, 8 and 2 over
+groups 0 to 2, and release 1.2 the two correction flops ``running`` and
+``word0_stale`` to group 0 and the six scorer flops ``last_extra`` and
+``quiet_ends`` to group 3 (3,693 scan flops). In release 1.2 lane 1 was in
+group 0 and ``u_ot0`` and ``u_timeline`` in group 2. Release 2.0 moves them
+126 flops each way and adds six spare flops to each group (3,717 scan flops,
+mean chain 309.75, tolerance 306.65 to 312.85); its chains hold 309 to 312
+flops.
 
 11.2 Shift and capture sequencing
 ---------------------------------
@@ -1059,234 +1068,209 @@ shift       shift     ``shift_start_ns`` to ``shift_end_ns``, the      47.2 us, 
 
 The activity of each run is counted by ``make activity`` on the final netlist
 in the simulator with the kit's cell models (seed 1), as toggles of every flop
-output and of every net, sampled once a ``clk`` cycle. The toggle counts of
-release 1.2 come from run ``r12-activity``, on the layout of the closing build
-of commit 17afadb (run record 19) with the testbench of commit 7feaad3, whose
-workload and shift cases are those of 17afadb. Those of release 1.0 come from
-run ``close-activity`` on the layout built from commit 3587071, whose final
-netlist and DEF are identical to those of commit e482e69.
+output and of every net, sampled once a ``clk`` cycle. The figures of release
+2.0 come from run ``r23-activity``, the ``make activity`` of ``make signoff``
+in the record build of run record 23. Those of release 1.2 come from run
+``r12-activity``, on the layout of the closing build of commit 17afadb (run
+record 19) with the testbench of commit 7feaad3, which release 2.0 keeps.
 
 In the workload run the table load is followed by nine lines of the stream,
 then by a drain, eight encoder steps and four register reads. The toggles of
 each stretch are listed below. In both releases line 5 has the most flop
-toggles and line 3 has 0.1% more net toggles, and lines 2 to 6 are within 0.5%
-of line 5. The per-cycle figures of the lines agree between the releases to
-0.1%, as they should, since the change leaves the data path alone. The
-stretch after line 9 of release 1.2 is 490 cycles longer, because of the
-bench's added cases at the end of the run.
+toggles, and lines 2 to 6 are within 0.5% of it. The flop toggles agree
+between the releases to 0.1%, since the change leaves the function alone.
+Release 2.0 has 4% more net toggles in each line: the 299 hold gates switch
+with the flops behind them in functional mode.
 
-======================  ======  =========  =========  =========  =========  ===============
-Stretch                 Cycles  Flops 1.0  Nets 1.0   Flops 1.2  Nets 1.2   Flops of line
-                        (1.2)   per cycle  per cycle  per cycle  per cycle  5, release 1.2
-======================  ======  =========  =========  =========  =========  ===============
-load end to line 1         449        5.3       51.9        5.3       52.0             2.0%
-line 1                   8,194      261.7    3,800.6      261.7    3,804.4            96.4%
-line 2                   8,194      270.3    3,937.0      270.3    3,940.8            99.6%
-line 3                   8,194      271.2    3,958.9      271.2    3,962.8            99.9%
-line 4                   8,194      270.7    3,947.5      270.7    3,951.3            99.7%
-line 5                   8,194      271.5    3,954.6      271.5    3,958.4           100.0%
-line 6                   8,194      271.2    3,953.0      271.3    3,957.2            99.9%
-line 7                   8,194      267.5    3,888.5      267.5    3,892.4            98.5%
-line 8                   8,194      263.3    3,822.8      263.3    3,826.6            97.0%
-line 9                   8,194      257.8    3,736.3      257.8    3,740.1            95.0%
-after line 9             5,898        6.7       73.9        6.7       72.6             2.5%
-load end to run end     80,093      248.1    3,608.0      246.6    3,589.8            90.8%
-======================  ======  =========  =========  =========  =========  ===============
+======================  ======  =========  =========  =========  =========
+Stretch                 Cycles  Flops 1.2  Nets 1.2   Flops 2.0  Nets 2.0
+                                per cycle  per cycle  per cycle  per cycle
+======================  ======  =========  =========  =========  =========
+load end to line 1         449        5.3       52.0        5.3       53.5
+line 1                   8,194      261.7    3,804.4      261.7    3,986.4
+line 2                   8,194      270.3    3,940.8      270.3    4,101.3
+line 3                   8,194      271.2    3,962.8      271.2    4,111.9
+line 4                   8,194      270.7    3,951.3      270.7    4,106.2
+line 5                   8,194      271.5    3,958.4      271.5    4,114.5
+line 6                   8,194      271.3    3,957.2      271.3    4,113.0
+line 7                   8,194      267.5    3,892.4      267.5    4,063.0
+line 8                   8,194      263.3    3,826.6      263.3    4,014.4
+line 9                   8,194      257.8    3,740.1      257.8    3,946.9
+after line 9             5,898        6.7       72.6        6.7       83.9
+load end to run end     80,093      246.6    3,589.8      246.6    3,746.5
+======================  ======  =========  =========  =========  =========
 
-In the shift run a reset and a register read in functional mode come before
-6,000 ``clk`` cycles of shift, and a reset and two register reads come after
-it. The chains hold their reset values until the random bits have passed the
-longest chain, so the flop toggles rise over the first rounds. The window
-therefore starts at round 320 of the shift and ends at the last whole round.
-In release 1.2 a VALVE_MASK write comes ahead of test mode, which moves the
-shift 4.12 us later, and the functional cases of the change follow the shift,
-so the run ends at 1,606.96 us. The busiest stretch of 100 rounds inside the
-window has 1.9% more flop toggles than the window as a whole (1.3% in release
-1.0). The toggles of each stretch are listed below.
+In the shift run a reset, a VALVE_MASK write and a register read in functional
+mode come before 6,000 ``clk`` cycles of shift, and a reset, register reads and
+the functional cases of release 1.2 come after it. The chains hold their reset
+values until the random bits have passed the longest chain, so the flop
+toggles rise over the first rounds. The window therefore starts at round 320
+of the shift and ends at the last whole round. The toggles of each stretch
+are listed below. In the window release 2.0 switches 35% fewer nets a cycle:
+the hold gates keep the multipliers and the table bus still.
 
-=======================  ===================  =========  =========  ===================  =========  =========
-Stretch                  Time, 1.0 (us)       Flops 1.0  Nets 1.0   Time, 1.2 (us)       Flops 1.2  Nets 1.2
-=======================  ===================  =========  =========  ===================  =========  =========
-reset and read           0 to 15.42                 6.8       63.0  0 to 19.53                 6.5       60.7
-chain fill               15.42 to 28.36           243.3    1,637.5  19.53 to 32.48           250.7    1,678.1
-window                   28.36 to 75.56           459.9    3,538.2  32.48 to 79.68           471.9    3,607.7
-after the shift          75.56 to 95.76             7.7       69.7  79.68 to 1,606.96         19.0      246.4
-whole run                0 to 95.76               262.3    1,990.1  0 to 1,606.96             34.0      354.4
-=======================  ===================  =========  =========  ===================  =========  =========
+=======================  ===================  =========  =========  =========  =========
+Stretch                  Time (us)            Flops 1.2  Nets 1.2   Flops 2.0  Nets 2.0
+=======================  ===================  =========  =========  =========  =========
+reset and read           0 to 19.53                 6.5       60.7        6.5       63.0
+chain fill               19.53 to 32.48           250.7    1,678.1      251.3    1,241.9
+window                   32.48 to 79.68           471.9    3,607.7      474.9    2,333.7
+after the shift          79.68 to 1,606.96         19.0      246.4       19.0      247.6
+whole run                0 to 1,606.96             34.0      354.4       34.1      314.7
+=======================  ===================  =========  =========  =========  =========
 
-The window of release 1.2 has 2.6% more flop toggles a cycle than that of
-release 1.0. It holds 24 more scan flops (3,693 against 3,669), 0.7% more, and
-the random fill differs with the longer chains; the rest of the rise was not
-analysed.
+The window of release 2.0 has 0.6% more flop toggles a cycle than that of
+release 1.2. It holds 24 more scan flops (3,717 against 3,693), the spare
+flops, and the random fill differs with the longer chains.
 
-The power of each window is compared below with that of the longer stretches
-at the typical corner, on the layout of release 1.2. The two windows of the
-sign-off cases come from the whole runs ``hre_chip_r12-func`` and
-``hre_chip_r12-shift`` of the closing build of commit 17afadb, the others from
-partial runs of the power and drop checks (``signoff run
-signoff/hre_chip_r12.toml -j 4 -D variant=NAME --only power,ir``) with the
-configuration variants ``func_whole``, ``shift_whole`` and ``shift_before``, on
-the layout of the release build of commit 7feaad3, whose final DEF and netlist
-are those of 17afadb (run record 20). The shift run of release 1.2 reaches
-test mode at the same time as that of release 1.1, so the stretch before it
-again ends at 19.54 us; the functional cases of the change after the shift make
-the whole run 1,606.96 us long, against 99.87 us in release 1.1, so its whole-run
-figures are not comparable with those of release 1.1: they are mostly
-functional cycles with every clock running. The functional stretch after the
-load and the stretch before test mode draw 0.06 and 0.05 mW more than in
-release 1.1. The core column is the total less the pads, whose own current the
-drop leaves out.
+The power of each window at the typical corner is compared below. The two
+windows of the sign-off cases come from the whole runs ``hre_chip-func`` and
+``hre_chip-shift`` of the record build of run record 23 and ``hre_chip_r12-func``
+and ``hre_chip_r12-shift`` of release 1.2 (run record 19). The core column is
+the total less the pads, whose own current the drop leaves out. The longer
+stretches of release 1.2 (load end to run end, the whole shift run and the
+reset and read before it: 37.85, 29.08 and 24.21 mW, run record 20) were not
+measured again on release 2.0.
 
-======================================  ========  ========  ========  ========  ========  ========  ==========================
-Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
-======================================  ========  ========  ========  ========  ========  ========  ==========================
-workload, line 5                        39.62 mW  0.04 mW   39.58 mW  6.43 mW   0.848 mV  1.64 mV   ``hre_chip_r12-func``
-workload, load end to run end           37.85 mW  0.04 mW   37.81 mW  6.43 mW   0.813 mV  1.58 mV   ``r12_power_func_whole``
-shift, rounds after the first 320       35.02 mW  17.98 mW  17.04 mW  1.83 mW   0.421 mV  0.730 mV  ``hre_chip_r12-shift``
-shift, whole run (0 to 1,606.96)        29.08 mW  0.61 mW   28.47 mW  6.26 mW   0.630 mV  1.16 mV   ``r12_power_shift_whole``
-shift run, reset and read (0 to 19.54)  24.21 mW  0.11 mW   24.09 mW  6.46 mW   0.625 mV  1.07 mV   ``r12_power_shift_before``
-======================================  ========  ========  ========  ========  ========  ========  ==========================
+======================================  =======  ========  ========  ========  ========  ========  ========
+Window                                  Release  Power     Pads      Core      Clock     Drop VDD  Drop VSS
+======================================  =======  ========  ========  ========  ========  ========  ========
+workload, line 5                        1.2      39.62 mW  0.04 mW   39.58 mW  6.43 mW   0.848 mV  1.64 mV
+workload, line 5                        2.0      40.42 mW  0.04 mW   40.38 mW  6.83 mW   0.898 mV  1.76 mV
+shift, rounds after the first 320       1.2      35.02 mW  17.98 mW  17.04 mW  1.83 mW   0.421 mV  0.730 mV
+shift, rounds after the first 320       2.0      32.54 mW  18.06 mW  14.48 mW  1.90 mW   0.344 mV  0.61 mV
+======================================  =======  ========  ========  ========  ========  ========  ========
 
-The same windows of release 1.1 are listed below, on the layout of release 1.1
-built from commit f30b87e. The two windows of the sign-off cases come from its whole runs ``eco-func``
-and ``eco-shift``, the others from partial runs of the power and drop checks
-with the configuration variants ``func_whole``, ``shift_whole`` and
-``shift_before``. In the shift run of release 1.1 a VALVE_MASK write comes
-ahead of test mode, which moves the shift and its window 4.12 us later; the
-stretch before it therefore ends at 19.54 us. The core column is the total
-less the pads, whose own current the drop leaves out.
-
-======================================  ========  ========  ========  ========  ========  ========  ========================
-Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
-======================================  ========  ========  ========  ========  ========  ========  ========================
-workload, line 5                        39.55 mW  0.04 mW   39.51 mW  6.42 mW   0.847 mV  1.64 mV   ``eco-func``
-workload, load end to run end           37.79 mW  0.04 mW   37.75 mW  6.42 mW   0.811 mV  1.58 mV   ``power_func_whole``
-shift, rounds after the first 320       34.97 mW  17.97 mW  17.00 mW  1.83 mW   0.419 mV  0.727 mV  ``eco-shift``
-shift, whole run                        27.44 mW  9.40 mW   18.04 mW  3.66 mW   0.444 mV  0.780 mV  ``power_shift_whole``
-shift run, reset and read (0 to 19.54)  24.16 mW  0.11 mW   24.05 mW  6.44 mW   0.624 mV  1.07 mV   ``power_shift_before``
-======================================  ========  ========  ========  ========  ========  ========  ========================
-
-The same windows of release 1.0 are listed below, from partial runs of the
-power and drop checks on the layout of commit e482e69, whose final netlist and
-DEF are those of release 1.0. Release 1.1 draws 0.10 mW more in the
-functional window and 0.65 mW more in the shift window, 0.33 mW of it in the
-valve pads. The parts of the rise were not analysed further.
-
-======================================  ========  ========  ========  ========  ========  ========  ========================
-Window                                  Power     Pads      Core      Clock     Drop VDD  Drop VSS  Run
-======================================  ========  ========  ========  ========  ========  ========  ========================
-workload, line 5                        39.45 mW  0.04 mW   39.41 mW  6.38 mW   0.845 mV  1.64 mV   ``power_func``
-workload, load end to run end           37.80 mW  0.04 mW   37.76 mW  6.39 mW   0.812 mV  1.57 mV   ``power_func_whole``
-shift, rounds after the first 320       34.32 mW  17.64 mW  16.68 mW  1.82 mW   0.421 mV  0.715 mV  ``power_shift``
-shift, whole run                        27.30 mW  9.58 mW   17.71 mW  3.52 mW   0.445 mV  0.767 mV  ``power_shift_whole``
-shift run, reset and read (0 to 15.42)  24.57 mW  0.13 mW   24.44 mW  6.40 mW   0.633 mV  1.07 mV   ``power_shift_before``
-======================================  ========  ========  ========  ========  ========  ========  ========================
-
-The functional window gains 4.4% in power, less than in toggles, because the
-clock draws the same 6.4 mW in both windows. In the shift window the valve
-pads, which carry the chain outputs to a 10 pF load, take half of the power.
-Its core power is below that of the whole shift run, because in shift every
-flop is clocked once a round, while in the functional stretches before and
-after the shift every flop is clocked in every cycle. Those stretches hold the
-logic idle with every clock running (24.44 mW in the core), which the
-functional case covers at full data rate (39.41 mW), so the shift window is the
-peak of the shift activity and not of the run.
+The functional window draws 0.80 mW more than in release 1.2, from the hold
+gates' own switching. The shift window's core power falls by 2.56 mW, from 17.04 to 14.48 mW, since the
+held cones no longer switch.
 
 14.2 IR results
 ---------------
 
 The power and worst static drop of each case at the typical corner are listed
-below, from the whole sign-off runs ``hre_chip_r12-func`` and
-``hre_chip_r12-shift`` of release 1.2 (commit 17afadb, run record 19),
-``eco-func`` and ``eco-shift`` of release 1.1 (commit f30b87e) and
-``close-func`` and ``close-shift`` of release 1.0 (commit 3587071, the layout
-of release 1.0). The activity of each case comes from its testbench run on the
-final netlist. The limit is 1.6% of 1.2 V, or 19.2 mV.
+below, from the whole sign-off runs of release 2.0 (run record 23) and of
+release 1.2 (commit 17afadb, run record 19). The activity of each case comes
+from its testbench run on the final netlist. The limit is 1.6% of 1.2 V, or
+19.2 mV.
 
-==========  ==================  ========  =====================  ============  ====  =================  ======================  ==================
-Case        Run                 Power     Window                 Activity      Rail  Worst drop         Worst at                Position (um)
-==========  ==================  ========  =====================  ============  ====  =================  ======================  ==================
-functional  hre_chip_r12-func   39.62 mW  line 5, 81.94 us       workload run  VDD   0.848 mV (0.071%)  fanout9622              911.97, 1,428.67
-functional  hre_chip_r12-func                                                  VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-shift       hre_chip_r12-shift  35.02 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
-shift       hre_chip_r12-shift                                                 VSS   0.730 mV (0.061%)  clkbuf_leaf_9__036_     1,381.32, 941.60
-functional  eco-func            39.55 mW  line 5, 81.94 us       workload run  VDD   0.847 mV (0.071%)  fanout9622              911.97, 1,428.67
-functional  eco-func                                                           VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-shift       eco-shift           34.97 mW  1,180 rounds, 47.2 us  shift run     VDD   0.419 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
-shift       eco-shift                                                          VSS   0.727 mV (0.061%)  clkbuf_leaf_9__036_     1,381.32, 941.60
-functional  close-func          39.45 mW  line 5, 81.94 us       workload run  VDD   0.845 mV (0.070%)  fanout9622              911.97, 1,428.67
-functional  close-func                                                         VSS   1.636 mV (0.136%)  clkbuf_0_u_core__1495_  1,182.48, 1,069.35
-shift       close-shift         34.32 mW  1,180 rounds, 47.2 us  shift run     VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_     1,398.79, 952.28
-shift       close-shift                                                        VSS   0.715 mV (0.060%)  clkbuf_leaf_9__036_     1,381.32, 941.60
-==========  ==================  ========  =====================  ============  ====  =================  ======================  ==================
+==========  ==================  ========  ============  ====  =================  ================================
+Case        Run                 Power     Window        Rail  Worst drop         Worst at (um)
+==========  ==================  ========  ============  ====  =================  ================================
+functional  hre_chip-func       40.42 mW  line 5        VDD   0.898 mV (0.075%)  clkbuf_0_u_core__1439_ (1,004.40, 1,331.07)
+functional  hre_chip-func                               VSS   1.76 mV (0.146%)   clkbuf_4_6__f_u_core__1439_ (1,008.72, 1,235.67)
+shift       hre_chip-shift      32.54 mW  1,180 rounds  VDD   0.344 mV (0.029%)  clkbuf_0_u_core__1440_ (1,287.12, 1,065.45)
+shift       hre_chip-shift                              VSS   0.61 mV (0.051%)   clkbuf_0_u_core__1440_ (1,287.12, 1,062.57)
+functional  hre_chip_r12-func   39.62 mW  line 5        VDD   0.848 mV (0.071%)  fanout9622 (911.97, 1,428.67)
+functional  hre_chip_r12-func                           VSS   1.64 mV (0.137%)   clkbuf_0_u_core__1495_
+                                                                                 (1,182.48, 1,069.35)
+shift       hre_chip_r12-shift  35.02 mW  1,180 rounds  VDD   0.421 mV (0.035%)  clkbuf_leaf_5__036_ (1,398.79,
+                                                                                 952.28)
+shift       hre_chip_r12-shift                          VSS   0.730 mV (0.061%)  clkbuf_leaf_9__036_ (1,381.32,
+                                                                                 941.60)
+==========  ==================  ========  ============  ====  =================  ================================
 
 Static drop averages the shift current over the window, so the stagger of the
 group clocks does not show in it. The scan shift simulation therefore counts
 the flop output toggles in each 10 ns slot of a round. The figures below come
-from the scan shift simulations of runs ``r12-activity`` (release 1.2) and
-``close-activity`` (release 1.0), seed 1, on the final netlists with the flop
-loads given as ``+loads``. Shift slots give the mean of the rounds of the
-first load in which every chain holds random bits (324 rounds in release 1.2,
-322 in release 1.0), and the slot in the worst round of the whole simulation.
-Switched capacitance weighs each toggle with the load on the flop output, the
-wire capacitance that the shift run of the release extracted at the typical
-corner plus the input pin capacitance of the typical Liberty. The 13 clock
-root flops outside the chains are counted too.
+from the scan shift simulations of runs ``r23-activity`` and ``r12-activity``,
+seed 1, on the final netlists with the flop loads given as ``+loads``. Shift
+slots give the mean of the rounds of the first load in which every chain
+holds random bits (326 rounds in release 2.0, 324 in release 1.2), and the
+slot in the worst round of the whole simulation. Switched capacitance weighs
+each toggle with the load on the flop output, the wire capacitance that the
+extraction of the release gave at the typical corner plus the input pin
+capacitance of the typical Liberty. The 13 clock root flops outside the
+chains are counted too.
 
 ==================  =======  ===========  ===========  ===========  ===========  ===========  ===========
 Slot                Group    Flops        Toggles      Toggles      Worst round  Switched     Switched
-                    clocked  1.0 / 1.2    1.0 (mean)   1.2 (mean)   1.0 / 1.2    1.0 (mean)   1.2 (mean)
+                    clocked  1.2 / 2.0    1.2 (mean)   2.0 (mean)   1.2 / 2.0    1.2 (mean)   2.0 (mean)
 ==================  =======  ===========  ===========  ===========  ===========  ===========  ===========
-shift, slot 0       0        915 / 923    446.5        465.7        444 / 480    15.27 pF     16.02 pF
-shift, slot 1       1        913 / 921    466.9        461.9        480 / 475    12.75 pF     12.65 pF
-shift, slot 2       2        919 / 921    473.3        465.6        487 / 479    13.44 pF     13.26 pF
-shift, slot 3       3        922 / 928    452.1        455.4        460 / 462    16.50 pF     17.94 pF
-shift, round        all      3,669 /      1,838.8      1,848.5      1,871 /      57.97 pF     59.87 pF
-                             3,693                                  1,896
-capture, slot 0     all      3,669 /      821          622          821 / 622    22.72 pF     17.39 pF
-                             3,693
-capture, slots 1-3  none                  2-3          1-3          2-3 / 1-3    0.09 pF      0.07 pF
+shift, slot 0       0        923 / 929    465.7        468.4        480 / 481    16.02 pF     16.64 pF
+shift, slot 1       1        921 / 927    461.9        465.3        475 / 479    12.65 pF     12.40 pF
+shift, slot 2       2        921 / 927    465.6        479.7        479 / 491    13.26 pF     14.03 pF
+shift, slot 3       3        928 / 934    455.4        466.6        462 / 478    17.94 pF     15.56 pF
+shift, round        all      3,693 /      1,848.5      1,879.9      1,896 /      59.87 pF     58.62 pF
+                             3,717                                  1,929
+capture, slot 0     all      3,693 /      622          661          622 / 661    17.39 pF     17.91 pF
+                             3,717
 ==================  =======  ===========  ===========  ===========  ===========  ===========  ===========
 
-In release 1.2 each shift slot takes 24.6% to 25.2% of the flop toggles (24.3%
-to 25.7% in release 1.0), as the stagger intends, and 21.1% to 30.0% of their
-switched capacitance. A capture with a random load clocks every group in slot
-0 and switches 622 flops in release 1.2 and 821 in release 1.0, 1.3 and 1.7
-times the busiest shift slot. The cause of the difference between the
-releases was not analysed. The busiest single slot of any
-shift round had 494 toggles in both releases.
+Each shift slot of release 2.0 takes 24.7% to 25.5% of the flop toggles (24.6%
+to 25.2% in release 1.2), as the stagger intends. A capture with a random load
+clocks every group in slot 0.
 
-The logic behind the flops spreads less evenly. The same simulations dump
-every net inside the pads, and each toggle is weighed with the net's wire and
-input pin capacitance as above, clock nets and every memory input bit
-included. The split over the slots is listed below.
+The logic behind the flops is counted as well: the same simulations dump every
+net inside the pads, and each toggle is weighed with the net's wire and input
+pin capacitance as above, clock nets and every memory input bit included. The
+split over the slots is listed below.
 
-=============================  ========  ========  ========  ========  =========  =========
-Rounds                         Slot 0    Slot 1    Slot 2    Slot 3    Round      Busiest /
-                                                                                  mean slot
-=============================  ========  ========  ========  ========  =========  =========
-1.0, scan shift, fill          66.9 pF   45.4 pF   48.9 pF   99.4 pF   260.6 pF   1.5
-                               26%       17%       19%       38%
-1.2, scan shift, fill (324)    69.17 pF  45.82 pF  48.71 pF  102.10 pF 265.81 pF  1.54
-                               26.0%     17.2%     18.3%     38.4%
-1.2, scan shift, capture (2)   125.77 pF 1.07 pF   1.28 pF   1.24 pF   129.35 pF  3.89
-1.2, shift run, window (1180)  71.00 pF  46.69 pF  50.22 pF  106.44 pF 274.34 pF  1.55
-                               25.9%     17.0%     18.3%     38.8%
-=============================  ========  ========  ========  ========  =========  =========
+===============================  ========  ========  ========  =========  =========  =========
+Rounds                           Slot 0    Slot 1    Slot 2    Slot 3     Round      Busiest /
+                                                                                     mean slot
+===============================  ========  ========  ========  =========  =========  =========
+1.2, scan shift, fill (324)      69.17 pF  45.82 pF  48.71 pF  102.10 pF  265.81 pF  1.54
+2.0, scan shift, fill (326)      46.05 pF  45.34 pF  49.39 pF  49.07 pF   189.84 pF  1.04
+1.2, scan shift, capture (2)     125.77    1.07 pF   1.28 pF   1.24 pF    129.35 pF  3.89
+                                 pF
+2.0, scan shift, capture (2)     141.71    0.93 pF   1.15 pF   1.03 pF    144.81 pF  3.91
+                                 pF
+1.2, shift run, window (1180)    71.00 pF  46.69 pF  50.22 pF  106.44 pF  274.34 pF  1.55
+2.0, shift run, window (1180)    47.72 pF  46.83 pF  50.14 pF  50.82 pF   195.51 pF  1.04
+===============================  ========  ========  ========  =========  =========  =========
 
-Slot 3 thus switches about 1.5 times the capacitance of the mean shift slot in
-both releases, and slot 0 of a capture 131.8 pF in release 1.0 and 129.35 pF
-in release 1.2. The shift window of the testbench's shift run gives the same
-split as the scan shift simulation (release 1.0: 26%, 17%, 19% and 38% of
-266.6 pF).
+In release 2.0 the busiest shift slot switches 1.04 times the mean slot,
+against 1.54 in release 1.2, and a round switches 29% less. The split by
+unit and bank of both releases is given by ``make activity-split`` (run
+records 21 and 22).
 
-The per-slot flop toggles are printed by every scan shift simulation
-(``make scan-shift``). ``make activity`` rebuilds the toggle counts per stretch
-of section 14.1, the switched capacitance and the all-net split above from a
-built layout into ``build/activity/`` and prints them as tables; by default it
-works on release 1.2. It is no step of the layout flow or of ``make
-signoff``. Run ``r12-activity`` took about 15 minutes on four simulator
-threads (``close-activity`` 18 minutes), most of it in the workload run.
+Every ``clk`` cycle of the scan shift simulation is also counted by the kind
+of its round, from the group clock pulses and the applied enable in the dump,
+as listed below for release 2.0. The hold is released in slot 0 of the idle
+round before each capture and set again in slot 0 of the idle round after
+it, and those cycles switch every held cone at once.
+
+=========================  ======  ========  ========  ==========
+Cycles                     Count   Mean      Largest   Largest at
+                                   (pF)      (pF)      (ns)
+=========================  ======  ========  ========  ==========
+shift, fill rounds         1,304   47.46     56.99     16,285
+shift, other rounds        5,147   42.05     55.02     43,285
+idle                       12      1.38      2.51      52,165
+idle, hold release         2       108.40    108.40    26,335
+idle, hold set             2       87.18     87.18     26,415
+capture                    8       36.20     141.71    26,375
+=========================  ======  ========  ========  ==========
+
+The largest cycle of a shift or idle round is the hold release, 108.40 pF,
+0.76 times the capture cycle of the same simulation (141.71 pF). In release
+1.2 the largest was a shift cycle of slot 3, 115.49 pF against a capture cycle
+of 125.77 pF, and its release and set cycles switched only the scan enable
+tree (31.9 pF). The capture cycle of release 2.0 is larger because the random
+load differs and the hold gates switch with the cones they feed. The 53
+cycles before the first shift round and the last cycle, which the testbench
+cuts 2.5 ns after its edge, are not judged.
+
+The power and drop of each shift slot of one round (round 590 of the shift
+window, 10 ns from 2.5 ns before the slot's ``clk`` edge) at the typical
+corner are listed below, from partial sign-off runs of the power and drop
+checks (``make slot-power``: runs ``r12_slot0`` to ``r12_slot3`` on release
+1.2, run record 21, and ``slot0`` to ``slot3`` on release 2.0, run record 23).
+The core power is the total less the pads, whose chain and round phase
+outputs into 10 pF differ from round to round.
+
+====  =========  =========  =========  =========  ============  ============
+Slot  Core 1.2   Core 2.0   Comb. 1.2  Comb. 2.0  Drop VSS 1.2  Drop VSS 2.0
+====  =========  =========  =========  =========  ============  ============
+0     17.34 mW   14.97 mW   4.37 mW    1.78 mW    0.875 mV      0.783 mV
+1     12.94 mW   13.36 mW   2.27 mW    2.49 mW    0.879 mV      0.845 mV
+2     15.99 mW   15.84 mW   3.05 mW    2.85 mW    0.845 mV      0.775 mV
+3     22.17 mW   13.97 mW   8.01 mW    2.15 mW    1.220 mV      0.854 mV
+====  =========  =========  =========  =========  ============  ============
+
+In release 1.2 slot 3 drew 1.30 times the mean core power of the four slots;
+in release 2.0 the busiest slot draws 1.09 times the mean.
 
 15. Verification plan
 =====================
@@ -1750,3 +1734,54 @@ The object merge was not split, since the balance was met without it. The
 floorplan keeps the die and core of release 1.2 (section 13.1), and its
 starting utilization is 53.3% as measured, with the hold gates and spare
 cells.
+
+18.3 Targets
+------------
+
+The targets of the change are judged on ``make activity`` of the final
+netlist (scan shift simulation, seed 1, mean over the fill rounds, with the
+testbench's shift window beside them) by ``scripts/check_activity_targets.py``
+as part of ``make signoff``. The check fails on the figures of release 1.2
+(``make activity-targets-test``). The targets and the figures of run
+``r23-activity`` are listed below.
+
+=================================================  ===================  ==============  =====================
+Figure                                             Target               Release 1.2     Release 2.0
+=================================================  ===================  ==============  =====================
+busiest shift slot over the mean slot, all nets    at most 1.10         1.54            1.04 (window 1.04)
+switched capacitance of a shift round              at most 265.8 pF     265.81 pF       189.84 pF (window
+                                                                                        195.51 pF)
+largest cycle of a shift or idle round, hold       at most the capture  115.49 pF,      108.40 pF (hold
+release and set included                           cycle of the same    capture         release), capture
+                                                   simulation           125.77 pF       141.71 pF
+flop toggles of each shift slot, share of a round  24% to 26%           24.6% to 25.2%  24.7% to 25.5%
+=================================================  ===================  ==============  =====================
+
+Every other target of release 1.2 is kept, as listed in the README with the
+runs that measure it.
+
+18.4 Tests of the change
+------------------------
+
+The testbench and cases of release 1.2 are locked and unchanged, and the
+bench, coverage and mutant checks pass on release 2.0. The function the host
+sees is unchanged, so no bench case was added. The change is covered by the
+following checks of the project:
+
+* the assertion ``applied_at_idle_round`` of the clock root, in every
+  simulation of the RTL, shown failing by ``make hold-assert-test``;
+* the scan shift simulation of the final netlist, which shifts, captures and
+  unloads all twelve chains through the hold gates and the spare flops;
+* the four-state reset check of the final netlist, in which ``shift_hold_n``
+  is 1 from reset;
+* the shift switching targets above;
+* equivalence of the synthesized netlist with the RTL of release 1.2, with
+  ``scan_en`` and ``test_mode`` at 0 (``make equiv-1.2``).
+
+18.5 Sign-off
+-------------
+
+Release 2.0 is signed off with ``signoff/hre_chip.toml`` in both power cases,
+with the locked limits and no frozen table, since no earlier layout is kept,
+and with every own check of section 15, on the final netlist and layout of
+the tree.
