@@ -71,13 +71,13 @@ as partial runs of the power and drop checks, one after the other::
     signoff run signoff/hre_chip_r12.toml -j 4 -D variant=NAME --only power,ir \
         --out build/signoff/r12_power_NAME
 
-=========================  =========  ========  ========  ========  ========  ===========
-Run                        Power      Pads      Clock     Drop VDD  Drop VSS  Time
-=========================  =========  ========  ========  ========  ========  ===========
-``r12_power_func_whole``   37.85 mW   0.04 mW   6.43 mW   0.813 mV  1.58 mV   492 s
-``r12_power_shift_whole``  29.08 mW   0.61 mW   6.26 mW   0.630 mV  1.16 mV   388 s
-``r12_power_shift_before`` 24.21 mW   0.11 mW   6.46 mW   0.625 mV  1.07 mV   349 s
-=========================  =========  ========  ========  ========  ========  ===========
+===========================  =========  ========  ========  ========  ========  ===========
+Run                          Power      Pads      Clock     Drop VDD  Drop VSS  Time
+===========================  =========  ========  ========  ========  ========  ===========
+``r12_power_func_whole``     37.85 mW   0.04 mW   6.43 mW   0.813 mV  1.58 mV   492 s
+``r12_power_shift_whole``    29.08 mW   0.61 mW   6.26 mW   0.630 mV  1.16 mV   388 s
+``r12_power_shift_before``   24.21 mW   0.11 mW   6.46 mW   0.625 mV  1.07 mV   349 s
+===========================  =========  ========  ========  ========  ========  ===========
 
 Each gave PASS for power (5 items) and drop (2 items). The functional stretch
 and the stretch before test mode draw 0.06 and 0.05 mW more than in release

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run 22: hold gates and groups of release 2.0
-==========================================
+============================================
 
 Release 2.0 spreads the switched capacitance of scan shift over the four
 stagger slots (specification, section 18). Run record 21 found slot 3 heavy
