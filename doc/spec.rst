@@ -1776,12 +1776,13 @@ following checks of the project:
   is 1 from reset;
 * the shift switching targets above;
 * equivalence of the synthesized netlist with the RTL of release 1.2, with
-  ``scan_en`` and ``test_mode`` at 0 (``make equiv-1.2``).
+  ``scan_en`` and ``test_mode`` at 0 (``make equiv-1.2``). On the final RTL
+  this proof ended undecided (run record 23) and is listed as open.
 
 18.5 Sign-off
 -------------
 
-Release 2.0 is signed off with ``signoff/hre_chip.toml`` in both power cases,
-with the locked limits and no frozen table, since no earlier layout is kept,
-and with every own check of section 15, on the final netlist and layout of
+The sign-off of release 2.0 runs ``signoff/hre_chip.toml`` in both power
+cases, with the locked limits and no frozen table, since no earlier layout is
+kept, and every own check of section 15, on the final netlist and layout of
 the tree.
