@@ -42,3 +42,17 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 40,21_shift_slot_analysis,GDS,7feaad3,,,,,,,"r12-split, make activity-split on release 1.2: slot 3 heavy from group 3's multiplier operands (value 21.87 pF, u_coeffs rdata_q 8.16 pF) and the table write bus (11.51 pF)"
 41,21_shift_slot_analysis,GDS,7feaad3,,,,,,,"r12_slot0 to r12_slot3, make slot-power on release 1.2: core 17.34/12.94/15.99/22.17 mW, VSS drop 0.875/0.879/0.845/1.220 mV"
 42,21_shift_slot_analysis,GDS,7feaad3,,,,,,,"r12_slack and bank-slack on release 1.2: every candidate bank has positive slack, least u_scorer/value +1.254 ns"
+43,22_shift_hold_and_groups,GDS,5107468,,,,,,,"hold1, hold gates on the groups of 1.2 (working tree on 5107468): activity loads stopped on four AND gates of unused coefficient bits driving nothing"
+44,22_shift_hold_and_groups,GDS,5107468,,,,,,548021,"hold2, hold gates on the groups of 1.2 (working tree on 5107468): slots 44.94/45.23/52.62/48.04 pF, busiest 1.10 times the mean, 190.83 pF a round; shift power 32.60 mW"
+45,22_shift_hold_and_groups,GDS,bd9b188,0.372,0.00,0.168,0,0,543269,"group1, hold gates with lane 1 in group 2 and u_ot0, u_timeline in group 0: slots 46.05/45.34/49.39/49.07 pF, busiest 1.04, 189.84 pF a round; shift power 32.54 mW (flow slack figures)"
+46,22_shift_hold_and_groups,RTL,5107468,,,,,,,"hold_mutants, lock, design, bench, coverage and mutants on the RTL with the hold gates: all pass, new survivor 7 (hold gate held open)"
+47,23_release_2_0,GDS,33e3e0b,0.492,0.00,0.076,0,0,543269,"hre_chip-func and hre_chip-shift, make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS with 31 checks each, every own check passed, 129 minutes"
+48,23_release_2_0,GDS,33e3e0b,,,,,,,"r23-activity, make activity of the record run: slots 46.05/45.34/49.39/49.07 pF, busiest 1.041, 189.84 pF a round, largest shift or idle cycle 108.40 pF against capture 141.71 pF"
+49,23_release_2_0,GDS,33e3e0b,,,,,,,"slot0 to slot3, make slot-power: core 14.97/13.36/15.84/13.97 mW, busiest 1.09 times the mean, VSS drop 0.783/0.845/0.775/0.854 mV"
+50,23_release_2_0,GDS,33e3e0b,,,,,,,"make bank-slack on hre_chip-func: every held bank has positive setup slack, least u_projection/multiply_sample +1.259 ns"
+51,23_release_2_0,GDS,33e3e0b,,,,,,,"make handoff: every view written; the first try, on commit 7b7e5f0, stopped on the spare gates' outputs without parasitics"
+52,23_release_2_0,GDS,33e3e0b,1.725,,0.079,,,,"r23-fill, make fill-timing: fill as grounded metal costs at most 150 ps of worst setup slack (capture, 1.725 ns left; shift 0.427 ns)"
+53,23_release_2_0,placement,33e3e0b,,,,,,,"ci20, .ci/run in a clean clone with an empty home directory: pass in 513 s"
+54,23_release_2_0,synthesis,33e3e0b,,,,,,,"equiv-1.2: exit 2 after 1012 s; seven further jobs with other settings exit 2; a structural proof of the two RTLs stopped after 62 minutes"
+55,23_release_2_0,RTL,f8e9eea,,,,,,,"fold_bench, lock, design and bench checks on the folded tree: 17 of 17 bench items, bench_lines_per_s 12204, bench_fill_time_idle 2049"
+56,23_release_2_0,GDS,4f8ce73,0.492,0.00,0.076,0,0,543269,"release run, make signoff SIGNOFF_FLAGS=--release and make handoff from a clean clone: SIGNOFF PASS with 32 checks each, every own check passed, outputs byte-identical to the record build, 129 minutes"
