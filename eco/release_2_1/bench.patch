@@ -1,7 +1,79 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -62,7 +62,7 @@
+@@ -1,36 +1,36 @@
+ {
+   "top": "hre_chip",
+   "files": [
+-    "rtl/hre_pkg.sv",
+-    "rtl/sync_2ff.sv",
+-    "rtl/reset_sync.sv",
+-    "rtl/clock_gate.sv",
+-    "rtl/clock_mux.sv",
+-    "rtl/shift_hold.sv",
+-    "rtl/scan_out_mux.sv",
+-    "rtl/mbist_collar.sv",
+-    "rtl/sram_1024x64.sv",
+-    "rtl/sram_256x64.sv",
+-    "rtl/sram_64x64.sv",
+-    "rtl/sram_1024x16.sv",
+-    "rtl/hre_clock_root.sv",
+-    "rtl/spi_slave.sv",
+-    "rtl/hre_registers.sv",
+-    "rtl/mbist_sequencer.sv",
+-    "rtl/cam_fifo.sv",
+-    "rtl/cam_receiver.sv",
+-    "rtl/correction.sv",
+-    "rtl/projection_lane.sv",
+-    "rtl/projection.sv",
+-    "rtl/class_mac.sv",
+-    "rtl/class_scorer.sv",
+-    "rtl/label_fifo.sv",
+-    "rtl/object_free_list.sv",
+-    "rtl/object_merge.sv",
+-    "rtl/encoder_decoder.sv",
+-    "rtl/valve_scheduler.sv",
+-    "rtl/hre_core.sv",
+-    "rtl/hre_chip.sv"
++    "build/r21/rtl/hre_pkg.sv",
++    "build/r21/rtl/sync_2ff.sv",
++    "build/r21/rtl/reset_sync.sv",
++    "build/r21/rtl/clock_gate.sv",
++    "build/r21/rtl/clock_mux.sv",
++    "build/r21/rtl/shift_hold.sv",
++    "build/r21/rtl/scan_out_mux.sv",
++    "build/r21/rtl/mbist_collar.sv",
++    "build/r21/rtl/sram_1024x64.sv",
++    "build/r21/rtl/sram_256x64.sv",
++    "build/r21/rtl/sram_64x64.sv",
++    "build/r21/rtl/sram_1024x16.sv",
++    "build/r21/rtl/hre_clock_root.sv",
++    "build/r21/rtl/spi_slave.sv",
++    "build/r21/rtl/hre_registers.sv",
++    "build/r21/rtl/mbist_sequencer.sv",
++    "build/r21/rtl/cam_fifo.sv",
++    "build/r21/rtl/cam_receiver.sv",
++    "build/r21/rtl/correction.sv",
++    "build/r21/rtl/projection_lane.sv",
++    "build/r21/rtl/projection.sv",
++    "build/r21/rtl/class_mac.sv",
++    "build/r21/rtl/class_scorer.sv",
++    "build/r21/rtl/label_fifo.sv",
++    "build/r21/rtl/object_free_list.sv",
++    "build/r21/rtl/object_merge.sv",
++    "build/r21/rtl/encoder_decoder.sv",
++    "build/r21/rtl/valve_scheduler.sv",
++    "build/r21/rtl/hre_core.sv",
++    "build/r21/rtl/hre_chip.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -58,11 +58,11 @@
+   "bench": {
+     "top": "hre_tb",
+     "files": [
+-      "tb/hre_tb.sv"
++      "build/r21/tb/hre_tb.sv"
      ],
      "inc": [],
      "data": [
@@ -10,6 +82,15 @@ diff -ruN a/design.json b/design.json
      ],
      "seconds": 20,
      "plusargs": [
+@@ -81,7 +81,7 @@
+     ]
+   },
+   "spec": "doc/spec.rst",
+-  "model": "model/hre_model.py",
++  "model": "build/r21/model/hre_model.py",
+   "macros": [
+     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+     "RM_IHPSG13_1P_256x64_c2_bm_bist",
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
