@@ -192,13 +192,14 @@ which the write is taken (section 2.1). The register map is listed below.
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | Address | Name             | Access    | Reset      | Content                                                      |
 +=========+==================+===========+============+==============================================================+
-| 0x00    | ID               | RO        | 0x48524533 | chip identity ("HRE3")                                       |
+| 0x00    | ID               | RO        | 0x48524534 | chip identity ("HRE4")                                       |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | 0x01    | CONTROL          | RW        | 0          | enables, recipe and soft resets (table below)                |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | 0x02    | STATUS           | RO, W1C   | 0          | busy flags and sticky events (table below)                   |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
-| 0x03    | IRQ_ENABLE       | RW        | 0          | [11:1] interrupt enable per STATUS bit, other bits read 0    |
+| 0x03    | IRQ_ENABLE       | RW        | 0          | [11:1] and [14] interrupt enable per STATUS bit, other bits  |
+|         |                  |           |            | read 0                                                       |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 | 0x04    | THRESHOLD        | RW        | 0          | [31:0] class threshold, signed                               |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
@@ -235,17 +236,26 @@ which the write is taken (section 2.1). The register map is listed below.
 |         |                  |           |            | 0                                                            |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 
-This is release 1.2 of the chip. Release 1.1 reads ID 0x48524532 ("HRE2") and
-differs in the timing of correction table commits: an idle fill takes about
-4,096 cycles there, a post can commit while PIPE_RESET holds correction when
-lines stream, and the first pair of the line after a line stopped by RX_RESET
-is corrected with a held word of the stopped line (section 5.5 and the
-specification, section 17). Release 1.0 also reads ID 0x48524531 ("HRE1") and
-has no VALVE_MASK, so address 0x11 is unmapped there, reads 0 and ignores
-writes. Apart from these, each release behaves exactly as the one before it
-from reset until the host writes VALVE_MASK or the correction table.
+This is release 2.1 of the chip. Release 2.0 reads ID 0x48524533 ("HRE3") and
+has the function of release 1.2, which reads the same ID. Neither has
+CONTROL.ENC_REVERSE, STATUS.INIT_DONE or IRQ_ENABLE bit 14, which read 0 there
+and ignore writes, so a mirrored encoder counts backward on them and the end of
+a timeline clear is seen only in INIT_BUSY. Release 2.1 differs from them in
+these three bits and the ID alone.
 
-The CONTROL fields are listed below.
+Release 1.1 reads ID 0x48524532 ("HRE2") and differs from release 1.2 in the
+timing of correction table commits: an idle fill takes about 4,096 cycles
+there, a post can commit while PIPE_RESET holds correction when lines stream,
+and the first pair of the line after a line stopped by RX_RESET is corrected
+with a held word of the stopped line (section 5.5 and the specification,
+section 17). Release 1.0 also reads ID 0x48524531 ("HRE1") and has no
+VALVE_MASK, so address 0x11 is unmapped there, reads 0 and ignores writes.
+Apart from these, each release behaves exactly as the one before it from reset
+until the host writes VALVE_MASK or the correction table, sets ENC_REVERSE or
+IRQ_ENABLE bit 14, or reads STATUS bit 14.
+
+The CONTROL fields are listed below. A CONTROL write loads bits [6:0], and
+CONTROL reads back bits [6:0]. Every field is cleared by ``rst_n`` alone.
 
 ======  ============  ================================================================
 Bits    Field         Function
@@ -256,12 +266,15 @@ Bits    Field         Function
 [4]     RX_RESET      holds the receiver in reset while 1
 [5]     PIPE_RESET    holds correction, projection, scorer, object merge and the reject
                       queue in reset while 1, and its fall starts INIT_BUSY
+[6]     ENC_REVERSE   the encoder decoder swaps a and b, for an encoder mounted
+                      mirrored (section 9)
 ======  ============  ================================================================
 
-The STATUS bits are listed below. Bits 1 to 11 are sticky. Each is set by its
-event and cleared by writing 1 to it. A write of 1 never clears an event that
-arrives in the same cycle, because the event wins. Bits 0, 12 and 13 are
-read-only levels.
+The STATUS bits are listed below. Bits 1 to 11 and 14 are sticky. Each is set
+by its event and cleared by writing 1 to it. An event in cycle n sets its bit
+from cycle n + 1. A write of 1 taken in the cycle of an event leaves the bit
+set, because the event wins, and a write of 1 taken in a later cycle clears it.
+Bits 0, 12 and 13 are read-only levels.
 
 ======  ===============  =====  ==========================================================
 Bit     Name             Type   Set by
@@ -278,8 +291,10 @@ Bit     Name             Type   Set by
 9       BIST_DONE        W1C    end of a BIST run
 10      BIST_FAIL        W1C    end of a BIST run with a mismatch in any macro
 11      BIST_REFUSED     W1C    a BIST start refused
-12      INIT_BUSY        RO     timeline clear in progress (1,024 core cycles)
+12      INIT_BUSY        RO     timeline clear in progress, or held at its start while
+                                PIPE_RESET is 1 or BIST runs (section 3.1)
 13      BIST_BUSY        RO     BIST run in progress
+14      INIT_DONE        W1C    end of a timeline clear, the cycle in which INIT_BUSY falls
 ======  ===============  =====  ==========================================================
 
 The BIST register's read fields are listed below. A write with bit 0 = 1
@@ -301,14 +316,48 @@ read that meets a counter increment or a status event in its capture window
 returns the value before or after it (the order is free). The event is never
 lost.
 
+3.1 Timeline clear
+------------------
+
+The timeline is cleared after the core reset, after PIPE_RESET falls and after
+a BIST run. INIT_BUSY is 1 while a clear runs, and also while ``rst_n`` holds
+the core, while PIPE_RESET is 1 and while BIST runs, since each of these holds
+the clear at its start. A clear takes 1,024 core cycles. In the cycle F in
+which INIT_BUSY first reads 0 again, the INIT_DONE event sets STATUS bit 14,
+which reads 1 from cycle F + 1. A register holds INIT_BUSY for one cycle, and
+the event is that register AND NOT INIT_BUSY, so it comes once for each fall.
+No reset sets INIT_DONE, and ``rst_n`` clears it. The cycle F of each clear is
+listed below, with the core cycles counted as follows. After ``rst_n``, cycle
+n begins with the n-th rising ``clk`` edge after the release (E1 in section 8
+is cycle 1), and the core leaves reset in cycle 2. After PIPE_RESET, P is the
+cycle in which the CONTROL write that clears it is taken (section 2.1). After
+BIST, D is the first cycle in which BIST_BUSY reads 0, which is the cycle of
+the BIST_DONE event.
+
+==========  =========================================  =========  ================  ==================
+Clear       INIT_BUSY is 1                             F          INIT_DONE 1 from  ``spi_irq`` 1 from
+==========  =========================================  =========  ================  ==================
+``rst_n``   in reset and up to cycle 1,025             1,026      1,027             1,028
+PIPE_RESET  while it is 1 and up to cycle P + 1,024    P + 1,025  P + 1,026         P + 1,027
+BIST        while BIST runs and up to cycle D + 1,023  D + 1,024  D + 1,025         D + 1,026
+==========  =========================================  =========  ================  ==================
+
+The last column holds where IRQ_ENABLE bit 14 is 1 and no other enabled bit
+is set. A host can therefore wait for INIT_DONE on ``spi_irq`` in place of
+polling INIT_BUSY. After BIST with IRQ_ENABLE bits 9 and 14 set, ``spi_irq``
+rises for BIST_DONE in cycle D + 2 and, once the host has cleared BIST_DONE,
+again in cycle D + 1,026. PIPE_RESET set during a clear
+restarts it, and INIT_DONE then comes once, at the end of the last clear.
+
 4. Interrupt
 ============
 
-``spi_irq`` is a register on ``clk`` that holds the OR over bits 1 to 11 of
-STATUS AND IRQ_ENABLE. It rises within 2 core cycles of an enabled event and
-falls within 2 core cycles after the host clears the last enabled bit or its
-enable. It is 0 during reset. The host clears an event by writing 1 to its
-STATUS bit, after reading STATUS.
+``spi_irq`` is a register on ``clk`` that holds the OR over STATUS bits 1 to
+11 and 14, each AND its IRQ_ENABLE bit. An event in cycle n makes it 1 from
+cycle n + 2 where its bit is enabled, so it rises within 2 core cycles of an
+enabled event, and it falls within 2 core cycles after the host clears the
+last enabled bit or its enable. It is 0 during reset. The host clears an
+event by writing 1 to its STATUS bit, after reading STATUS.
 
 5. Table access
 ===============
@@ -434,9 +483,10 @@ The host runs the memory BIST as follows:
 #. Wait for STATUS.BIST_DONE (``spi_irq`` if enabled). A run ends within 12,000
    core cycles. BIST.FAIL and BIST[15:8] give the result, which stays until the
    next accepted start.
-#. Wait for INIT_BUSY to fall, then load all three tables again. BIST leaves
-   every macro holding zeros, empties the run lists, frees every object and
-   clears the timeline.
+#. Wait for INIT_BUSY to fall, or for INIT_DONE (``spi_irq`` if enabled),
+   then load all three tables again. BIST leaves every macro holding zeros,
+   empties the run lists, frees every object and clears the timeline
+   (section 3.1).
 
 The valves stay at 0 from the start until the end of the clear that follows.
 
@@ -510,9 +560,22 @@ word from the next load edge, because readout goes on while they are disabled.
 
 ``enc_a`` and ``enc_b`` carry the belt encoder's quadrature signals. Each
 change of either input must come at least 8 core cycles after the previous
-change of either one, far faster than any belt. The state sequence (a, b) = 00,
-10, 11, 01, 00 counts forward and the reverse counts back. A change of both
-inputs together sets STATUS.ENC_ERROR and is not counted.
+change of either one, far faster than any belt. The decoder takes a and b from
+the two-flop synchronizers of ``enc_a`` and ``enc_b``, or, while
+CONTROL.ENC_REVERSE is 1, a from that of ``enc_b`` and b from that of
+``enc_a``. The state sequence (a, b) = 00, 10, 11, 01, 00 counts forward and
+the reverse counts back, so an encoder mounted mirrored counts forward with
+ENC_REVERSE set. A change of both a and b together sets STATUS.ENC_ERROR and is
+not counted.
+
+A CONTROL write taken in cycle P that changes ENC_REVERSE gives the decoder the
+swapped pair from cycle P + 1. The swap changes only its position bit that
+follows b, so where the synchronized inputs differ the decoder sees a change of
+both a and b: exactly one ENC_ERROR and no step of the count. Where they are
+equal, or where the write leaves ENC_REVERSE as it was, the write changes
+neither the count nor ENC_ERROR. A host therefore changes ENC_REVERSE with the
+belt at rest, or clears ENC_ERROR after the write. The bit is cleared by
+``rst_n`` alone.
 
 The slot advances by one, modulo 1024, when a step leaves the count at or
 above ENC_PITCH (0 counts as 1), and the count then returns to 0. SLOT changes
@@ -535,19 +598,21 @@ Reset         Minimum length                 Ports
 ============  =============================  =======================================================
 ``rst_n``     200 ns, with ``clk`` and       Valves, ``spi_miso`` and ``spi_irq`` are 0 during reset,
               ``cam_clk`` running            and no frame, sample or encoder step is accepted. After
-                                             it the registers hold their reset values and INIT_BUSY
-                                             is 1 for 1,024 cycles.
+                                             it the registers hold their reset values, INIT_DONE and
+                                             ENC_REVERSE included, and INIT_BUSY is 1 up to cycle
+                                             1,025 (section 3.1).
 ``spi_cs_n``  100 ns high between frames     Ends the frame. Registers and core are not affected.
 RX_RESET      one SPI frame (held by the     Camera samples are dropped without a flag. A line being
               register)                      issued stops and ends as a short line when the next line
                                              starts, without a flag.
 PIPE_RESET    one SPI frame (held by the     Pixels, open objects and queued rejects are dropped and
-              register)                      table posts wait. INIT_BUSY follows its fall, with the
-                                             valves at 0.
+              register)                      table posts wait. INIT_BUSY is 1 while it is held and
+                                             for 1,024 cycles after its fall, with the valves at 0,
+                                             and INIT_DONE follows (section 3.1).
 ============  =============================  =======================================================
 
-VALVE_MASK is set to 0x0000FFFF by ``rst_n`` alone. RX_RESET, PIPE_RESET, a
-BIST run and ``spi_cs_n`` leave it as it is.
+VALVE_MASK is set to 0x0000FFFF and ENC_REVERSE to 0 by ``rst_n`` alone.
+RX_RESET, PIPE_RESET, a BIST run and ``spi_cs_n`` leave both as they are.
 
 A reset of one domain alone is described in the specification, section 10.3. An
 access in the first cycle after a reset ends is handled as in any other cycle,
@@ -581,7 +646,10 @@ BIST start and functional traffic      Refused unless idle and drained, with BIS
 timeline update and slot readout       A tick waits for an update in progress. A target equal to the
                                        current slot is skipped, and a target one slot ahead fires or
                                        is skipped (the order is free).
-W1C write and status event             The event wins and the bit stays set.
+W1C write and status event             The event wins and the bit stays set. This holds for INIT_DONE
+                                       and the fall of INIT_BUSY as for bits 1 to 11 (section 3.1).
+ENC_REVERSE write and encoder inputs   One ENC_ERROR and no step where the synchronized inputs differ,
+                                       nothing where they are equal (section 9).
 read and status event or counter       The value before or after (the order is free). Nothing is lost.
 RECIPE or RX_ENABLE write and a line   Takes effect at the next line start after the write. A line that
                                        starts in the same cycle may see either value.
