@@ -26,6 +26,12 @@ correction table and three faults that release 1.2 mends (section 3.4), and
 release 1.0 also in VALVE_MASK; their own figures stand in their run
 records.
 
+Release 2.1 reads ID 0x48524534 and keeps the pins and the timing at the pins
+of release 2.0. It adds CONTROL.ENC_REVERSE for a mirrored encoder
+(section 3.5) and STATUS.INIT_DONE with its interrupt enable, IRQ_ENABLE bit
+14, for the end of a timeline clear (sections 4 and 5). The figures of power,
+drop and slack in these notes are those of release 2.0.
+
 2. Supplies
 ===========
 
@@ -188,6 +194,24 @@ PIPE_RESET now waits for its end even while lines stream, the line after one
 stopped by RX_RESET is corrected with its own entries, and a short line that
 follows a line within about 51 core cycles no longer loses its end event.
 
+3.5 Encoder
+-----------
+
+``enc_a`` and ``enc_b`` take the belt encoder's quadrature outputs, which are
+synchronized in the chip, so they need no board clock. The state sequence
+(a, b) = 00, 10, 11, 01 counts the belt forward. An encoder that is mounted
+mirrored on the belt runs this sequence backward. On release 2.1 the host
+sets CONTROL (0x01) bit 6, ENC_REVERSE, for such a mounting, and the chip
+swaps a and b behind its synchronizers, so the wires on the board stay as
+they are for both mountings. Releases up to 2.0 have no such bit, and a
+mirrored encoder there needs ``enc_a`` and ``enc_b`` swapped on the board.
+
+ENC_REVERSE is cleared by ``rst_n``, so the host writes it again after each
+reset, together with the other CONTROL bits. A write that changes the bit while
+the two inputs differ reads as a change of both inputs and sets
+STATUS.ENC_ERROR once, without a count. The host therefore writes it with the
+belt at rest, or writes 1 to STATUS bit 8 after the write.
+
 4. Resets
 =========
 
@@ -207,7 +231,14 @@ PIPE_RESET      one SPI frame, held by the register  correction, projection, sco
 ==============  ===================================  ================================================
 
 After ``rst_n`` the valves stay at 0 and the receiver stays disabled for the
-1,024 core cycles (10.24 us) of the timeline clear. A SPI frame is accepted
+1,024 core cycles (10.24 us) of the timeline clear. On release 2.1 the end of
+each timeline clear, after ``rst_n``, after PIPE_RESET and after BIST, sets
+STATUS bit 14, INIT_DONE, and with IRQ_ENABLE (0x03) bit 14 set ``spi_irq``
+rises 2 core cycles after INIT_BUSY falls. The host can therefore wait for
+``spi_irq`` in place of polling INIT_BUSY, and clears the event by writing 1
+to STATUS bit 14. IRQ_ENABLE is cleared by ``rst_n``, so after a reset the
+enable must be written within the 1,024 cycles of the clear, or the host reads
+INIT_DONE, which stays set, once the enable is written. A SPI frame is accepted
 when ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A camera line is
 accepted once the camera side has seen ``cam_lval`` low after the release.
 PIPE_RESET drops scheduled valve firings, because the timeline is cleared
@@ -228,8 +259,9 @@ runs the test with the register sequence below.
 #. Wait for STATUS.BIST_DONE, or for ``spi_irq`` with IRQ_ENABLE (0x03) bit 9
    set. A run ends within 12,000 core cycles (120 us).
 #. Read BIST for the result, then write 1 to STATUS bit 9 to clear the event.
-#. Wait for STATUS.INIT_BUSY to fall and load all three tables again, because
-   BIST leaves every macro holding zeros.
+#. Wait for STATUS.INIT_BUSY to fall, or on release 2.1 for ``spi_irq`` with
+   IRQ_ENABLE bit 14 set (INIT_DONE, 1,024 core cycles after BIST_DONE), and
+   load all three tables again, because BIST leaves every macro holding zeros.
 
 The 12,000 cycles are the bound of the specification. The length of a run was
 not measured by itself in any sign-off run. The bist run of the testbench in
@@ -249,6 +281,8 @@ STATUS [9]      BIST_DONE     end of a run, cleared by writing 1
 STATUS [10]     BIST_FAIL     end of a run with a mismatch in any macro, cleared by writing 1
 STATUS [11]     BIST_REFUSED  a start refused, cleared by writing 1
 STATUS [13]     BIST_BUSY     run in progress, read only
+STATUS [14]     INIT_DONE     end of the timeline clear that follows the run (release 2.1),
+                              cleared by writing 1
 ==============  ============  ==============================================================
 
 The result stays until the next accepted start. The valves stay at 0 from the
