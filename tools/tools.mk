@@ -313,6 +313,41 @@ define run_equiv_release
 	$(call run_eqcheck,tools/equiv_release.yaml,$(3))
 endef
 
+# $(call tree_files,TREE)  RTL files of the copy in TREE, as design.json lists them
+tree_files = $$(cd $(1) && python3 -c 'import json; print(" ".join("$(1)/" + name for name in json.load(open("design.json"))["files"]))')
+
+# $(call run_synth_copy,TREE,DIR)  synthesis of the RTL copy in TREE into DIR
+define run_synth_copy
+	@rm -rf $(2) && mkdir -p $(2)
+	@start=$$(date +%s); \
+	TOP=$(TOP) SYN_SDC=$(FLOW_SDC) SYN_DIR=$(2) RTL_FILES="$(call tree_files,$(1))" \
+	    $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	    || { tail -40 $(2)/synth.log; exit 1; }; \
+	echo "synthesis of $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call run_equiv_joined,SYNTHESIZED,TREE,JOB,DIR,EXIT)  netlist and
+# synthesis stages in SYNTHESIZED against the RTL copy in TREE; passes only
+# on the given exit, 0 for a proof and 1 for a faulty copy
+define run_equiv_joined
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@cp $(1)/$(TOP).v $(4)/in/netlist.v
+	@cp tools/equiv_pads.v $(4)/in/pads.v
+	@cp -r $(1)/stages $(4)/in/stages
+	@for stage in $(4)/in/stages/*.v; do cat tools/equiv_pads.v >> $$stage; done
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads 2 -o $(4)/in/reference.v \
+	    --findings $(4)/findings.txt tools/equiv_pads.v tools/equiv_supplies.v $(call tree_files,$(2)) \
+	    > $(4)/reference.log 2>&1 \
+	    || { tail -20 $(4)/reference.log; exit 1; }
+	@echo "equivalence of $(1)/$(TOP).v with the RTL in $(2)"
+	@sed -e 's|@KIT@|$(EQUIV_KIT)|g' $(3) > $(4)/job.yaml
+	@start=$$(date +%s); cd "$$(realpath $(4))" && \
+	$(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	grep -E "diagnosis|Verdict" equiv.out | cut -c 1-400; \
+	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, $(5) expected"; \
+	test $$status -eq $(5)
+endef
+
 # $(call run_equiv_layout,NETLIST,SYNTHESIZED,DIR)  layout netlist against synthesis
 define run_equiv_layout
 	@rm -rf $(3) && mkdir -p $(3)/in
