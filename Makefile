@@ -345,24 +345,143 @@ EQUIV_JOBS    := tools/equiv.yaml tools/equiv_layout.yaml tools/equiv_pads.v too
 equiv-rtl: $(SYN_DIR)/$(TOP).v $(EQUIV_JOBS) $(RTL_FILES)
 	$(call run_equiv_rtl,$(SYN_DIR)/$(TOP).v,$(SYN_DIR)/stages,$(EQUIV_DIR)/rtl)
 
-# The synthesized netlist, which equiv-rtl proves equal to the RTL, against
-# the RTL of release 1.2, which commit f8e9eea holds with both of its patches
-# folded in, in functional mode (scan_en and test_mode at 0). Run once for
-# release 2.0 and recorded; not part of make ci.
+# =============================================================================
+# Equivalence with release 1.2
+# =============================================================================
+
+# Release 2.0 against the RTL of release 1.2, which commit f8e9eea holds with
+# both of its patches folded in, in functional mode (scan_en and test_mode
+# at 0), in three parts. The clock roots are proved on their own, the rest
+# with every group clock joined to clk, and the first clk edge of the reset
+# window on the units that changed group. Run for release 2.0 and recorded;
+# not part of make ci.
 EQUIV_BASE_COMMIT := f8e9eea
 EQUIV_BASE_DIR    := $(EQUIV_DIR)/base_rtl
+EQUIV_12_DIR      := $(EQUIV_DIR)/release_1_2
+FORMAL_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FORMAL_MACROS     := core_behavioral_bm_bist 1024x64_c2_bm_bist 256x64_c2_bm_bist \
+                     64x64_c2_bm_bist 1024x16_c2_bm_bist
+EQUIV_JOINED_JOBS := tools/equiv_joined_rtl.yaml tools/equiv_joined_release.yaml tools/equiv_pads.v \
+                     tools/equiv_supplies.v
 
-.PHONY: equiv-1.2 equiv-1.2-run
+.PHONY: equiv-1.2 equiv-1.2-test equiv-1.2-flat equiv-1.2-flat-run
+.PHONY: equiv-1.2-base equiv-1.2-clock-root equiv-1.2-joined equiv-1.2-joined-copies equiv-1.2-reset
+.PHONY: equiv-1.2-clock-root-test equiv-1.2-joined-test equiv-1.2-reset-test
 
-equiv-1.2: $(SYN_DIR)/$(TOP).v tools/equiv_release.yaml
+equiv-1.2: equiv-1.2-clock-root equiv-1.2-joined equiv-1.2-reset
+	@echo "equiv-1.2: clock roots, joined designs and reset window proved"
+
+equiv-1.2-test: equiv-1.2-clock-root-test equiv-1.2-joined-test equiv-1.2-reset-test
+	@echo "equiv-1.2-test: every faulty input was refused"
+
+# RTL of release 1.2
+equiv-1.2-base:
 	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
 	git archive $(EQUIV_BASE_COMMIT) rtl design.json | tar -x -C $(EQUIV_BASE_DIR)
-	@$(MAKE) --no-print-directory equiv-1.2-run EQUIV_BASE_FILES="$$(cd $(EQUIV_BASE_DIR) && \
+
+# $(call formal_rtl,TREE,DIR)  the RTL of TREE without the pad ring, with a
+# file list for the formal frontend
+define formal_rtl
+	@mkdir -p $(2)
+	@for file in $$(cd $(1) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do \
+	    case $$file in */hre_chip.sv) ;; *) cp $(1)/$$file $(2)/ && basename $$file >> $(2)/files.f;; esac; \
+	done
+endef
+
+# $(call run_formal,DIR,SBY,TASKS)  formal tasks in DIR; each must end as
+# its task expects
+define run_formal
+	@cd $(1) && for task in $(3); do \
+	    start=$$(date +%s); \
+	    sby -f $(2) $$task > $$task.log 2>&1; status=$$?; \
+	    echo "$$task: exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -o 'DONE ([A-Z]*' $$task.log | tail -1 | cut -c 7-)"; \
+	    grep -E "Assert failed in|Reached cover" $$task.log | sed 's/^SBY.*engine_0[^:]*: *##[^A-Z]*/    /' | sort -u; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+endef
+
+# Part 1: each clock root from any power-up, and the latch enable of gate 2
+# tied to 0 as the faulty input
+EQUIV_ROOT_DIR := $(EQUIV_12_DIR)/clock_root
+
+$(EQUIV_ROOT_DIR)/clock_root.sby: equiv-1.2-base formal/clock_root.sby formal/clock_root_check.v formal/kit_cells.v
+	@rm -rf $(EQUIV_ROOT_DIR) && mkdir -p $(EQUIV_ROOT_DIR)/release_2_0 $(EQUIV_ROOT_DIR)/release_1_2 $(EQUIV_ROOT_DIR)/fault
+	@for file in sync_2ff clock_gate hre_clock_root; do \
+	    cp rtl/$$file.sv $(EQUIV_ROOT_DIR)/release_2_0/ && cp rtl/$$file.sv $(EQUIV_ROOT_DIR)/fault/ && \
+	    cp $(EQUIV_BASE_DIR)/rtl/$$file.sv $(EQUIV_ROOT_DIR)/release_1_2/; \
+	done
+	@sed -i 's/gate_en_q\[2\] | ~test_mode/1'"'"'b0/' $(EQUIV_ROOT_DIR)/fault/hre_clock_root.sv
+	@grep -q "enable      (1'b0)" $(EQUIV_ROOT_DIR)/fault/hre_clock_root.sv || { echo "no fault put into the clock root"; exit 1; }
+	@cp formal/clock_root.sby formal/clock_root_check.v formal/kit_cells.v $(EQUIV_ROOT_DIR)/
+
+equiv-1.2-clock-root: $(EQUIV_ROOT_DIR)/clock_root.sby
+	$(call run_formal,$(EQUIV_ROOT_DIR),clock_root.sby,release_2_0 release_1_2 reach)
+
+equiv-1.2-clock-root-test: $(EQUIV_ROOT_DIR)/clock_root.sby
+	$(call run_formal,$(EQUIV_ROOT_DIR),clock_root.sby,fault)
+
+# Part 2: both releases with the group clocks joined and the hold input at 1.
+# The joined copy of release 2.0 is synthesized and proved against its own
+# RTL, then against the joined copy of release 1.2. The faulty input is the
+# copy of release 1.2 with the reset value of valve_q[0] set to 1.
+EQUIV_JOINED_DIR := $(EQUIV_12_DIR)/joined
+
+equiv-1.2-joined-copies: equiv-1.2-base scripts/join_group_clocks.py
+	python3 scripts/join_group_clocks.py --tree . --out $(EQUIV_JOINED_DIR)/tree_2_0
+	python3 scripts/join_group_clocks.py --tree $(EQUIV_BASE_DIR) --out $(EQUIV_JOINED_DIR)/tree_1_2
+	$(call run_synth_copy,$(EQUIV_JOINED_DIR)/tree_2_0,$(EQUIV_JOINED_DIR)/syn_2_0)
+
+equiv-1.2-joined: equiv-1.2-joined-copies $(EQUIV_JOINED_JOBS)
+	$(call run_equiv_joined,$(EQUIV_JOINED_DIR)/syn_2_0,$(EQUIV_JOINED_DIR)/tree_2_0,tools/equiv_joined_rtl.yaml,$(EQUIV_JOINED_DIR)/rtl_2_0,0)
+	$(call run_equiv_joined,$(EQUIV_JOINED_DIR)/syn_2_0,$(EQUIV_JOINED_DIR)/tree_1_2,tools/equiv_joined_release.yaml,$(EQUIV_JOINED_DIR)/release_1_2,0)
+
+equiv-1.2-joined-test: equiv-1.2-joined-copies $(EQUIV_JOINED_JOBS)
+	@rm -rf $(EQUIV_JOINED_DIR)/tree_fault && cp -r $(EQUIV_JOINED_DIR)/tree_1_2 $(EQUIV_JOINED_DIR)/tree_fault
+	@sed -i "/if (!rst_n) begin/,/end else begin/s/valve_q <= 16'd0;/valve_q <= 16'd1;/" $(EQUIV_JOINED_DIR)/tree_fault/rtl/valve_scheduler.sv
+	@grep -q "valve_q <= 16'd1;" $(EQUIV_JOINED_DIR)/tree_fault/rtl/valve_scheduler.sv || { echo "no fault put into the scheduler"; exit 1; }
+	$(call run_equiv_joined,$(EQUIV_JOINED_DIR)/syn_2_0,$(EQUIV_JOINED_DIR)/tree_fault,tools/equiv_joined_release.yaml,$(EQUIV_JOINED_DIR)/fault,1)
+
+# Part 3: the moved units with and without the first clk edge, and the
+# ports of every memory wrapper in reset, on the kit's behavioural memory
+# models. The run-time copies of the models drop celldefine, which the formal
+# frontend reads as a black box. Faulty inputs are a clear sweep that runs in
+# reset and release 2.0 with init_busy_q cleared to 0.
+EQUIV_RESET_DIR := $(EQUIV_12_DIR)/reset_window
+EQUIV_RESET_FILES := formal/reset_window.sby formal/first_edge_probe.sv formal/first_edge_check.v \
+                     formal/driver_probe.sv formal/driver_check.v formal/kit_cells.v
+
+$(EQUIV_RESET_DIR)/reset_window.sby: equiv-1.2-base $(EQUIV_RESET_FILES)
+	@rm -rf $(EQUIV_RESET_DIR) && mkdir -p $(EQUIV_RESET_DIR)/kit
+	@for macro in $(FORMAL_MACROS); do \
+	    sed '/^`\(end\)\?celldefine/d' $(FORMAL_KIT)/RM_IHPSG13_1P_$$macro.v > $(EQUIV_RESET_DIR)/kit/RM_IHPSG13_1P_$$macro.v || exit 1; \
+	done
+	$(call formal_rtl,.,$(EQUIV_RESET_DIR)/release_2_0)
+	$(call formal_rtl,$(EQUIV_BASE_DIR),$(EQUIV_RESET_DIR)/release_1_2)
+	$(call formal_rtl,.,$(EQUIV_RESET_DIR)/drivers_fault)
+	@sed -i '/if (!rst_n) begin/{n;s/init_busy_q <= 1.b1;/init_busy_q <= 1'"'"'b0;/}' $(EQUIV_RESET_DIR)/drivers_fault/valve_scheduler.sv
+	@grep -q "init_busy_q <= 1'b0;" $(EQUIV_RESET_DIR)/drivers_fault/valve_scheduler.sv || { echo "no fault put into the scheduler"; exit 1; }
+	@for unit in mbist_collar sram_256x64 sram_1024x16 projection_lane; do \
+	    cmp -s $(EQUIV_RESET_DIR)/release_2_0/$$unit.sv $(EQUIV_RESET_DIR)/release_1_2/$$unit.sv \
+	        || { echo "$$unit.sv differs between the releases"; exit 1; }; \
+	done
+	@cp $(EQUIV_RESET_FILES) $(EQUIV_RESET_DIR)/
+
+equiv-1.2-reset: $(EQUIV_RESET_DIR)/reset_window.sby
+	$(call run_formal,$(EQUIV_RESET_DIR),reset_window.sby,first_edge first_edge_reach drivers_2_0 drivers_1_2)
+
+equiv-1.2-reset-test: $(EQUIV_RESET_DIR)/reset_window.sby
+	$(call run_formal,$(EQUIV_RESET_DIR),reset_window.sby,first_edge_fault drivers_fault)
+
+# The former single job: the synthesized netlist against the RTL of release
+# 1.2 with the clock gates in place. It ended without an answer on release
+# 2.0 and is kept for a later tool.
+equiv-1.2-flat: $(SYN_DIR)/$(TOP).v tools/equiv_release.yaml equiv-1.2-base
+	@$(MAKE) --no-print-directory equiv-1.2-flat-run EQUIV_BASE_FILES="$$(cd $(EQUIV_BASE_DIR) && \
 	    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 
-equiv-1.2-run:
+equiv-1.2-flat-run:
 	@test -n "$(EQUIV_BASE_FILES)" || { echo "no RTL files of commit $(EQUIV_BASE_COMMIT)"; exit 1; }
-	$(call run_equiv_release,$(addprefix $(EQUIV_BASE_DIR)/,$(EQUIV_BASE_FILES)),$(SYN_DIR)/$(TOP).v,$(EQUIV_DIR)/release_1_2)
+	$(call run_equiv_release,$(addprefix $(EQUIV_BASE_DIR)/,$(EQUIV_BASE_FILES)),$(SYN_DIR)/$(TOP).v,$(EQUIV_DIR)/release_1_2_flat)
 
 equiv: equiv-rtl $(EQUIV_NETLIST) $(EQUIV_JOBS)
 ifneq ($(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v)
