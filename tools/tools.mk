@@ -237,14 +237,16 @@ endef
 # Scan checks
 # =============================================================================
 
-# $(call run_scan_shift,NETLIST,CHAINS,DIR)  shift, capture and unload of a stitched netlist
+# $(call run_scan_shift,NETLIST,CHAINS,DIR[,TB])  shift, capture and unload of a
+# stitched netlist, with tb/scan_shift_tb.sv unless TB names another copy
 define run_scan_shift
 	$(call copy_cell_models,$(3))
 	@echo "scan shift simulation of $(1)"
 	@$(SIM) sim --threads 4 -nospecify +define+FUNCTIONAL --top scan_shift_tb --seed $(SEED) \
-	    +chains=$(2) $(call sim_models,$(3)) $(1) tb/scan_shift_tb.sv > $(3)/scan_shift.log 2>&1 \
+	    +chains=$(2) +netlist=$(1) $(call sim_models,$(3)) $(1) $(if $(4),$(4),tb/scan_shift_tb.sv) \
+	    > $(3)/scan_shift.log 2>&1 \
 	    || { grep -E "ERROR|FAIL" $(3)/scan_shift.log | head -20; exit 1; }
-	@grep -E "^(PASS|capture|group)" $(3)/scan_shift.log
+	@grep -E "^(PASS|capture|group|hold)" $(3)/scan_shift.log
 endef
 
 # $(call run_bank_slack,LIST,SPEF,REPORT)  worst setup slack of each bank in LIST
