@@ -25,7 +25,7 @@ define run_activity_scan
 	@start=$$(date +%s); \
 	$(SIM) sim --threads 4 -nospecify +define+FUNCTIONAL --top scan_shift_tb --top scan_activity --seed $(SEED) \
 	    +chains=$(2) +netlist=$(1) +loads=$(3) +vcd=$(4)/scan_nets.vcd $(call sim_models,$(4)) $(1) \
-	    tb/scan_shift_tb.sv tb/scan_activity.sv > $(4)/scan_shift.log 2>&1 \
+	    $(ACTIVITY_SCAN_TB) tb/scan_activity.sv > $(4)/scan_shift.log 2>&1 \
 	    || { grep -E "ERROR|FAIL" $(4)/scan_shift.log | head -20; exit 1; }; \
 	echo "scan shift: $$(( $$(date +%s) - start )) s"
 endef
