@@ -116,6 +116,92 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/6_eco.odb flow/picture.tcl
 
 
 # =============================================================================
+# Release 2.1: a change in the metal layers on the spares of release 2.0
+# =============================================================================
+
+# The copy of release 2.1 takes the RTL, bench and check patches, and its
+# cases are generated again. The change starts from the final database of
+# release 2.0 in $(FLOW_DIR): the spares are connected in place, only the new
+# branches are routed on Metal1 to Metal3, and only the fill of those layers
+# is drawn again.
+R21_DIR      := $(BUILD)/r21
+R21_ECO      := eco/release_2_1
+R21_PATCHES  := $(R21_ECO)/rtl.patch $(R21_ECO)/bench.patch $(R21_ECO)/checks.patch
+R21_SYN      := $(R21_DIR)/syn
+R21_FLOW     := $(R21_DIR)/flow
+R21_RTL      := $(addprefix $(R21_DIR)/,$(RTL_FILES))
+R21_SOURCES  := $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
+
+.PHONY: r21-copy r21-synth r21
+
+r21-copy: $(R21_DIR)/design.json
+r21-synth: $(R21_SYN)/$(TOP).v
+
+$(R21_DIR)/copy.stamp: FORCE
+	@$(STAMP) $@ $(R21_PATCHES) $(R21_SOURCES)
+
+$(R21_DIR)/design.json: $(R21_DIR)/copy.stamp
+	@rm -rf $(R21_DIR)/rtl $(R21_DIR)/tb $(R21_DIR)/model $(R21_DIR)/tests $(R21_DIR)/design.json
+	@mkdir -p $(R21_DIR)
+	@cp -r rtl tb model design.json $(R21_DIR)/
+	@for patch in $(R21_PATCHES); do \
+	    patch -p1 -s -d $(R21_DIR) < $$patch || { echo "r21-copy: $$patch does not apply"; exit 1; }; \
+	done
+	python3 $(R21_DIR)/model/gen_cases.py > $(R21_DIR)/gen_cases.log
+
+# The testbench and cases of release 2.1 on the RTL of release 2.0. Every run
+# fails the identity read, and the ENC_REVERSE, INIT_DONE and IRQ_ENABLE[14]
+# checks of the spi, encoder and capture runs must fail there as well. The
+# capture run must also fail on two changes of the patched RTL: a write of 1
+# to INIT_DONE that wins over the event of its cycle, and spi_irq one cycle
+# early. A longer error limit lets each run reach its last check.
+R21_TEST_DIR := $(R21_DIR)/verify/bench_on_2.0
+R21_LIMIT    := +max_errors=400
+R21_REGS     := $(R21_DIR)/rtl/hre_registers.sv
+
+.PHONY: r21-bench-test
+
+r21-bench-test: $(R21_DIR)/design.json
+	@mkdir -p $(R21_TEST_DIR)/clear_wins $(R21_TEST_DIR)/irq_early
+	$(call run_bench_sim,spi,$(RTL_FILES) $(R21_LIMIT),$(R21_DIR)/tb/hre_tb.sv,$(R21_TEST_DIR))
+	$(call run_bench_sim,encoder,$(RTL_FILES) $(R21_LIMIT),$(R21_DIR)/tb/hre_tb.sv,$(R21_TEST_DIR))
+	$(call run_bench_sim,capture,$(RTL_FILES) $(R21_LIMIT),$(R21_DIR)/tb/hre_tb.sv,$(R21_TEST_DIR))
+	@grep -q "init_done_q <= (init_done_q && " $(R21_REGS)
+	@sed -e 's/<= (init_done_q && !(/<= ((init_done_q || init_done_set) \&\& !(/' -e 's/])) || init_done_set;/]));/' \
+	    $(R21_REGS) > $(R21_TEST_DIR)/clear_wins/hre_registers.sv
+	@grep -q "| (init_done_q & irq_enable_init_done_q)" $(R21_REGS)
+	@sed 's/| (init_done_q & irq_enable_init_done_q)/| ((init_done_q | init_done_set) \& irq_enable_init_done_q)/' \
+	    $(R21_REGS) > $(R21_TEST_DIR)/irq_early/hre_registers.sv
+	$(call run_bench_sim,capture,$(subst $(R21_REGS),$(R21_TEST_DIR)/clear_wins/hre_registers.sv,$(R21_RTL)),$(R21_DIR)/tb/hre_tb.sv,$(R21_TEST_DIR)/clear_wins)
+	$(call run_bench_sim,capture,$(subst $(R21_REGS),$(R21_TEST_DIR)/irq_early/hre_registers.sv,$(R21_RTL)),$(R21_DIR)/tb/hre_tb.sv,$(R21_TEST_DIR)/irq_early)
+	@grep -h "^ERROR" $(R21_TEST_DIR)/spi.log $(R21_TEST_DIR)/encoder.log $(R21_TEST_DIR)/capture.log \
+	    $(R21_TEST_DIR)/clear_wins/capture.log $(R21_TEST_DIR)/irq_early/capture.log \
+	    | grep -v "register 00 read 48524533\|spi_miso" | head -60
+	@grep -q "register 00 read 48524533, expected 48524534" $(R21_TEST_DIR)/spi.log
+	@grep -q "register 03 read 00000ffe, expected 00004ffe" $(R21_TEST_DIR)/spi.log
+	@grep -q "register 01 read 0000000f, expected 0000004f" $(R21_TEST_DIR)/spi.log
+	@grep -q "spi_irq did not rise, expected 1028 cycles after the start" $(R21_TEST_DIR)/spi.log
+	@grep -q "register 01 read 00000002, expected 00000042" $(R21_TEST_DIR)/encoder.log
+	@grep -q "register 02 read 00000000, expected 00000100 (mask 00000100)" $(R21_TEST_DIR)/encoder.log
+	@grep -q "valve 0000, expected 0001" $(R21_TEST_DIR)/capture.log
+	@grep -q "spi_irq did not rise, expected 1027 cycles after the start" $(R21_TEST_DIR)/capture.log
+	@grep -q "spi_irq did not rise, expected 1024 cycles after the start" $(R21_TEST_DIR)/capture.log
+	@grep -q "register 02 read 00000000, expected 00004000" $(R21_TEST_DIR)/clear_wins/capture.log
+	@grep -q "spi_irq rose 1 times, last 1026 cycles after the start, expected once at 1027" $(R21_TEST_DIR)/irq_early/capture.log
+	@echo "r21-bench-test: the identity, ENC_REVERSE, INIT_DONE and spi_irq checks fail on release 2.0, and the event and interrupt timing checks on their two changes, as they must"
+
+# latency, four-state and scan shift checks of the copy
+include $(R21_ECO)/checks.mk
+
+$(R21_SYN)/inputs.stamp: $(R21_DIR)/design.json FORCE
+	@$(STAMP) $@ $(R21_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+$(R21_SYN)/$(TOP).v: private SYN_DIR := $(R21_SYN)
+$(R21_SYN)/$(TOP).v: private RTL_FILES := $(R21_RTL)
+$(R21_SYN)/$(TOP).v: $(R21_SYN)/inputs.stamp
+	$(call run_synth)
+
+# =============================================================================
 # Own checks
 # =============================================================================
 
@@ -488,8 +574,9 @@ ifneq ($(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v)
 	$(call run_equiv_layout,$(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v,$(EQUIV_DIR)/$(notdir $(basename $(EQUIV_NETLIST))))
 endif
 
-# the README's picture, a reduced copy of the routed layout picture
-doc/layout.png: $(FLOW_DIR)/routed.png
+# the README's picture, a reduced copy of the routed layout picture of
+# release 2.1
+doc/layout.png: $(R21_FLOW)/routed.png
 	convert $< -resize 640x640 $@
 
 # =============================================================================
@@ -497,10 +584,11 @@ doc/layout.png: $(FLOW_DIR)/routed.png
 # =============================================================================
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+R21_CONFIG     := signoff/$(TOP)_r21.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 CI_JOBS        ?= 3
 
-.PHONY: early bench ci ci-parts
+.PHONY: early bench r21-bench ci ci-parts
 
 # constraints and taps of the placed chip
 early: $(FLOW_DIR)/3_place.def
@@ -510,6 +598,10 @@ early: $(FLOW_DIR)/3_place.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_bench
 
+# the same checks on the patched copy of release 2.1
+r21-bench: $(R21_DIR)/design.json
+	signoff run $(R21_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_r21_bench
+
 # The bench and mutants run beside the layout. Any failed part fails ci.
 ci:
 	@start=$$(date +%s); \
@@ -517,36 +609,74 @@ ci:
 	echo "ci: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-parts: bench place check-layout check-layout-test equiv early strict-antenna-test
+ci-parts: bench r21-bench place check-layout check-layout-test equiv early strict-antenna-test
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-.PHONY: signoff signoff-func signoff-shift signoff-quick
+.PHONY: signoff signoff-func signoff-shift signoff-quick signoff-2.0 signoff-2.0-func signoff-2.0-shift
 
 # One whole run at a time, on a fixed core count. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# whole runs of the two power cases, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
-signoff-func signoff-shift: signoff-%: gds
+# whole runs of the two power cases of release 2.1, into
+# $(SIGNOFF_DIR)/$(TOP)_r21-func and -shift
+signoff-func signoff-shift: signoff-%: r21
+	$(call run_signoff,$*,$(R21_CONFIG))
+
+# the same for release 2.0, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
+signoff-2.0-func signoff-2.0-shift: signoff-2.0-%: gds
 	$(call run_signoff,$*,$(SIGNOFF_CONFIG))
 
 signoff-quick: gds
 	$(call run_quick_signoff,$(BUILD)/flow_signoff/handoff)
 
 # Every step runs even after an earlier one has failed, so that one call
-# lists all that is open. Any failed step fails the target.
-signoff: gds
+# lists all that is open. Any failed step fails the target. make signoff
+# builds release 2.0, makes the change of release 2.1 on it and signs off
+# release 2.1; signoff-2.0 signs off release 2.0 alone.
+R21_OWN_CHECKS := r21-scan-shift r21-check-layout r21-latency r21-xcheck r21-trees r21-hold-area \
+                  activity-targets r21-gds-compare
+
+signoff: r21
 	@failed=""; \
-	for step in signoff-func signoff-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
-	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area activity-targets; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	for step in signoff-func signoff-shift $(R21_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+ACTIVITY_2_0 := ACTIVITY_NETLIST=$(FLOW_DIR)/$(TOP).v ACTIVITY_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+                ACTIVITY_SPEF=$(SIGNOFF_DIR)/$(TOP)-shift/parasitics/typ_1p20V_25C.spef ACTIVITY_TB=tb/hre_tb.sv \
+                ACTIVITY_CASES=tests/cases ACTIVITY_SCAN_TB=tb/scan_shift_tb.sv ACTIVITY_DIR=$(BUILD)/activity_2.0
+
+signoff-2.0: gds
+	@failed=""; \
+	for step in signoff-2.0-func signoff-2.0-shift "scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(TOP).v" check-layout latency \
+	        "xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v" trees hold-area "activity-targets $(ACTIVITY_2_0)"; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-2.0: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-2.0: every step passed"
+
+# own checks of release 2.1, on its patched RTL and testbenches or on its
+# layout and netlist
+.PHONY: r21-check-layout r21-trees r21-hold-area
+
+# The floorplan and placement are those of release 2.0, and the chains are
+# judged on the layout of release 2.1.
+r21-check-layout: r21
+	python3 scripts/check_layout.py --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --placed $(R21_FLOW)/final.def --chains $(R21_FLOW)/scan_chains.txt
+
+r21-trees: r21
+	$(MAKE) --no-print-directory trees TREE_DB=$(R21_FLOW)/6_eco.odb TREES_REPORT=$(R21_FLOW)/reports/trees.rpt
+
+r21-hold-area: r21
+	$(MAKE) --no-print-directory hold-area FINAL_DEF=$(R21_FLOW)/final.def
 
 # =============================================================================
 # Activity figures
@@ -557,15 +687,18 @@ signoff: gds
 # extracted wire capacitance and the input pin capacitance of the typical
 # Liberty. No layout product is a prerequisite, so that the figures never
 # start a layout run. The input stamp reruns the simulations when the
-# netlist, the chains or the parasitics change. Another layout's figures come
-# from ACTIVITY_NETLIST, ACTIVITY_CHAINS, ACTIVITY_SPEF, ACTIVITY_TB,
-# ACTIVITY_CASES and ACTIVITY_DIR.
-ACTIVITY_NETLIST ?= $(FLOW_DIR)/$(TOP).v
-ACTIVITY_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
-ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)-shift/parasitics/typ_1p20V_25C.spef
+# netlist, the chains or the parasitics change. The default is release 2.1,
+# with its patched testbenches and cases; another layout's figures come from
+# ACTIVITY_NETLIST, ACTIVITY_CHAINS, ACTIVITY_SPEF, ACTIVITY_TB,
+# ACTIVITY_CASES, ACTIVITY_SCAN_TB and ACTIVITY_DIR (ACTIVITY_2_0 gives
+# those of release 2.0).
+ACTIVITY_NETLIST ?= $(R21_FLOW)/$(TOP).v
+ACTIVITY_CHAINS  ?= $(R21_FLOW)/scan_chains.txt
+ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)_r21-shift/parasitics/typ_1p20V_25C.spef
 ACTIVITY_DIR     ?= $(BUILD)/activity
-ACTIVITY_TB      ?= tb/hre_tb.sv
-ACTIVITY_CASES   ?= tests/cases
+ACTIVITY_TB      ?= $(R21_DIR)/tb/hre_tb.sv
+ACTIVITY_CASES   ?= $(R21_DIR)/tests/cases
+ACTIVITY_SCAN_TB ?= $(R21_DIR)/tb/scan_shift_tb.sv
 ACTIVITY_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ACTIVITY_LIBS    := $(ACTIVITY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(ACTIVITY_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -621,7 +754,7 @@ $(ACTIVITY_DIR)/net_loads.txt $(ACTIVITY_DIR)/flop_loads.txt &: $(ACTIVITY_DIR)/
 	    $(addprefix --lib ,$(ACTIVITY_LIBS)) --nets $(ACTIVITY_DIR)/net_loads.txt \
 	    --flops $(ACTIVITY_DIR)/flop_loads.txt
 
-$(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt tb/scan_shift_tb.sv tb/scan_activity.sv \
+$(ACTIVITY_DIR)/scan/scan_shift.log: $(ACTIVITY_DIR)/flop_loads.txt $(ACTIVITY_SCAN_TB) tb/scan_activity.sv \
         tools/activity.mk
 	$(call run_activity_scan,$(ACTIVITY_NETLIST),$(ACTIVITY_CHAINS),$(ACTIVITY_DIR)/flop_loads.txt,$(ACTIVITY_DIR)/scan)
 
@@ -822,7 +955,13 @@ endef
 # final.def is written with the database, and has no rule of its own.
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_eco.odb ;
 
-$(eval $(call handoff_rules,handoff,$(FLOW_DIR),$(HANDOFF_DIR),$(TOP)))
+# make handoff collects the views of release 2.1, and handoff-2.0 those of
+# release 2.0 in $(HANDOFF_DIR).
+$(eval $(call handoff_rules,handoff,$(R21_FLOW),$(R21_DIR)/handoff,$(TOP)_r21))
+$(eval $(call handoff_rules,handoff-2.0,$(FLOW_DIR),$(HANDOFF_DIR),$(TOP)))
 
 # The sign-off runs compare the committed tables in doc/ with these.
-signoff-func signoff-shift: $(call handoff_tables,$(HANDOFF_DIR))
+signoff-func signoff-shift: $(call handoff_tables,$(R21_DIR)/handoff)
+signoff-2.0-func signoff-2.0-shift: $(call handoff_tables,$(HANDOFF_DIR))
+
+$(R21_FLOW)/final.def: $(R21_FLOW)/6_eco.odb ;
