@@ -3,13 +3,16 @@
 # -----------------------------------------------------------------------------
 
 # The copy in R21_DIR holds the sources with every patch of release 2.1
-# applied, and R21_FLOW the layout of its ECO. Another netlist or chain list
-# can be given with R21_NETLIST and R21_CHAINS.
+# applied, and R21_FLOW the layout of its ECO on the flow folder R21_BASE of
+# release 2.0. The ECO keeps every flop in its place in its chain, so the
+# chain list is that of release 2.0. Another netlist or chain list can be
+# given with R21_NETLIST and R21_CHAINS.
 R21_DIR     ?= $(BUILD)/r21
 R21_FLOW    ?= $(R21_DIR)/flow
+R21_BASE    ?= $(FLOW_DIR)
 R21_RTL     ?= $(addprefix $(R21_DIR)/,$(RTL_FILES))
 R21_NETLIST ?= $(R21_FLOW)/$(TOP).v
-R21_CHAINS  ?= $(R21_FLOW)/scan_chains.txt
+R21_CHAINS  ?= $(R21_BASE)/scan_chains.txt
 R21_VERIFY  := $(R21_DIR)/verify
 R21_SCAN    ?= $(R21_DIR)/dft/sim
 
