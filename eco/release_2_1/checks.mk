@@ -41,10 +41,11 @@ r21-latency-test: $(R21_DIR)/design.json
 	@grep -q "above the limit of 77" $(R21_VERIFY)/latency_test/latency.log
 	@echo "r21-latency-test: the check fails on labels 12 cycles late, as it must"
 
-# the final netlist of release 2.1 unless R21_NETLIST names another
+# the final netlist of release 2.1 unless R21_NETLIST names another, into a
+# folder named after the netlist's folder
 r21-xcheck: $(R21_DIR)/design.json $(R21_NETLIST)
 	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(R21_NETLIST) \
-	    XCHECK_TB=$(R21_DIR)/tb/xprop_tb.sv XCHECK_DIR=$(R21_VERIFY)/xcheck_$(notdir $(basename $(R21_NETLIST)))
+	    XCHECK_TB=$(R21_DIR)/tb/xprop_tb.sv XCHECK_DIR=$(R21_VERIFY)/xcheck_$(notdir $(patsubst %/,%,$(dir $(R21_NETLIST))))
 
 # The interrupt enable of INIT_DONE without reset in a copy of the register
 # file. spi_irq turns unknown once INIT_DONE is set.
