@@ -190,8 +190,11 @@ r21-bench-test: $(R21_DIR)/design.json
 	@grep -q "spi_irq rose 1 times, last 1026 cycles after the start, expected once at 1027" $(R21_TEST_DIR)/irq_early/capture.log
 	@echo "r21-bench-test: the identity, ENC_REVERSE, INIT_DONE and spi_irq checks fail on release 2.0, and the event and interrupt timing checks on their two changes, as they must"
 
-# latency, four-state and scan shift checks of the copy
+# latency, four-state and scan shift checks of the copy, and the proof that
+# no object table read meets a BIST start
+R21_BASE := $(FLOW_DIR)
 include $(R21_ECO)/checks.mk
+include formal/merge_read_flag/merge_read_flag.mk
 
 $(R21_SYN)/inputs.stamp: $(R21_DIR)/design.json FORCE
 	@$(STAMP) $@ $(R21_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
@@ -230,8 +233,8 @@ latency: $(LATENCY_TB) $(LATENCY_RTL)
 latency-test:
 	@mkdir -p $(VERIFY_DIR)/latency_test
 	@sed -e 's/lb_valid <= compare_valid;/lb_valid <= late_valid[11];/' \
-	     -e '/^  logic last_pending;$$/a\  logic [11:0] late_valid;' \
-	     -e '/^  logic last_pending;$$/a\  always_ff @(posedge clk_shared or negedge rst_n) if (!rst_n) late_valid <= 0; else late_valid <= {late_valid[10:0], compare_valid};' \
+	     -e '/^  logic *last_pending;$$/a\  logic [11:0] late_valid;' \
+	     -e '/^  logic *last_pending;$$/a\  always_ff @(posedge clk_shared or negedge rst_n) if (!rst_n) late_valid <= 0; else late_valid <= {late_valid[10:0], compare_valid};' \
 	     rtl/class_scorer.sv > $(VERIFY_DIR)/latency_test/class_scorer.sv
 	@! $(MAKE) --no-print-directory latency LATENCY_DIR=$(VERIFY_DIR)/latency_test \
 	    LATENCY_RTL="$(subst rtl/class_scorer.sv,$(VERIFY_DIR)/latency_test/class_scorer.sv,$(RTL_FILES))"
@@ -609,7 +612,7 @@ ci:
 	echo "ci: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-parts: bench r21-bench place check-layout check-layout-test equiv early strict-antenna-test
+ci-parts: bench r21-bench merge-read-flag merge-read-flag-test place check-layout check-layout-test equiv early strict-antenna-test
 
 # =============================================================================
 # Sign-off
@@ -639,12 +642,12 @@ signoff-quick: gds
 # builds release 2.0, makes the change of release 2.1 on it and signs off
 # release 2.1; signoff-2.0 signs off release 2.0 alone.
 R21_OWN_CHECKS := r21-scan-shift r21-check-layout r21-latency r21-xcheck r21-trees r21-hold-area \
-                  activity-targets r21-gds-compare
+                  activity-targets r21-gds-compare "merge-read-flag MERGE_PROOF_RTL=$(R21_DIR)/rtl"
 
 signoff: r21
 	@failed=""; \
 	for step in signoff-func signoff-shift $(R21_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
