@@ -52,8 +52,23 @@ define run_eco
 	    $(PNR) -exit $(1) > $(3)/logs/eco.log 2>&1 \
 	    || { tail -40 $(3)/logs/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s"
-	@grep -E "^(WARNING: |valve mask|mask bit|table fill|table port|new flop|release 1\.[01]|hold buffers|[a-z_]+ (slow|fast) |supply pins)" \
+	@grep -E "^(WARNING: |valve mask|mask bit|table fill|table port|new flop|release (1\.[01]|2\.1)|eco fault|hold buffers|[a-z_]+ (slow|fast) |supply pins|  [a-z]+ +[a-z0-9]+ +[0-9]+$$)" \
 	    $(3)/logs/eco.log || true
+endef
+
+# $(call run_eco_fault,SCRIPT,BASE_DIR,DIR,LINE,EXPECT)  ECO script with LINE
+# taken out, which must stop with a message that matches EXPECT
+define run_eco_fault
+	@rm -rf $(3) && mkdir -p $(3)/logs
+	@sed -e 's|^set script_dir .*|set script_dir $(CURDIR)/$(dir $(1))|' -e '\|$(4)|d' $(1) > $(3)/eco_fault.tcl
+	@! grep -qF '$(4)' $(3)/eco_fault.tcl
+	@if RESULTS_DIR=$(3) BASE_DIR=$(2) FLOW_SDC=$(FLOW_SDC) \
+	    $(PNR) -exit $(3)/eco_fault.tcl > $(3)/logs/eco.log 2>&1; then \
+	    echo "eco fault test: the script passed without '$(4)'"; exit 1; \
+	fi
+	@grep -Eq "$(5)" $(3)/logs/eco.log \
+	    || { echo "eco fault test: stopped for another reason"; tail -5 $(3)/logs/eco.log; exit 1; }
+	@echo "eco fault test: refused: $$(grep -E "$(5)" $(3)/logs/eco.log | head -1)"
 endef
 
 # $(call run_picture,DEF,PNG)  layout picture; the place-and-route tool draws none
@@ -358,6 +373,17 @@ define run_equiv_layout
 	@cp tools/equiv_pads.v $(3)/in/pads.v
 	@echo "equivalence of $(1) with $(2)"
 	$(call run_eqcheck,tools/equiv_layout.yaml,$(3))
+endef
+
+# $(call run_equiv_eco,NETLIST,SYNTHESIZED,DIR)  netlist of a metal-only ECO
+# against the synthesis of the patched RTL
+define run_equiv_eco
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@cp $(1) $(3)/in/netlist.v
+	@cp $(2) $(3)/in/golden.v
+	@cp tools/equiv_pads.v $(3)/in/pads.v
+	@echo "equivalence of $(1) with $(2)"
+	$(call run_eqcheck,tools/equiv_r21.yaml,$(3))
 endef
 
 # =============================================================================
