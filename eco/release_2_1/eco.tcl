@@ -260,21 +260,27 @@ set write_status     [net_back [register u_core/u_registers/status_q\[8\]] D \
 set data_6  [pin_net [register u_core/u_registers/access_data_q\[6\]] Q]
 set data_14 [pin_net [register u_core/u_registers/access_data_q\[14\]] Q]
 
-# INIT_BUSY at the register block: the buffer behind the scheduler's flop
-# that feeds the block
-set init_busy ""
-foreach iterm [[pin_net [register u_core/u_scheduler/init_busy_q] Q] getITerms] {
+# INIT_BUSY resets to 1, so the scheduler's flop, which resets to 0,
+# holds its complement. The buffer behind it that feeds the register block
+# carries NOT INIT_BUSY there.
+set busy_flop [register u_core/u_scheduler/init_busy_q]
+if {![string match {*$_DFF*_PN1*} [scan::plain [$busy_flop getName]]]
+        || [[$busy_flop getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    error "eco: [scan::plain [$busy_flop getName]] does not hold the complement of INIT_BUSY"
+}
+set init_busy_n ""
+foreach iterm [[pin_net $busy_flop Q] getITerms] {
     set cell [$iterm getInst]
     if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
         continue
     }
     foreach load [[pin_net $cell X] getITerms] {
         if {[string match u_core/u_registers/* [scan::plain [[$load getInst] getName]]]} {
-            set init_busy [pin_net $cell X]
+            set init_busy_n [pin_net $cell X]
         }
     }
 }
-if {$init_busy eq ""} {
+if {$init_busy_n eq ""} {
     error "eco: no buffered INIT_BUSY reaches the register block"
 }
 
@@ -357,6 +363,7 @@ set next [use_gate spare_registers_mux2_1 sg13g2_mux2_1 \
 join_pin $flop_irq_enable D $next
 
 # INIT_BUSY one cycle later
+set init_busy [use_gate spare_registers_inv_3 sg13g2_inv_1 [list A $init_busy_n] Y r21_init_busy]
 join_pin $flop_init_busy D $init_busy
 
 # STATUS[14] INIT_DONE, set after the fall of INIT_BUSY, cleared by a one
