@@ -375,11 +375,11 @@ define run_equiv_layout
 	$(call run_eqcheck,tools/equiv_layout.yaml,$(3))
 endef
 
-# $(call run_equiv_eco,NETLIST,SYNTHESIZED,DIR)  netlist of a metal-only ECO
-# against the synthesis of the patched RTL
+# $(call run_equiv_eco,NETLIST,SYNTHESIZED,DIR,MAP)  netlist of a metal-only
+# ECO against the synthesis of the patched RTL, spare flops renamed by MAP
 define run_equiv_eco
 	@rm -rf $(3) && mkdir -p $(3)/in
-	@cp $(1) $(3)/in/netlist.v
+	@python3 scripts/eco_proof_copy.py $(1) $(4) $(3)/in/netlist.v
 	@cp $(2) $(3)/in/golden.v
 	@cp tools/equiv_pads.v $(3)/in/pads.v
 	@echo "equivalence of $(1) with $(2)"
