@@ -1691,9 +1691,25 @@ core of release 1.2. Spare cells go in for a later change in metal alone
 
 The RTL, testbenches, model and test cases of release 1.2, with both of its
 patches folded in, are the start of release 2.0, and the testbench and cases
-of release 1.2 are its test base, unchanged. The synthesized netlist of
-release 2.0 is proved equal to the RTL of release 1.2 (commit f8e9eea) with
-``scan_en`` and ``test_mode`` at 0 (``make equiv-1.2``, run record 23).
+of release 1.2 are its test base, unchanged.
+
+The synthesized netlist of release 2.0 is proved equal to the RTL of release
+1.2 (commit f8e9eea) with ``scan_en`` and ``test_mode`` at 0, in three parts
+(``make equiv-1.2``, run record 24). Each release's clock root is proved on
+its own from any power-up: once ``clk`` has been low, every group clock
+equals ``clk``, and ``shift_hold_n`` is 1. Copies of both RTLs with every
+group clock tied to ``clk`` and the hold input at 1 are proved equal after
+the reset from any power-up of each. The first ``clk`` edge, which a group
+gate may pass in one release and block in the other before its latch holds a
+valid value, falls inside the reset. ``u_ot0``, ``u_timeline`` and lane 1
+reach the same state by the second edge whether or not they took the first,
+because while ``rst_n`` is low they are in reset, ``u_ot0`` is idle and
+``u_timeline`` is written with 0 at word 0 on every edge. The proof therefore
+needs ``rst_n`` low over the first two rising edges of ``clk``, which the
+minimum reset of section 10.3 gives. How the parts combine is reasoned in the
+run record and is not run by a tool. ``make equiv-1.2-test`` shows each part
+refusing a faulty input. The single flat proof of run record 23
+(``make equiv-1.2-flat``) was not run again and would still end undecided.
 
 18.2 Implementation
 -------------------
@@ -1776,8 +1792,8 @@ following checks of the project:
   is 1 from reset;
 * the shift switching targets above;
 * equivalence of the synthesized netlist with the RTL of release 1.2, with
-  ``scan_en`` and ``test_mode`` at 0 (``make equiv-1.2``). On the final RTL
-  this proof ended undecided (run record 23) and is listed as open.
+  ``scan_en`` and ``test_mode`` at 0, in three parts (``make equiv-1.2``, run
+  record 24), each shown refusing a faulty input by ``make equiv-1.2-test``.
 
 18.5 Sign-off
 -------------

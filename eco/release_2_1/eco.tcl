@@ -561,11 +561,11 @@ close $timing
 write_db      $results_dir/6_patched.odb
 write_def     $results_dir/patched.def
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_antennanp bondpad_70x70 sg13g2_Filler* sg13g2_Corner} \
-    $results_dir/hre_chip.v
+    $results_dir/patched.v
 
 set out [open $results_dir/eco_pins.txt w]
 foreach entry $pin_log {
     puts $out [join $entry " "]
 }
 close $out
-puts "release 2.1 results: 6_patched.odb, patched.def, hre_chip.v, eco_pins.txt ([llength $pin_log] pins)"
+puts "release 2.1 results: 6_patched.odb, patched.def, patched.v, eco_pins.txt ([llength $pin_log] pins)"
