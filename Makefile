@@ -204,6 +204,33 @@ $(R21_SYN)/$(TOP).v: private RTL_FILES := $(R21_RTL)
 $(R21_SYN)/$(TOP).v: $(R21_SYN)/inputs.stamp
 	$(call run_synth)
 
+# The connection script changes connections only, on the final database of
+# release 2.0, and lists every pin that joined or left a net.
+R21_SCRIPT := $(R21_ECO)/eco.tcl
+
+.PHONY: r21-eco r21-eco-test r21-equiv
+
+r21-eco: $(R21_FLOW)/6_patched.odb
+
+$(R21_FLOW)/eco.stamp: $(FLOW_DIR)/6_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(R21_SCRIPT) flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+
+$(R21_FLOW)/6_patched.odb: $(R21_FLOW)/eco.stamp
+	$(call run_eco,$(R21_SCRIPT),$(FLOW_DIR),$(R21_FLOW))
+
+$(R21_FLOW)/patched.def $(R21_FLOW)/patched.v $(R21_FLOW)/eco_pins.txt: $(R21_FLOW)/6_patched.odb ;
+
+# the script's own checks on a copy that leaves the INIT_BUSY flop tied
+r21-eco-test: $(FLOW_DIR)/6_eco.odb
+	$(call run_eco_fault,$(R21_SCRIPT),$(FLOW_DIR),$(R21_DIR)/eco_fault,flop_init_busy D,eco fault: spare_registers_flop_2/D is not on a logic net)
+
+# The final netlist of release 2.1 against the synthesis of its patched RTL,
+# register by register, with the used spare flops named after the registers
+# they hold.
+r21-equiv: $(R21_FLOW)/$(TOP).v $(R21_SYN)/$(TOP).v tools/equiv_r21.yaml $(R21_ECO)/registers.txt \
+        scripts/eco_proof_copy.py
+	$(call run_equiv_eco,$(R21_FLOW)/$(TOP).v,$(R21_SYN)/$(TOP).v,$(EQUIV_DIR)/r21_eco,$(R21_ECO)/registers.txt)
+
 # =============================================================================
 # Own checks
 # =============================================================================
