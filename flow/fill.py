@@ -84,6 +84,25 @@ def log(text):
     print("fill %6.1f s  %s" % (time.time() - start, text), flush=True)
 
 
+# Layers drawn here, Activ standing for Activ and GatPoly. A change in metal
+# alone draws its changed layers again and takes the fill of every other
+# layer from the GDS of its base release (FILL_BASE), because a second
+# drawing of an unchanged layer may differ from the first.
+LAYER_NAMES = ["Activ"] + [name for name, _, _ in METALS]
+drawn = os.environ.get("FILL_LAYERS", " ".join(LAYER_NAMES)).split()
+taken = [name for name in LAYER_NAMES if name not in drawn]
+base_path = os.environ.get("FILL_BASE", "")
+if not drawn or set(drawn) - set(LAYER_NAMES):
+    log("FILL_LAYERS must name some of %s, not %s" % (" ".join(LAYER_NAMES), " ".join(drawn)))
+    sys.exit(1)
+if taken and not os.path.isfile(base_path):
+    log("the fill of %s comes from FILL_BASE, and there is no file %s" % (" ".join(taken), base_path))
+    sys.exit(1)
+if not taken and base_path:
+    log("every layer is drawn, so FILL_BASE %s must not be given" % base_path)
+    sys.exit(1)
+
+
 layout = db.Layout()
 layout.read(source_path)
 top = layout.cell(top_name)
@@ -220,40 +239,41 @@ log("inside %.0f um2, macros and pads %.0f um2, cell rows %.0f um2" % (
 # Activ and GatPoly
 # =============================================================================
 
-# Only the space between the cells is filled, so the cell outlines are the
-# main keep-out. The layers below catch shapes that reach past an outline.
-# Flattening every cell takes minutes, so only shapes near that space are
-# read.
-feol = open_area - cells
-near = feol.sized(um(2 * PBLOCK_SPACE))
-feol -= (shapes(ACTIV, 0, near) + shapes(ACTIV, 20, near)).sized(um(ACTIV_SPACE))
-feol -= (shapes(GATPOLY, 0, near) + shapes(CONT, 0, near)).sized(um(POLY_SPACE))
-feol -= (shapes(PSD, 0, near) + shapes(NSD, 21, near)
-         + shapes(SALBLOCK, 0, near)).sized(um(POLY_SPACE))
-feol -= (shapes(NWELL, 0, near) + shapes(NBULAY, 0, near)).sized(um(WELL_SPACE))
-feol -= shapes(TRANS, 0, near).sized(um(TRANS_SPACE))
-feol -= shapes(PWELL, 21, near).sized(um(PBLOCK_SPACE))
-feol -= shapes(ACTIV, NOFILL, near) + shapes(GATPOLY, NOFILL, near)
+if "Activ" in drawn:
+    # Only the space between the cells is filled, so the cell outlines are the
+    # main keep-out. The layers below catch shapes that reach past an outline.
+    # Flattening every cell takes minutes, so only shapes near that space are
+    # read.
+    feol = open_area - cells
+    near = feol.sized(um(2 * PBLOCK_SPACE))
+    feol -= (shapes(ACTIV, 0, near) + shapes(ACTIV, 20, near)).sized(um(ACTIV_SPACE))
+    feol -= (shapes(GATPOLY, 0, near) + shapes(CONT, 0, near)).sized(um(POLY_SPACE))
+    feol -= (shapes(PSD, 0, near) + shapes(NSD, 21, near)
+             + shapes(SALBLOCK, 0, near)).sized(um(POLY_SPACE))
+    feol -= (shapes(NWELL, 0, near) + shapes(NBULAY, 0, near)).sized(um(WELL_SPACE))
+    feol -= shapes(TRANS, 0, near).sized(um(TRANS_SPACE))
+    feol -= shapes(PWELL, 21, near).sized(um(PBLOCK_SPACE))
+    feol -= shapes(ACTIV, NOFILL, near) + shapes(GATPOLY, NOFILL, near)
 
-activ_fill = layout.layer(ACTIV, FILLER)
-poly_fill = layout.layer(GATPOLY, FILLER)
-unit = layout.create_cell("fill_activ_poly")
-unit.shapes(activ_fill).insert(db.DBox(*ACTIV_BOX))
-unit.shapes(poly_fill).insert(db.DBox(*POLY_BOX))
+    activ_fill = layout.layer(ACTIV, FILLER)
+    poly_fill = layout.layer(GATPOLY, FILLER)
+    unit = layout.create_cell("fill_activ_poly")
+    unit.shapes(activ_fill).insert(db.DBox(*ACTIV_BOX))
+    unit.shapes(poly_fill).insert(db.DBox(*POLY_BOX))
 
-# The footprint reaches half a step gap past the shapes, and the region is
-# widened by as much, so units in separate pieces of the region keep the
-# same gaps as units in one piece.
-margin_x = (FEOL_STEP[0] - (POLY_BOX[2] - POLY_BOX[0])) / 2
-margin_y = (FEOL_STEP[1] - (ACTIV_BOX[3] - ACTIV_BOX[1])) / 2
-footprint = db.Box(um(-margin_x), um(-margin_y),
-                   um(POLY_BOX[2] + margin_x), um(ACTIV_BOX[3] + margin_y))
-feol = feol.sized(um(margin_x), um(margin_y))
-top.fill_region(feol, unit.cell_index(), footprint, None)
-units = sum(instance.size() for instance in top.each_inst()
-            if instance.cell_index == unit.cell_index())
-log("activ and poly: %d units, %.0f um2 of Activ, %.0f um2 of GatPoly" % (
-    units, units * db.DBox(*ACTIV_BOX).area(), units * db.DBox(*POLY_BOX).area()))
+    # The footprint reaches half a step gap past the shapes, and the region is
+    # widened by as much, so units in separate pieces of the region keep the
+    # same gaps as units in one piece.
+    margin_x = (FEOL_STEP[0] - (POLY_BOX[2] - POLY_BOX[0])) / 2
+    margin_y = (FEOL_STEP[1] - (ACTIV_BOX[3] - ACTIV_BOX[1])) / 2
+    footprint = db.Box(um(-margin_x), um(-margin_y),
+                       um(POLY_BOX[2] + margin_x), um(ACTIV_BOX[3] + margin_y))
+    feol = feol.sized(um(margin_x), um(margin_y))
+    top.fill_region(feol, unit.cell_index(), footprint, None)
+    units = sum(instance.size() for instance in top.each_inst()
+                if instance.cell_index == unit.cell_index())
+    log("activ and poly: %d units, %.0f um2 of Activ, %.0f um2 of GatPoly" % (
+        units, units * db.DBox(*ACTIV_BOX).area(), units * db.DBox(*POLY_BOX).area()))
 
 # =============================================================================
 # Metal1 to Metal5
@@ -306,7 +326,7 @@ def metal_fill(job):
 # share the layout read above.
 threads = int(os.environ.get("FILL_THREADS", "4"))
 with multiprocessing.get_context("fork").Pool(threads) as pool:
-    results = pool.map(metal_fill, METALS, chunksize=1)
+    results = pool.map(metal_fill, [metal for metal in METALS if metal[0] in drawn], chunksize=1)
 for name, path, count, area, dropped in results:
     part = db.Layout()
     part.read(path)
@@ -315,6 +335,51 @@ for name, path, count, area, dropped in results:
         top.shapes(layout.layer(info.layer, info.datatype)).insert(part.top_cell().shapes(index))
     os.remove(path)
     log("%s: %d shapes, %.0f um2, %d dropped" % (name, count, area, dropped))
+
+# =============================================================================
+# Fill of the base release
+# =============================================================================
+
+# The base's Activ and GatPoly fill is one cell placed in arrays, and its
+# metal fill lies in the top cell on the fill datatype.
+if taken:
+    base = db.Layout()
+    base.read(base_path)
+    base_top = base.cell(top_name)
+    if base_top is None or abs(base.dbu - dbu) > 1e-12:
+        log("%s has no top cell %s with the unit %g" % (base_path, top_name, dbu))
+        sys.exit(1)
+
+if "Activ" in taken:
+    base_unit = base.cell("fill_activ_poly")
+    if base_unit is None or layout.cell("fill_activ_poly") is not None:
+        log("the Activ and GatPoly fill cell is missing in %s or present already" % base_path)
+        sys.exit(1)
+    unit = layout.create_cell("fill_activ_poly")
+    for index in base.layer_indexes():
+        unit.shapes(layout.layer(base.get_info(index))).insert(base_unit.shapes(index))
+    units = 0
+    for instance in base_top.each_inst():
+        if instance.cell_index == base_unit.cell_index():
+            array = instance.cell_inst.dup()
+            array.cell_index = unit.cell_index()
+            top.insert(array)
+            units += instance.size()
+    log("activ and poly: %d units taken from %s" % (units, base_path))
+
+for name, layer, _ in METALS:
+    if name not in taken:
+        continue
+    index = base.find_layer(layer, FILLER)
+    if index is None or base_top.shapes(index).is_empty():
+        log("%s has no %s fill" % (base_path, name))
+        sys.exit(1)
+    target = top.shapes(layout.layer(layer, FILLER))
+    if not target.is_empty():
+        log("%s holds %s fill already" % (source_path, name))
+        sys.exit(1)
+    target.insert(base_top.shapes(index))
+    log("%s: %d shapes taken from %s" % (name, target.size(), base_path))
 
 layout.write(target_path)
 log("written %s" % target_path)

@@ -79,6 +79,49 @@ def merge():
     return 0
 
 
+def seal():
+    """Place the seal ring of the base release, the cells that its sealed.gds
+    adds to its merged.gds, in merged.gds."""
+    base_dir = os.path.join(os.environ["BASE_DIR"], "gds")
+    base_merged = db.Layout()
+    base_merged.read(os.path.join(base_dir, "merged.gds"))
+    base_cells = {cell.name for cell in base_merged.each_cell()}
+    base = db.Layout()
+    base.read(os.path.join(base_dir, "sealed.gds"))
+    base_top = base.cell(top_name)
+
+    layout = db.Layout()
+    layout.read(os.path.join(work_dir, "merged.gds"))
+    top = layout.cell(top_name)
+    if base_top is None or top is None or abs(base.dbu - layout.dbu) > 1e-12:
+        print("gds: the base release's sealed.gds does not match merged.gds")
+        return 1
+
+    # The ring is the base's own cell tree, so that it needs no second run of
+    # the kit's generator.
+    added = 0
+    for instance in base_top.each_inst():
+        cell = instance.cell
+        if cell.name in base_cells:
+            continue
+        if layout.has_cell(cell.name):
+            print("gds: merged.gds already holds a cell %s" % cell.name)
+            return 1
+        ring = layout.create_cell(cell.name)
+        ring.copy_tree(cell)
+        array = instance.cell_inst.dup()
+        array.cell_index = ring.cell_index()
+        top.insert(array)
+        added += 1
+    if added == 0:
+        print("gds: no seal ring in %s" % os.path.join(base_dir, "sealed.gds"))
+        return 1
+
+    layout.write(os.path.join(work_dir, "sealed.gds"))
+    print("gds sealed: %d seal ring instances taken from the base release" % added)
+    return 0
+
+
 def finish():
     """Flatten the seal ring and the fill into the top cell, which keeps
     every cell of the layout the database's own."""
@@ -118,4 +161,4 @@ def finish():
 
 if __name__ == "__main__":
     step = sys.argv[1] if len(sys.argv) > 1 else "merge"
-    sys.exit(merge() if step == "merge" else finish())
+    sys.exit({"merge": merge, "seal": seal, "finish": finish}[step]())
