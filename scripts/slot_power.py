@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# slot_power.py  power and drop of the per-slot sign-off windows
+# slot_power.py  power and drop of the slot and capture windows
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -50,26 +50,37 @@ def read_run(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Tabulate the per-slot power and drop runs.')
+    parser = argparse.ArgumentParser(description='Tabulate the per-slot and capture power and drop runs.')
     parser.add_argument('runs', nargs='+', help='sign-off output folders, slot 0 first')
+    parser.add_argument('--capture', help='sign-off output folder of the capture window')
     args = parser.parse_args()
 
     try:
         rows = [read_run(folder) for folder in args.runs]
+        capture = read_run(args.capture) if args.capture else None
     except (InputError, OSError, ValueError) as error:
         print('FAIL slot power: %s' % error)
         return 1
 
-    print('%-6s %9s %9s %9s %9s %9s %9s %9s %9s' % (
-        'slot', 'total', 'pads', 'core', 'clock', 'seq', 'comb', 'drop VDD', 'drop VSS'))
-    print('%-6s %9s %9s %9s %9s %9s %9s %9s %9s' % ('', 'mW', 'mW', 'mW', 'mW', 'mW', 'mW', 'mV', 'mV'))
-    for slot, row in enumerate(rows):
-        print('%-6d %9.2f %9.2f %9.2f %9.2f %9.2f %9.2f %9.3f %9.3f' % (
-            slot, row['power_mw'], row['pad_power_mw'], row['core_power_mw'], row['clock_power_mw'],
+    print('%-7s %8s %9s %9s %9s %9s %9s %9s %9s' % (
+        'window', 'total', 'pads', 'core', 'clock', 'seq', 'comb', 'drop VDD', 'drop VSS'))
+    print('%-7s %8s %9s %9s %9s %9s %9s %9s %9s' % ('', 'mW', 'mW', 'mW', 'mW', 'mW', 'mW', 'mV', 'mV'))
+    labelled = [(str(slot), row) for slot, row in enumerate(rows)]
+    if capture:
+        labelled.append(('capture', capture))
+    for label, row in labelled:
+        print('%-7s %8.2f %9.2f %9.2f %9.2f %9.2f %9.2f %9.3f %9.3f' % (
+            label, row['power_mw'], row['pad_power_mw'], row['core_power_mw'], row['clock_power_mw'],
             row['sequential_power_mw'], row['combinational_power_mw'], row['drop_VDD'], row['drop_VSS']))
     cores = [row['core_power_mw'] for row in rows]
     mean = sum(cores) / len(cores)
     print('core power: mean %.2f mW, busiest slot %.2f times the mean' % (mean, max(cores) / mean))
+    if capture:
+        print('capture: core power %.2f times the mean slot and %.2f times the busiest; '
+              'drop VDD %.2f and VSS %.2f times the worst slot' % (
+                  capture['core_power_mw'] / mean, capture['core_power_mw'] / max(cores),
+                  capture['drop_VDD'] / max(row['drop_VDD'] for row in rows),
+                  capture['drop_VSS'] / max(row['drop_VSS'] for row in rows)))
     return 0
 
 
