@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# def_splice.py  cut and splice of a metal-only change in DEF
+# -----------------------------------------------------------------------------
+"""Cut and splice of the wiring of a metal-only change.
+
+    def_splice.py cut --def PATCHED --pins ECO_PINS --lef LEF... --out CUT --plan PLAN
+    def_splice.py splice --def CUT --routed SCRATCH --plan PLAN --out SPLICED
+
+cut removes from each net the branch to a pin that left it and writes the
+route plan; splice adds the scratch session's wires of the planned nets to
+the cut DEF as new segments.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+LOWER_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3"}
+
+
+class SpliceError(Exception):
+    pass
+
+
+# =============================================================================
+# LEF
+# =============================================================================
+
+class Lef:
+    def __init__(self, paths):
+        self.units = 1000
+        self.widths = {}
+        self.vias = {}
+        self.macros = {}
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        index = 0
+        while index < len(lines):
+            words = lines[index].split()
+            index += 1
+            if not words:
+                continue
+            keyword = words[0].upper()
+            if keyword == "PROPERTYDEFINITIONS":
+                while index < len(lines) and lines[index].split()[:2] != ["END", "PROPERTYDEFINITIONS"]:
+                    index += 1
+            elif keyword == "LAYER" and len(words) == 2:
+                name = words[1]
+                while index < len(lines):
+                    inner = lines[index].split()
+                    index += 1
+                    if inner[:2] == ["END", name]:
+                        break
+                    if inner[:1] == ["WIDTH"] and len(inner) >= 2 and name not in self.widths:
+                        self.widths[name] = round(float(inner[1].rstrip(";")) * self.units)
+            elif keyword == "VIA" and len(words) >= 2:
+                name = words[1]
+                shapes = []
+                layer = None
+                while index < len(lines):
+                    inner = lines[index].replace(";", " ").split()
+                    index += 1
+                    if inner[:2] == ["END", name]:
+                        break
+                    if inner[:1] == ["LAYER"]:
+                        layer = inner[1]
+                    elif inner[:1] == ["RECT"]:
+                        shapes.append((layer, self.rect(inner[1:5])))
+                self.vias[name] = shapes
+            elif keyword == "MACRO":
+                index = self.read_macro(words[1], lines, index)
+
+    def rect(self, values):
+        x1, y1, x2, y2 = (round(float(value) * self.units) for value in values)
+        return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+    def read_macro(self, name, lines, index):
+        size = (0, 0)
+        pins = collections.defaultdict(list)
+        pin = None
+        layer = None
+        while index < len(lines):
+            words = lines[index].replace(";", " ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["SIZE"]:
+                size = (round(float(words[1]) * self.units), round(float(words[3]) * self.units))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["OBS"]:
+                pin = None
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and pin is not None:
+                pins[pin].append((layer, self.rect(words[1:5])))
+            elif words[:1] == ["POLYGON"] and pin is not None:
+                xs = [float(value) for value in words[1::2]]
+                ys = [float(value) for value in words[2::2]]
+                pins[pin].append((layer, self.rect([min(xs), min(ys), max(xs), max(ys)])))
+        self.macros[name] = (size, dict(pins))
+        return index
+
+
+def place(rect, origin, orient, size):
+    """Rectangle of a master placed at origin with orientation orient."""
+    x, y = origin
+    width, height = size
+    x1, y1, x2, y2 = rect
+    corners = []
+    for px, py in ((x1, y1), (x2, y2)):
+        if orient == "N":
+            corners.append((x + px, y + py))
+        elif orient == "S":
+            corners.append((x + width - px, y + height - py))
+        elif orient == "FN":
+            corners.append((x + width - px, y + py))
+        elif orient == "FS":
+            corners.append((x + px, y + height - py))
+        elif orient == "W":
+            corners.append((x + height - py, y + px))
+        elif orient == "E":
+            corners.append((x + py, y + width - px))
+        elif orient == "FW":
+            corners.append((x + py, y + px))
+        elif orient == "FE":
+            corners.append((x + height - py, y + width - px))
+        else:
+            raise SpliceError(f"orientation {orient} not known")
+    (ax, ay), (bx, by) = corners
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
+
+
+# =============================================================================
+# DEF
+# =============================================================================
+
+class Net:
+    def __init__(self, name, head, statements):
+        self.name = name
+        self.head = head
+        self.statements = statements
+
+    def pins(self):
+        return re.findall(r"\( (\S+) (\S+) \)", " ".join(self.head))
+
+    def text(self):
+        lines = list(self.head)
+        for number, statement in enumerate(self.statements):
+            keyword = "+ ROUTED" if number == 0 else "NEW"
+            lines.append(f"      {keyword} {statement}")
+        lines[-1] += " ;"
+        return lines
+
+
+class Def:
+    """A DEF file as text, with its NETS section parsed net by net."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+        end = next(i for i, line in enumerate(lines) if line == "END NETS")
+        self.before = lines[:start]
+        self.after = lines[end:]
+        self.nets = {}
+        self.order = []
+        current = None
+        for line in lines[start + 1:end]:
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                current = Net(stripped.split()[1], [], [])
+                self.nets[current.name] = current
+                self.order.append(current.name)
+                routed = False
+            if current is None:
+                raise SpliceError(f"{path}: line outside a net: {line}")
+            ends = line.endswith(" ;")
+            if ends:
+                line = line[:-2]
+            body = line.lstrip()
+            if body.startswith("+ ROUTED "):
+                routed = True
+                current.statements.append(body[len("+ ROUTED "):])
+            elif body.startswith("NEW "):
+                if not routed:
+                    raise SpliceError(f"{path}: NEW ahead of ROUTED in {current.name}")
+                current.statements.append(body[len("NEW "):])
+            elif routed:
+                raise SpliceError(f"{path}: unread line in the wiring of {current.name}: {line}")
+            else:
+                current.head.append(line)
+            if ends:
+                current = None
+            elif line.rstrip().endswith(";"):
+                raise SpliceError(f"{path}: unread end of net: {line}")
+        self.components = {}
+        in_components = False
+        for line in self.before:
+            if line.startswith("COMPONENTS "):
+                in_components = True
+            elif line == "END COMPONENTS":
+                in_components = False
+            elif in_components:
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    self.components[name] = (master, (int(x), int(y)), orient)
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.before) + "\n")
+            handle.write(f"NETS {len(self.order)} ;\n")
+            for name in self.order:
+                handle.write("\n".join(self.nets[name].text()) + "\n")
+            handle.write("\n".join(self.after))
+
+
+# =============================================================================
+# Wire shapes
+# =============================================================================
+
+def statement_shapes(statement, lef, widths):
+    """Layer rectangles of one wiring statement; widths maps layer to width."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    layer = tokens.pop(0)
+    shapes = []
+    last = None
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if token in ("TAPER", "VIRTUAL"):
+            position += 1
+        elif token == "MASK":
+            position += 2
+        elif token == "STYLE" or token == "TAPERRULE":
+            raise SpliceError(f"{token} in wiring is not read: {statement}")
+        elif token == "(":
+            close = tokens.index(")", position)
+            values = tokens[position + 1:close]
+            position = close + 1
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            width = widths.get(layer, lef.widths.get(layer))
+            if width is None:
+                raise SpliceError(f"no width for {layer}")
+            extension = int(values[2]) if len(values) > 2 else width // 2
+            point = (x, y, extension)
+            if last is not None:
+                shapes.append((layer, segment(last, point, width)))
+            last = point
+        elif token == "RECT":
+            close = tokens.index(")", position)
+            dx1, dy1, dx2, dy2 = (int(value) for value in tokens[position + 2:close])
+            shapes.append((layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
+            position = close + 1
+        elif token in lef.vias:
+            via = lef.vias[token]
+            for via_layer, (x1, y1, x2, y2) in via:
+                shapes.append((via_layer, (last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2)))
+            metals = [via_layer for via_layer, _ in via if via_layer.startswith(("Metal", "TopMetal"))]
+            layer = metals[-1] if layer == metals[0] else metals[0]
+            position += 1
+            if position < len(tokens) and tokens[position] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                raise SpliceError(f"rotated via is not read: {statement}")
+        else:
+            raise SpliceError(f"unread token {token} in wiring: {statement}")
+    return shapes
+
+
+def segment(start, end, width):
+    (x1, y1, e1), (x2, y2, e2) = start, end
+    half = width // 2
+    if x1 == x2:
+        low, high = (y1, e1), (y2, e2)
+        if y2 < y1:
+            low, high = high, low
+        return (x1 - half, low[0] - low[1], x1 + half, high[0] + high[1])
+    if y1 == y2:
+        low, high = (x1, e1), (x2, e2)
+        if x2 < x1:
+            low, high = high, low
+        return (low[0] - low[1], y1 - half, high[0] + high[1], y1 + half)
+    raise SpliceError(f"diagonal segment {start} {end}")
+
+
+def touch(first, second):
+    return (first[0] <= second[2] and second[0] <= first[2]
+            and first[1] <= second[3] and second[1] <= first[3])
+
+
+def shapes_touch(first, second):
+    return any(layer_a == layer_b and touch(rect_a, rect_b)
+               for layer_a, rect_a in first for layer_b, rect_b in second)
+
+
+def pin_shapes(design, lef, instance, pin):
+    if instance == "PIN":
+        raise SpliceError(f"port {pin}: a net with a port is not cut")
+    master, origin, orient = design.components[instance]
+    size, pins = lef.macros[master]
+    return [(layer, place(rect, origin, orient, size)) for layer, rect in pins[pin]]
+
+
+def centre(shapes):
+    xs = [(rect[0] + rect[2]) / 2 for _, rect in shapes]
+    ys = [(rect[1] + rect[3]) / 2 for _, rect in shapes]
+    return (sum(xs) / len(xs), sum(ys) / len(ys))
+
+
+# =============================================================================
+# Cut
+# =============================================================================
+
+def cut_branches(net, design, lef, departed, unwired):
+    """Removes from net the wiring that leads only to the departed pins.
+
+    A statement is removed when, with it and the statements removed before,
+    every remaining statement still reaches a remaining pin and the remaining
+    pins stay joined. The search starts at the departed pins and stops at
+    Via3 and above, which the change keeps.
+    """
+    shapes = [statement_shapes(statement, lef, {}) for statement in net.statements]
+    wired = [pin for pin in net.pins() if pin not in unwired]
+    pins = [pin_shapes(design, lef, instance, pin) for instance, pin in wired]
+    gone = [shape for instance, pin in departed for shape in pin_shapes(design, lef, instance, pin)]
+    count = len(shapes)
+    neighbours = [set() for _ in range(count + len(pins))]
+    for first in range(count):
+        for second in range(first + 1, count):
+            if shapes_touch(shapes[first], shapes[second]):
+                neighbours[first].add(second)
+                neighbours[second].add(first)
+        for number, pin in enumerate(pins):
+            if shapes_touch(shapes[first], pin):
+                neighbours[first].add(count + number)
+                neighbours[count + number].add(first)
+
+    def sound(removed):
+        seen = set()
+        groups = 0
+        for number in range(len(pins)):
+            node = count + number
+            if node in seen:
+                continue
+            groups += 1
+            stack = [node]
+            seen.add(node)
+            while stack:
+                for other in neighbours[stack.pop()]:
+                    if other not in seen and other not in removed:
+                        seen.add(other)
+                        stack.append(other)
+        return groups <= 1 and all(number in seen or number in removed for number in range(count))
+
+    if not sound(set()):
+        raise SpliceError(f"{net.name}: the wiring left after the change does not join its pins")
+    removed = set()
+    kept_upper = 0
+    queue = [number for number in range(count) if shapes_touch(shapes[number], gone)]
+    while queue:
+        number = queue.pop(0)
+        if number in removed:
+            continue
+        if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
+            kept_upper += 1
+            continue
+        if sound(removed | {number}):
+            removed.add(number)
+            queue.extend(other for other in neighbours[number] if other < count)
+    # A wire that still overlaps a departed pin on the pin's own layer would
+    # join it to the net. It goes too, with every piece that no longer
+    # reaches a remaining pin, and the pieces that hold pins are joined
+    # again by the router.
+    through = [number for number in range(count)
+               if number not in removed and shapes_touch(shapes[number], gone)]
+    for number in through:
+        if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
+            raise SpliceError(f"{net.name}: {net.statements[number]} overlaps a pin that left")
+        removed.add(number)
+    groups = components(neighbours, count, len(pins), removed)
+    for group in groups:
+        if not any(node >= count for node in group):
+            for number in group:
+                if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
+                    raise SpliceError(f"{net.name}: {net.statements[number]} is left without a pin")
+                removed.add(number)
+    rejoin = []
+    if through:
+        groups = [group for group in components(neighbours, count, len(pins), removed)
+                  if any(node >= count for node in group)]
+        if len(groups) > 1:
+            broken = [shape for number in through for shape in shapes[number]]
+            target = centre(broken)
+            for group in groups:
+                ranked = sorted((abs(centre(pins[node - count])[0] - target[0])
+                                 + abs(centre(pins[node - count])[1] - target[1]), node - count)
+                                for node in group if node >= count)
+                rejoin.append(wired[ranked[0][1]])
+    left = [net.statements[number] for number in range(count) if number not in removed]
+    cut = [net.statements[number] for number in sorted(removed)]
+    net.statements = left
+    return cut, kept_upper, len(through), rejoin
+
+
+def components(neighbours, count, pin_count, removed):
+    seen = set()
+    groups = []
+    for start in range(count + pin_count):
+        if start in seen or start in removed:
+            continue
+        group = {start}
+        seen.add(start)
+        stack = [start]
+        while stack:
+            for other in neighbours[stack.pop()]:
+                if other not in seen and other not in removed:
+                    seen.add(other)
+                    group.add(other)
+                    stack.append(other)
+        groups.append(group)
+    return groups
+
+
+def escaped(name):
+    """Name as the DEF writes it; a name that holds a backslash is kept."""
+    if "\\" in name:
+        return name
+    return name.replace("/", "\\/").replace("[", "\\[").replace("]", "\\]")
+
+
+def read_pins(path):
+    changes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4 or words[0] not in ("joined", "left"):
+                raise SpliceError(f"{path}:{number}: unread line: {line.rstrip()}")
+            action, net, instance, pin = words
+            changes.append((action, escaped(net), escaped(instance), pin))
+    if not changes:
+        raise SpliceError(f"{path}: no pin changes")
+    return changes
+
+
+def command_cut(arguments):
+    lef = Lef(arguments.lef)
+    design = Def(arguments.def_file)
+    changes = read_pins(arguments.pins)
+    left = collections.defaultdict(list)
+    joined = collections.defaultdict(list)
+    for action, net, instance, pin in changes:
+        if net not in design.nets:
+            raise SpliceError(f"net {net} of the pin list is not in {arguments.def_file}")
+        (joined if action == "joined" else left)[net].append((instance, pin))
+        on_net = (instance, pin) in design.nets[net].pins()
+        if on_net != (action == "joined"):
+            raise SpliceError(f"{action} {net} {instance} {pin} does not match the patched DEF")
+    plan = []
+    rejoined = {}
+    for net in sorted(left):
+        if net in joined and not design.nets[net].statements:
+            continue
+        before = len(design.nets[net].statements)
+        removed, kept_upper, through, rejoin = cut_branches(design.nets[net], design, lef, left[net], joined.get(net, []))
+        for statement in removed:
+            plan.append(f"cut {net} {statement}")
+        if rejoin:
+            rejoined[net] = rejoin
+        note = f", {kept_upper} upper statement(s) kept" if kept_upper else ""
+        if through:
+            note += f", {through} statement(s) over a departed pin, {len(rejoin)} pieces to join"
+        print(f"cut: {net} loses {len(removed)} of {before} statements for "
+              f"{' '.join('/'.join(pin) for pin in left[net])}{note}")
+    for net in sorted(rejoined):
+        if net not in joined:
+            anchors = " ".join(f"{instance} {pin}" for instance, pin in rejoined[net])
+            plan.append(f"branch {net} {anchors}")
+    for net in sorted(joined):
+        statements = design.nets[net].statements
+        if not statements:
+            plan.append(f"new {net}")
+            continue
+        new_pins = joined[net]
+        old_pins = [pin for pin in design.nets[net].pins() if pin not in new_pins]
+        if not old_pins:
+            raise SpliceError(f"{net}: wiring but no pin of its own")
+        target = centre([shape for pin in new_pins for shape in pin_shapes(design, lef, *pin)])
+        ranked = []
+        for pin in old_pins:
+            if pin[0] == "PIN":
+                continue
+            x, y = centre(pin_shapes(design, lef, *pin))
+            ranked.append((abs(x - target[0]) + abs(y - target[1]), pin))
+        ranked.sort()
+        chosen = [pin for _, pin in ranked[:arguments.anchors]]
+        chosen += [pin for pin in rejoined.get(net, []) if pin not in chosen]
+        anchors = " ".join(f"{instance} {pin}" for instance, pin in chosen)
+        plan.append(f"branch {net} {anchors}")
+        for instance, pin in new_pins:
+            plan.append(f"pin {net} {instance} {pin}")
+    with open(arguments.plan, "w") as handle:
+        handle.write("\n".join(plan) + "\n")
+    design.write(arguments.out)
+    kinds = collections.Counter(line.split()[0] for line in plan)
+    print(f"cut: {kinds['new']} new nets, {kinds['branch']} nets with new branches, "
+          f"{kinds['cut']} statements cut from {len(left)} nets")
+
+
+# =============================================================================
+# Splice
+# =============================================================================
+
+def command_splice(arguments):
+    design = Def(arguments.def_file)
+    routed = Def(arguments.routed)
+    planned = []
+    with open(arguments.plan) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] in ("new", "branch"):
+                planned.append(words[1])
+    known_vias = set(re.findall(r"^\s+- (\S+)", "\n".join(design.before), re.M))
+    lef = Lef(arguments.lef)
+    counts = collections.Counter()
+    for name in planned:
+        if name not in routed.nets:
+            raise SpliceError(f"{name} is not in {arguments.routed}")
+        added = routed.nets[name].statements
+        if not added:
+            raise SpliceError(f"{name} has no wiring in {arguments.routed}")
+        for statement in added:
+            for token in statement.split():
+                if token.startswith("Via") and token not in lef.vias and token not in known_vias:
+                    raise SpliceError(f"{name}: via {token} is defined nowhere")
+            counts[statement.split()[0]] += 1
+        design.nets[name].statements.extend(added)
+    design.write(arguments.out)
+    print(f"splice: {len(planned)} nets, " +
+          ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts)) + " statements added")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    cut = commands.add_parser("cut")
+    cut.add_argument("--def", dest="def_file", required=True)
+    cut.add_argument("--pins", required=True)
+    cut.add_argument("--lef", nargs="+", required=True)
+    cut.add_argument("--out", required=True)
+    cut.add_argument("--plan", required=True)
+    cut.add_argument("--anchors", type=int, default=1)
+    splice = commands.add_parser("splice")
+    splice.add_argument("--def", dest="def_file", required=True)
+    splice.add_argument("--routed", required=True)
+    splice.add_argument("--plan", required=True)
+    splice.add_argument("--lef", nargs="+", required=True)
+    splice.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        {"cut": command_cut, "splice": command_splice}[arguments.command](arguments)
+    except SpliceError as error:
+        print(f"def_splice: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
