@@ -318,7 +318,7 @@ def centre(shapes):
 # Cut
 # =============================================================================
 
-def cut_branches(net, design, lef, departed, unwired):
+def cut_branches(net, design, lef, departed, unwired, keepouts=()):
     """Removes from net the wiring that leads only to the departed pins.
 
     A statement is removed when, with it and the statements removed before,
@@ -359,8 +359,15 @@ def cut_branches(net, design, lef, departed, unwired):
                         stack.append(other)
         return groups <= 1 and all(number in seen or number in removed for number in range(count))
 
-    if not sound(set()):
+    if not keepouts and not sound(set()):
         raise SpliceError(f"{net.name}: the wiring left after the change does not join its pins")
+    # A Metal3 wire under a kept Via3 stays too, or the via's own Metal3
+    # would be left below the minimum area.
+    upper = {number for number in range(count)
+             if any(layer not in LOWER_LAYERS for layer, _ in shapes[number])}
+    landing = {number for number in range(count) if number not in upper
+               and net.statements[number].split()[0] == "Metal3" and "Via" not in net.statements[number]
+               and neighbours[number] & upper}
     removed = set()
     kept_upper = 0
     queue = [number for number in range(count) if shapes_touch(shapes[number], gone)]
@@ -368,7 +375,7 @@ def cut_branches(net, design, lef, departed, unwired):
         number = queue.pop(0)
         if number in removed:
             continue
-        if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
+        if number in upper or number in landing:
             kept_upper += 1
             continue
         if sound(removed | {number}):
@@ -379,10 +386,12 @@ def cut_branches(net, design, lef, departed, unwired):
     # reaches a remaining pin, and the pieces that hold pins are joined
     # again by the router.
     through = [number for number in range(count)
-               if number not in removed and shapes_touch(shapes[number], gone)]
+               if number not in removed and (shapes_touch(shapes[number], gone)
+                                             or shapes_touch(shapes[number], keepouts))]
     for number in through:
         if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
-            raise SpliceError(f"{net.name}: {net.statements[number]} overlaps a pin that left")
+            raise SpliceError(f"{net.name}: {net.statements[number]} overlaps a pin that left"
+                              " or blocks a joined one")
         removed.add(number)
     groups = components(neighbours, count, len(pins), removed)
     for group in groups:
@@ -391,6 +400,19 @@ def cut_branches(net, design, lef, departed, unwired):
                 if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
                     raise SpliceError(f"{net.name}: {net.statements[number]} is left without a pin")
                 removed.add(number)
+    # A via that the cut leaves hanging from one wire is a stub below the
+    # minimum area; it goes as well.
+    changed = bool(through)
+    while changed:
+        changed = False
+        for number in range(count):
+            if number in removed or "Via" not in net.statements[number] \
+                    or any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
+                continue
+            others = [other for other in neighbours[number] if other not in removed]
+            if len(others) <= 1 and all(other < count for other in others):
+                removed.add(number)
+                changed = True
     rejoin = []
     if through:
         groups = [group for group in components(neighbours, count, len(pins), removed)
@@ -402,7 +424,8 @@ def cut_branches(net, design, lef, departed, unwired):
                 ranked = sorted((abs(centre(pins[node - count])[0] - target[0])
                                  + abs(centre(pins[node - count])[1] - target[1]), node - count)
                                 for node in group if node >= count)
-                rejoin.append(wired[ranked[0][1]])
+                pieces = [net.statements[node] for node in group if node < count]
+                rejoin.append((wired[ranked[0][1]], pieces, target))
     left = [net.statements[number] for number in range(count) if number not in removed]
     cut = [net.statements[number] for number in sorted(removed)]
     net.statements = left
@@ -426,6 +449,40 @@ def components(neighbours, count, pin_count, removed):
                     stack.append(other)
         groups.append(group)
     return groups
+
+
+def wire_anchor(statements, lef, target, half=200):
+    """Piece of the net's Metal2 or Metal3 wire nearest target, as a pin box."""
+    best = None
+    for statement in statements:
+        if "RECT" in statement or "Via" in statement or statement.split()[0] not in ("Metal2", "Metal3"):
+            continue
+        for layer, rect in statement_shapes(statement, lef, {}):
+            x = min(max(target[0], rect[0]), rect[2])
+            y = min(max(target[1], rect[1]), rect[3])
+            distance = abs(x - target[0]) + abs(y - target[1])
+            if best is None or distance < best[0]:
+                best = (distance, layer, rect, round(x), round(y))
+    if best is None:
+        raise SpliceError("no Metal2 or Metal3 wire to join")
+    _, layer, rect, x, y = best
+    box = (max(rect[0], x - half), max(rect[1], y - half), min(rect[2], x + half), min(rect[3], y + half))
+    return f"{layer} {box[0]} {box[1]} {box[2]} {box[3]}"
+
+
+def rejoin_anchors(net, pieces, lef, kind, plan):
+    """Anchors of the pieces of a net to be joined again: a wire box of each
+    piece that has Metal2 or Metal3 wire, else its pin nearest the cut."""
+    pins = []
+    for pin, statements, target in pieces:
+        if kind == "wire":
+            try:
+                plan.append(f"anchor {net} {wire_anchor(statements, lef, target)}")
+                continue
+            except SpliceError:
+                pass
+        pins.append(pin)
+    return pins
 
 
 def escaped(name):
@@ -480,10 +537,36 @@ def command_cut(arguments):
             note += f", {through} statement(s) over a departed pin, {len(rejoin)} pieces to join"
         print(f"cut: {net} loses {len(removed)} of {before} statements for "
               f"{' '.join('/'.join(pin) for pin in left[net])}{note}")
-    for net in sorted(rejoined):
-        if net not in joined:
-            anchors = " ".join(f"{instance} {pin}" for instance, pin in rejoined[net])
-            plan.append(f"branch {net} {anchors}")
+    unwired = [(net, instance, pin) for net in sorted(joined) for instance, pin in joined[net]]
+    blocked = blocked_pins(design, lef, unwired)
+    if arguments.clear_ties or arguments.clear_neighbours:
+        # A net that lost pins and whose Metal2 blocks a joined pin is cut
+        # clear of that pin, and its pieces are joined again by the router.
+        # With clear_neighbours any other net but a clock net is cut so too,
+        # which the comparison with the base release then refuses.
+        grow = 360
+        for net, instance, pin, in_way in blocked:
+            rects = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
+            keepouts = [("Metal2", (r[0] - grow, r[1] - grow, r[2] + grow, r[3] + grow)) for r in rects]
+            for other in in_way:
+                clock = "+ USE CLOCK" in " ".join(design.nets[other].head)
+                if other == net or clock or (other not in left and not arguments.clear_neighbours):
+                    continue
+                kept = list(design.nets[other].statements)
+                try:
+                    removed, _, through, rejoin = cut_branches(
+                        design.nets[other], design, lef, [], joined.get(other, []), keepouts)
+                except SpliceError as error:
+                    design.nets[other].statements = kept
+                    print(f"cut: {other} is not cut clear of {instance}/{pin}: {error}")
+                    continue
+                for statement in removed:
+                    plan.append(f"cut {other} {statement}")
+                if rejoin:
+                    rejoined[other] = rejoin
+                print(f"cut: {other} loses {len(removed)} more statements clear of {instance}/{pin}"
+                      f"{f', {len(rejoin)} pieces to join' if rejoin else ''}")
+        blocked = blocked_pins(design, lef, unwired)
     for net in sorted(joined):
         statements = design.nets[net].statements
         if not statements:
@@ -494,25 +577,95 @@ def command_cut(arguments):
         if not old_pins:
             raise SpliceError(f"{net}: wiring but no pin of its own")
         target = centre([shape for pin in new_pins for shape in pin_shapes(design, lef, *pin)])
-        ranked = []
-        for pin in old_pins:
-            if pin[0] == "PIN":
-                continue
-            x, y = centre(pin_shapes(design, lef, *pin))
-            ranked.append((abs(x - target[0]) + abs(y - target[1]), pin))
-        ranked.sort()
-        chosen = [pin for _, pin in ranked[:arguments.anchors]]
-        chosen += [pin for pin in rejoined.get(net, []) if pin not in chosen]
+        if arguments.anchor == "wire":
+            plan.append(f"anchor {net} {wire_anchor(statements, lef, target)}")
+            chosen = []
+        else:
+            ranked = []
+            for pin in old_pins:
+                if pin[0] == "PIN":
+                    continue
+                x, y = centre(pin_shapes(design, lef, *pin))
+                ranked.append((abs(x - target[0]) + abs(y - target[1]), pin))
+            ranked.sort()
+            chosen = [pin for _, pin in ranked[:1]]
+        chosen += rejoin_anchors(net, rejoined.get(net, []), lef, arguments.anchor, plan)
         anchors = " ".join(f"{instance} {pin}" for instance, pin in chosen)
-        plan.append(f"branch {net} {anchors}")
+        plan.append(f"branch {net} {anchors}".rstrip())
         for instance, pin in new_pins:
             plan.append(f"pin {net} {instance} {pin}")
+    for net in sorted(rejoined):
+        if net not in joined:
+            chosen = rejoin_anchors(net, rejoined[net], lef, arguments.anchor, plan)
+            anchors = " ".join(f"{instance} {pin}" for instance, pin in chosen)
+            plan.append(f"branch {net} {anchors}".rstrip())
+    for net, instance, pin, in_way in blocked:
+        print(f"cut: no Via1 fits on {instance}/{pin} ({net}) clear of {' '.join(in_way)}")
+        plan.append(f"blocked {net} {instance} {pin} {' '.join(in_way)}")
     with open(arguments.plan, "w") as handle:
         handle.write("\n".join(plan) + "\n")
     design.write(arguments.out)
     kinds = collections.Counter(line.split()[0] for line in plan)
     print(f"cut: {kinds['new']} new nets, {kinds['branch']} nets with new branches, "
           f"{kinds['cut']} statements cut from {len(left)} nets")
+
+
+# =============================================================================
+# Pin access
+# =============================================================================
+
+def blocked_pins(design, lef, pins, spacing=210):
+    """Joined pins on which no Via1 fits clear of other nets' Metal2.
+
+    Each pin is tried on a 10 nm grid with both Via1 shapes of the kit; a
+    place counts when its Metal2 cover keeps the minimum spacing to every
+    Metal2 shape of another net. Returns pin, net and the nets in the way.
+    """
+    covers = [shape for name in ("Via1_XY", "Via1_YX") for layer, shape in lef.vias[name]
+              if layer == "Metal2"]
+    targets = []
+    for net, instance, pin in pins:
+        shapes = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
+        targets.append((net, instance, pin, shapes))
+    reach = 1000
+    boxes = [rect for _, _, _, shapes in targets for rect in shapes]
+    area = (min(r[0] for r in boxes) - reach, min(r[1] for r in boxes) - reach,
+            max(r[2] for r in boxes) + reach, max(r[3] for r in boxes) + reach)
+    near = []
+    for name, net in design.nets.items():
+        for statement in net.statements:
+            if "Metal2" not in statement and "Via1" not in statement and "Via2" not in statement:
+                continue
+            for layer, rect in statement_shapes(statement, lef, {}):
+                if layer == "Metal2" and touch(rect, area):
+                    near.append((name, rect))
+    found = []
+    for net, instance, pin, shapes in targets:
+        others = [(name, rect) for name, rect in near if name != net
+                  and any(touch(rect, (r[0] - reach, r[1] - reach, r[2] + reach, r[3] + reach)) for r in shapes)]
+        free = False
+        in_way = set()
+        for rect in shapes:
+            for x in range(rect[0], rect[2] + 1, 10):
+                for y in range(rect[1], rect[3] + 1, 10):
+                    for cover in covers:
+                        placed = (x + cover[0], y + cover[1], x + cover[2], y + cover[3])
+                        grown = (placed[0] - spacing + 1, placed[1] - spacing + 1,
+                                 placed[2] + spacing - 1, placed[3] + spacing - 1)
+                        hits = [name for name, other in others if touch(grown, other)]
+                        if not hits:
+                            free = True
+                            break
+                        in_way.update(hits)
+                    if free:
+                        break
+                if free:
+                    break
+            if free:
+                break
+        if not free:
+            found.append((net, instance, pin, sorted(in_way)))
+    return found
 
 
 # =============================================================================
@@ -557,7 +710,9 @@ def main():
     cut.add_argument("--lef", nargs="+", required=True)
     cut.add_argument("--out", required=True)
     cut.add_argument("--plan", required=True)
-    cut.add_argument("--anchors", type=int, default=1)
+    cut.add_argument("--anchor", choices=("pin", "wire"), default="pin")
+    cut.add_argument("--clear-ties", action="store_true")
+    cut.add_argument("--clear-neighbours", action="store_true")
     splice = commands.add_parser("splice")
     splice.add_argument("--def", dest="def_file", required=True)
     splice.add_argument("--routed", required=True)

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 set new_nets    {}
 set branches    [dict create]
 set joined      [dict create]
+set wire_anchors [dict create]
 set plan_file   [open $route_dir/plan.txt]
 while {[gets $plan_file line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
@@ -26,6 +27,8 @@ while {[gets $plan_file line] >= 0} {
         lappend new_nets [lindex $words 1]
     } elseif {$kind eq "branch"} {
         dict set branches [lindex $words 1] [lrange $words 2 end]
+    } elseif {$kind eq "anchor"} {
+        dict lappend wire_anchors [lindex $words 1] [lrange $words 2 end]
     } elseif {$kind eq "pin"} {
         dict lappend joined [lindex $words 1] [lrange $words 2 3]
     }
@@ -97,7 +100,10 @@ puts "route: [llength $held] nets held as special wiring, $held_shapes shapes"
 # so that the branch may touch it, and keeps only its new pins and the
 # anchor pin nearest them. Its other pins stand on a special net without
 # wiring meanwhile, or the router would join them again.
+# A branch may instead end on a box of the net's own Metal2 or Metal3 wire,
+# which stands as a pin of the net for the route.
 set index 0
+set anchor_terms {}
 dict for {name anchor} $branches {
     set net [find_net $name]
     if {[llength [$net getBTerms]] > 0} {
@@ -121,6 +127,16 @@ dict for {name anchor} $branches {
             $iterm disconnect
             $iterm connect $parked
         }
+    }
+    foreach box [expr {[dict exists $wire_anchors $name] ? [dict get $wire_anchors $name] : {}}] {
+        lassign $box layer_name x1 y1 x2 y2
+        set bterm [odb::dbBTerm_create $net eco_anchor_[llength $anchor_terms]]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        lappend anchor_terms $bterm
+        append anchor " wire $box"
     }
     puts "route: branch of $name to $anchor, [llength [$net getITerms]] pins"
 }
@@ -152,5 +168,8 @@ if {[llength $unrouted] > 0} {
 # written as special wiring (ODB-0465), and the splice takes nothing else.
 foreach net $held {
     $net destroySWires
+}
+foreach bterm $anchor_terms {
+    odb::dbBTerm_destroy $bterm
 }
 write_def $route_dir/scratch.def
