@@ -1,0 +1,282 @@
+=========================================
+Run 26: metal-only routing of release 2.1
+=========================================
+
+Release 2.1 joins spare cells of release 2.0 to the logic by connections
+alone. The connection script writes a patched database and DEF whose wiring
+is still that of 2.0, with a list of every pin that joined or left a net.
+This record covers the step after it, which routes the new connections on
+Metal1 to Metal3 and leaves every other wire, every upper mask and every
+clock wire of release 2.0 in place. The stage is ``make eco-route`` and its
+scripts are ``scripts/def_splice.py``, ``eco/release_2_1/route.tcl``,
+``eco/release_2_1/readback.tcl`` and ``scripts/def_compare.py``.
+
+The stage was first developed on a small patch of the same kinds (two
+inputs of a spare NAND2 of the registers cluster on two register nets, its
+output into a spare OR2 whose output takes one load of another register net,
+and one spare flop's D and RESET_B moved off their tie nets), and then run on
+the connection script of release 2.1 (4 flops and 17 gates of the registers
+cluster, 71 pins joined and 54 pins left, 52 nets changed).
+
+1. Method
+=========
+
+The routing step of the earlier ECOs destroys the whole wire of every
+touched net, and the router then moves neighbours and clock trunks as well.
+This stage instead routes in a scratch session read from the DEF, as
+follows.
+
+1. ``def_splice.py cut`` removes from each net that lost a pin the branch
+   that led only to that pin, back to the point where the branch joins the
+   rest of the net. The search stops at Via3, so no shape on Metal4 or above
+   is taken away. A wire that overlaps a departed pin on Metal1 (a tie net's
+   wire running across a spare gate's inputs) is cut as well, and so is a
+   tie wire whose Metal2 leaves no room for a Via1 on a joined pin. A via
+   left hanging by such a cut goes with it. The pieces of such a net are
+   joined again by the router.
+2. ``route.tcl`` reads the cut DEF, turns the wire of every net outside the
+   change into special wiring shape for shape (segments with their
+   extensions, vias at their origins), and routes on Metal1 to Metal3 only.
+   A new net is routed whole. A net that gains pins keeps its old wire as
+   special wiring of its own and is routed from the new pins to a box of its
+   own Metal2 or Metal3 wire nearest to them, which stands as a pin of the
+   net for the route. Its old pins stand aside meanwhile on a net without
+   wiring, or the router would join them again.
+3. ``def_splice.py splice`` adds the routed wires to the cut DEF as new
+   segments, and ``readback.tcl`` reads the result back, writes
+   ``6_eco.odb`` and ``final.def``, runs the router's rule check over the
+   changed region, the antenna check and the timing at both corners.
+4. ``def_compare.py`` compares the result with release 2.0 net by net.
+
+2. Attempts
+===========
+
+The table below lists each attempt with its figures. Nets are those routed
+in the scratch session, and markers are those of the router's rule check
+over the region of the changed nets after read-back (the scratch session's
+own count also holds false markers between a net and its held wire). The
+slacks are the worst setup slack at the slow corner and the worst hold
+slack at the fast corner, from the flow's constraints on extracted wires.
+
+=======  ===========  ===================================  ====  =====  =======  =======  ================
+Attempt  Input        Branch method                        Nets  Route  Markers  Antenna  Worst slack (ns)
+=======  ===========  ===================================  ====  =====  =======  =======  ================
+1        small        nearest old pin, old wire on a       6     180 s  7 [1]_   no DEF   not run
+                      second special net
+2        small        nearest old pin, old wire on the     6     105 s  4        0        not run
+                      net itself
+3        release 2.1  as 2, tie wires over departed pins   43    483 s  40       0        +0.350 / +0.078
+                      cut and joined again
+4        release 2.1  as 3, tie wires that block joined    45    372 s  39       0        +0.354 / +0.078
+                      pins cut as well
+5        release 2.1  as 4, branches end on a box of the   45    254 s  18       0        +0.348 / +0.078
+                      net's own Metal2 or Metal3 wire
+6        release 2.1  as 5, Metal3 under a kept Via3 kept  45    281 s  16       0        +0.348 / +0.078
+=======  ===========  ===================================  ====  =====  =======  =======  ================
+
+.. [1] Scratch session count; its DEF was not written, because held patches
+   of odd width cannot be written as special wiring (ODB-0465). The held
+   wiring is now taken off before the scratch DEF is written.
+
+Release 2.0 gave +0.372 ns and +0.078 ns in the same report of the flow.
+Every attempt left Metal4 and above exactly as in release 2.0. The
+comparison passed in attempts 3 to 6: 37,045 held nets equal in pins and
+wiring, and 52 changed nets whose gained and lost wiring lies on Metal1 to
+Metal3 and whose wires join all their pins.
+
+The wire that attempts 3 to 6 added and removed is listed below, in
+microns. Most of it belongs to a few long nets, such as the reset net
+``net6967`` and ``u_core/u_encoder/_001_``, whose new pins lie far from
+their old wire.
+
+=======  ==============  =================  =================
+Attempt  Metal1          Metal2             Metal3
+=======  ==============  =================  =================
+3        +19.29, -7.75   +3300.37, -145.89  +2631.95, -189.56
+4        +16.97, -7.75   +3383.48, -161.43  +2721.79, -189.56
+5        +18.02, -7.75   +3295.92, -161.43  +2641.93, -189.56
+6        +18.02, -7.75   +3295.92, -161.43  +2641.93, -177.56
+=======  ==============  =================  =================
+
+3. What the attempts decided
+============================
+
+Attempt 1 held the old wire of a net that gains pins on a separate special
+net. The branch then had to keep the spacing of another net from its own
+via on the old pin, which it could not do at four of six nets. Attempt 2
+held the old wire on the net itself, which removed those markers. Its four
+markers were real: a tie net's Metal2 running over the RESET_B pin of the
+spare flop, a short at the old pin that the branch had to reach, and a
+crossing of a held wire.
+
+On release 2.1 the cut first stopped on ``spare_registers_low_7``, whose
+Metal1 wire from the tie cell runs across the inputs of
+``spare_registers_and2_2``. Left in place, that wire would short the inputs
+to the tie net, so such wires are cut and the tie net is joined again
+(attempt 3). The markers of attempt 3 fall into two groups. Eight cut
+shorts lie where a branch put its own Via1 beside the old via on the old
+pin. The rest lie on joined pins that are covered by held Metal2.
+
+``def_splice.py cut`` now reports each joined pin on which no Via1 fits,
+on a 10 nm grid with both Via1 shapes of the kit, clear of the Metal2 of
+other nets. Of the 71 joined pins, 14 had no such place. Attempt 4 cut the
+tie wires among those blockers clear of the pins, which freed three pins
+(``spare_registers_flop_2/RESET_B``, ``spare_registers_and2_2/B`` and
+``spare_registers_and2_1/B``). The tie wire of ``spare_registers_low_3``
+could not be cut, because it would leave a Metal4 piece without a pin. The
+11 pins that stay blocked are listed below with the nets in the way.
+
+======================================  ==============================================
+Blocked pin (net that joins it)         Held Metal2 in the way
+======================================  ==============================================
+``spare_registers_mux2_0/X``            ``clknet_leaf_73_u_core__1441_``, ``_0512_``
+``spare_registers_inv_0/Y``             ``net2348``, ``net6866``
+``spare_registers_o21ai_0/A2``          ``_0679_``
+``spare_registers_nand2_2/B``           ``spare_registers_low_3``, ``_1006_``
+``spare_registers_and2_0/B``            ``net1885``, ``net2130``, ``net8540``
+``spare_registers_and2_0/X``            ``net8540``, ``u_core/_0457_``, ``u_core/_0907_``
+``spare_registers_and2_1/X``            ``u_core/u_coeffs/_100_``, ``_0225_``
+``spare_registers_or2_2/X``             ``net3755``, ``_1004_``
+``spare_registers_and2_2/X``            ``u_core/u_coeffs/_100_``, ``_0225_``
+``spare_registers_a21oi_0/A1``          ``_0492_``
+``spare_registers_nand2_2/A``           ``spare_registers_low_3``
+======================================  ==============================================
+
+Names without a prefix are those of ``u_core/u_registers``. Such a pin can
+be reached only if a held net moves on Metal2 (one of them is a clock leaf),
+or if the connection script takes another spare of the same kind whose pins
+are free. Neither was done here.
+
+Attempt 5 ends each branch on a box of its net's own Metal2 or Metal3 wire
+nearest to the new pins, in place of the nearest old pin. The eight cut
+shorts at old pins went, and the markers fell to 18. Two of them were Metal3
+below the minimum area, where the cut had taken the Metal3 wire under a
+Via3 that it keeps, so attempt 6 keeps that wire as well. The 16 markers of
+attempt 6 are listed below.
+
+=========================  =====  ============================================================
+Marker                     Count  Place
+=========================  =====  ============================================================
+short on Metal2            7      blocked joined pins ``and2_1/X``, ``and2_2/X``, ``or2_2/X``,
+                                  ``o21ai_0/A2``, ``nand2_2/B``, ``and2_0/X``, ``a21oi_0/A1``
+short on Metal2 or Metal3  4      changed nets against each other: ``spare_registers_flop_0_q``
+                                  with ``_0175_``, ``r21_irq_term_14_n`` with ``_1177_``,
+                                  ``spare_registers_flop_3_q`` with ``_0517_`` (two)
+spacing on Metal2          3      ``r21_irq_term_14_n`` beside ``net1885`` and ``net2130``
+                                  (blocked pin ``and2_0/B``)
+spacing on Metal1          2      new wire beside ``spare_registers_or2_2`` and beside
+                                  ``u_core/_2358_``
+=========================  =====  ============================================================
+
+A route with up to 64 rounds (attempt 6) gave the same wires as one with
+40 (attempt 5): the router stopped once the count fell too slowly, and
+named fixed shapes at the pins as the cause.
+
+4. Checks
+=========
+
+``make eco-route-compare-test`` feeds the comparison two faulty copies of
+the final DEF of attempt 3 and passes only if both are refused for the
+expected reason::
+
+    eco-route-compare-test: held refused: def_compare: held net _001_ differs
+    eco-route-compare-test: upper refused: def_compare: net3595 gains a statement on Metal4: Metal4 ( 1244640 1181460 ) ( * 1185660 )
+
+The partial sign-off of attempt 6, ``signoff run`` with a scratch
+configuration that names the 2.0 DEF as the frozen start, keeps placement,
+pins and outline, and freezes Metal4, Via3, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2, gave the results below (``--only
+frozen,routing,antenna``, run ``hre_chip_r21_route``, SIGNOFF FAIL). It
+counts 27 rule markers where the router's check over the changed region
+counted 16, on the same nets.
+
+=======  ======  ==============================================================
+Check    Result  Items
+=======  ======  ==============================================================
+frozen   pass    placement, pins, outline and the eight upper layers (11 of 11)
+antenna  pass    nets (1 of 1)
+routing  fail    inside, opens (0 of 37,138 signal nets open), top layer and top
+                 supply layer pass, but 27 rule markers (Metal1 spacing 2, Metal2
+                 spacing 4, Metal2 short 15, Metal3 short 6) and 10 shorts fail
+=======  ======  ==============================================================
+
+``make eco-route-gds`` ran the flow's finish stage and GDS step on the
+result of attempt 6. The finish stage wrote both netlists (37,019 cells and
+82,924 fill cells, as in release 2.0), and the GDS step wrote the filled
+GDS in 124 s. That GDS was not judged by the kit's decks, because its
+routing is not clean.
+
+5. Open
+=======
+
+* The routed change is not clean. In every attempt the router's check
+  finds shorts and spacing markers at the joined pins listed in section 3,
+  and the partial sign-off fails its routing check on them. The plan's
+  rules (every net outside the change keeps its wiring, nothing changes on
+  Metal4 and above, no clock wire moves) and a clean route were not met
+  together, and the change is not ready for the GDS.
+* Tie nets that lost pins were cut beyond the departed branch where their
+  wire overlapped a departed pin or blocked a joined one, and were joined
+  again by new wire on Metal1 to Metal3 (``spare_registers_high_0``,
+  ``_low_4`` and ``_low_7``). The plan allows such a net only to lose the
+  branch to the departed pin.
+* Where a departed branch climbs to Metal4, the cut stops below Via3 and
+  leaves the upper part as a stub hanging from the net
+  (``spare_registers_low_3`` and ``u_core/u_registers/_0517_``), because
+  Metal4 must not change.
+* No attempt routed the new branches with Metal4 allowed. The blocked pins
+  are blocked on Metal2, at the Via1 onto the pin, which a higher layer
+  does not free.
+* The comparison traces each changed net by its own shapes and pins; a
+  short to another net is left to the rule check. The blocked-pin report
+  counts only Metal2 of other nets around a Via1, not the cell's own
+  Metal1.
+* The timing was read with the flow's constraints in the place-and-route
+  tool on its own extraction, at the slow and fast corners. The sign-off
+  timing checks were not run.
+
+6. Commands
+===========
+
+The stage runs on a folder that holds the patched DEF and the pin list of
+the connection script, against the final DEF of release 2.0::
+
+    make eco-route ROUTE_ECO_DIR=build/r21/flow ROUTE_BASE_DEF=build/flow/final.def
+    make eco-route-compare-test ROUTE_ECO_DIR=build/r21/flow ROUTE_BASE_DEF=build/flow/final.def
+    make eco-route-finish ROUTE_ECO_DIR=build/r21/flow
+    make eco-route-gds ROUTE_ECO_DIR=build/r21/flow
+
+It reads ``patched.def`` and ``eco_pins.txt`` and writes ``6_eco.odb``,
+``final.def`` and ``route/`` (the cut DEF, the plan, the scratch DEF, the
+spliced DEF, the reports and ``compare.txt``). ``ROUTE_CUT_FLAGS`` chooses
+the cut (``--clear-ties --anchor wire`` by default, attempt 6), and
+``ROUTE_ITERATIONS`` bounds the router's rounds (64).
+
+7. Specification and run table
+==============================
+
+The paragraph below describes the routing of the change for the
+specification's section on release 2.1.
+
+    The change is routed on Metal1 to Metal3 in a scratch session read from
+    the patched DEF. Every net outside the change is held there as special
+    wiring, shape for shape, so that the router treats it as fixed. The
+    branch of each departed pin is first cut back to where it joins the rest
+    of its net, never above Via3. A new net is routed whole, and a net that
+    gains pins is routed from its new pins to the nearest piece of its own
+    Metal2 or Metal3 wire. A tie wire that lies on a departed pin, or leaves
+    no room for a via on a joined pin, is cut as well, and its net is joined
+    again. The new wires are added to the patched DEF as new segments. The
+    result must equal release 2.0 on every held net, change nothing on
+    Metal4 and above, and join every pin of each changed net.
+
+The rows below are those of the run table for the attempts of this record.
+
+::
+
+    57,26_metal_only_routing,routing,7be1fd3,,,,,7,,"route1, small patch, branch to the nearest old pin with the old wire on a second special net: 7 markers in the scratch session, no DEF written (ODB-0465) (working tree on 7be1fd3)"
+    58,26_metal_only_routing,routing,7be1fd3,,,,,4,,"route2, small patch, old wire held on the net itself: 4 markers in the region, antenna 0 (working tree on 7be1fd3)"
+    59,26_metal_only_routing,routing,7be1fd3,0.350,0.00,0.078,,40,543269,"route3, release 2.1 (43 nets), tie wires over departed pins cut and joined again: 40 markers, antenna 0, comparison pass (working tree on 7be1fd3)"
+    60,26_metal_only_routing,routing,1c48f44,0.354,0.00,0.078,,39,543269,"route4, tie wires that block joined pins cut as well: 39 markers, 11 joined pins still blocked, antenna 0, comparison pass (working tree on 1c48f44)"
+    61,26_metal_only_routing,routing,1c48f44,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on 1c48f44)"
+    62,26_metal_only_routing,routing,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts"
