@@ -72,6 +72,8 @@ Attempt  Input        Branch method                        Nets  Route  Markers 
 5        release 2.1  as 4, branches end on a box of the   45    254 s  18       0        +0.348 / +0.078
                       net's own Metal2 or Metal3 wire
 6        release 2.1  as 5, Metal3 under a kept Via3 kept  45    281 s  16       0        +0.348 / +0.078
+7        release 2.1  as 6, other nets' Metal2 also cut    60    269 s  14       0        +0.353 / +0.078
+                      clear of blocked pins (probe)
 =======  ===========  ===================================  ====  =====  =======  =======  ================
 
 .. [1] Scratch session count; its DEF was not written, because held patches
@@ -172,6 +174,14 @@ A route with up to 64 rounds (attempt 6) gave the same wires as one with
 40 (attempt 5): the router stopped once the count fell too slowly, and
 named fixed shapes at the pins as the cause.
 
+Attempt 7 is a probe of what the rule on held nets costs. It also cut the
+Metal2 of the logic nets in the way of blocked pins (not the clock leaf)
+and joined them again, so 16 nets outside the change lost and gained wire.
+The markers fell only to 14 (5 shorts, 4 spacing, 4 Metal2 below the
+minimum area where the cut left short pieces, 1 cut short), and the
+comparison refused the result, as it must, with 16 held nets that differ.
+Attempt 6 therefore stays the result of this record.
+
 4. Checks
 =========
 
@@ -206,6 +216,12 @@ result of attempt 6. The finish stage wrote both netlists (37,019 cells and
 GDS in 124 s. That GDS was not judged by the kit's decks, because its
 routing is not clean.
 
+The Metal4 and upper masks of the filled GDS of attempt 6 were compared
+with those of release 2.0 by a KLayout XOR of every datatype of Via3,
+Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, fill
+included. All eight layers were equal (no shape in the XOR). This was a
+probe from the build folder; it is not part of the stage.
+
 5. Open
 =======
 
@@ -224,6 +240,8 @@ routing is not clean.
   leaves the upper part as a stub hanging from the net
   (``spare_registers_low_3`` and ``u_core/u_registers/_0517_``), because
   Metal4 must not change.
+* Cutting the held nets in the way (attempt 7) did not close the route
+  either, and breaks the rule on held nets.
 * No attempt routed the new branches with Metal4 allowed. The blocked pins
   are blocked on Metal2, at the Via1 onto the pin, which a higher layer
   does not free.
@@ -279,4 +297,5 @@ The rows below are those of the run table for the attempts of this record.
     59,26_metal_only_routing,routing,7be1fd3,0.350,0.00,0.078,,40,543269,"route3, release 2.1 (43 nets), tie wires over departed pins cut and joined again: 40 markers, antenna 0, comparison pass (working tree on 7be1fd3)"
     60,26_metal_only_routing,routing,1c48f44,0.354,0.00,0.078,,39,543269,"route4, tie wires that block joined pins cut as well: 39 markers, 11 joined pins still blocked, antenna 0, comparison pass (working tree on 1c48f44)"
     61,26_metal_only_routing,routing,1c48f44,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on 1c48f44)"
-    62,26_metal_only_routing,routing,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts"
+    62,26_metal_only_routing,GDS,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
+    63,26_metal_only_routing,routing,a39c175,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
