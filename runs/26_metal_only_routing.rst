@@ -219,8 +219,10 @@ routing is not clean.
 The Metal4 and upper masks of the filled GDS of attempt 6 were compared
 with those of release 2.0 by a KLayout XOR of every datatype of Via3,
 Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, fill
-included. All eight layers were equal (no shape in the XOR). This was a
-probe from the build folder; it is not part of the stage.
+included. All eight layers were equal (no shape in the XOR), while the
+same probe found 43 shapes (8.22 um2) of difference on Metal1. It was run
+from the build folder and is not part of the stage; Metal2 and Metal3 were
+not compared.
 
 5. Open
 =======
