@@ -76,8 +76,8 @@ Attempt  Input        Branch method                        Nets  Route  Markers 
                       clear of blocked pins (probe)
 =======  ===========  ===================================  ====  =====  =======  =======  ================
 
-.. [1] Scratch session count; its DEF was not written, because held patches
-   of odd width cannot be written as special wiring (ODB-0465). The held
+.. [1] Count of the scratch session. Its DEF was not written, because held
+   patches of odd width cannot be written as special wiring. The held
    wiring is now taken off before the scratch DEF is written.
 
 Release 2.0 gave +0.372 ns and +0.078 ns in the same report of the flow.
@@ -294,7 +294,7 @@ The rows below are those of the run table for the attempts of this record.
 
 ::
 
-    57,26_metal_only_routing,routing,7be1fd3,,,,,7,,"route1, small patch, branch to the nearest old pin with the old wire on a second special net: 7 markers in the scratch session, no DEF written (ODB-0465) (working tree on 7be1fd3)"
+    57,26_metal_only_routing,routing,7be1fd3,,,,,7,,"route1, small patch, branch to the nearest old pin with the old wire on a second special net: 7 markers in the scratch session, no DEF written (working tree on 7be1fd3)"
     58,26_metal_only_routing,routing,7be1fd3,,,,,4,,"route2, small patch, old wire held on the net itself: 4 markers in the region, antenna 0 (working tree on 7be1fd3)"
     59,26_metal_only_routing,routing,7be1fd3,0.350,0.00,0.078,,40,543269,"route3, release 2.1 (43 nets), tie wires over departed pins cut and joined again: 40 markers, antenna 0, comparison pass (working tree on 7be1fd3)"
     60,26_metal_only_routing,routing,1c48f44,0.354,0.00,0.078,,39,543269,"route4, tie wires that block joined pins cut as well: 39 markers, 11 joined pins still blocked, antenna 0, comparison pass (working tree on 1c48f44)"

@@ -2,18 +2,7 @@
 # -----------------------------------------------------------------------------
 # def_compare.py  net by net comparison of two releases' DEF
 # -----------------------------------------------------------------------------
-"""Compares the DEF of a metal-only change with that of its base release.
-
-    def_compare.py --base BASE.def --new NEW.def --pins ECO_PINS --lef TECH.lef
-
-Everything outside the nets must be equal, apart from the net count. A net
-that no listed pin joined or left must be equal in pins and wiring. A
-changed net has the base's pins with the joined ones added and the departed
-ones taken off; it may gain wiring statements, and lose some only if a pin
-left it. Every gained or lost statement lies on Metal1 to Metal3 and their
-vias, and the wiring of a changed net joins all its pins and holds no
-piece that reaches none. Exits 1 on any other difference.
-"""
+"""Net by net comparison of a metal-only change with its base release."""
 
 import argparse
 import collections
@@ -119,7 +108,7 @@ def compare(base, new, changes, lef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--pins", required=True)

@@ -2,14 +2,7 @@
 # -----------------------------------------------------------------------------
 # def_faults.py  faulty copies of a changed DEF for the comparison test
 # -----------------------------------------------------------------------------
-"""Writes a copy of a DEF with one fault that the comparison must refuse.
-
-    def_faults.py held|upper --def FINAL.def --pins ECO_PINS --out BAD.def
-
-held moves the first Metal2 segment of the first net that no listed pin
-touches by one track (480 nm); upper adds a Metal4 segment to the first
-changed net that has wiring.
-"""
+"""Faulty copies of a changed DEF, which the comparison must refuse."""
 
 import argparse
 import re
@@ -19,7 +12,7 @@ from def_splice import Def, read_pins
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=("held", "upper"))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True)

@@ -2,15 +2,7 @@
 # -----------------------------------------------------------------------------
 # def_splice.py  cut and splice of a metal-only change in DEF
 # -----------------------------------------------------------------------------
-"""Cut and splice of the wiring of a metal-only change.
-
-    def_splice.py cut --def PATCHED --pins ECO_PINS --lef LEF... --out CUT --plan PLAN
-    def_splice.py splice --def CUT --routed SCRATCH --plan PLAN --out SPLICED
-
-cut removes from each net the branch to a pin that left it and writes the
-route plan; splice adds the scratch session's wires of the planned nets to
-the cut DEF as new segments.
-"""
+"""Cut, route plan and splice of the wiring of a metal-only change."""
 
 import argparse
 import collections
@@ -702,7 +694,7 @@ def command_splice(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     cut = commands.add_parser("cut")
     cut.add_argument("--def", dest="def_file", required=True)

@@ -15,11 +15,11 @@ set block [ord::get_db_block]
 # Plan
 # =============================================================================
 
-set new_nets    {}
-set branches    [dict create]
-set joined      [dict create]
+set new_nets     {}
+set branches     [dict create]
+set joined       [dict create]
 set wire_anchors [dict create]
-set plan_file   [open $route_dir/plan.txt]
+set plan_file    [open $route_dir/plan.txt]
 while {[gets $plan_file line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     set kind [lindex $words 0]
@@ -97,11 +97,11 @@ foreach net [$block getNets] {
 puts "route: [llength $held] nets held as special wiring, $held_shapes shapes"
 
 # A net that gains pins keeps its old wiring as special wiring of its own,
-# so that the branch may touch it, and keeps only its new pins and the
-# anchor pin nearest them. Its other pins stand on a special net without
-# wiring meanwhile, or the router would join them again.
-# A branch may instead end on a box of the net's own Metal2 or Metal3 wire,
-# which stands as a pin of the net for the route.
+# so that the branch may touch it. For the route it keeps only its new pins
+# and its anchors: boxes of its own Metal2 or Metal3 wire, which stand as
+# pins of the net, or old pins where a piece of the net has no such wire.
+# Its other pins stand on a special net without wiring meanwhile, or the
+# router would join them again.
 set index 0
 set anchor_terms {}
 dict for {name anchor} $branches {
@@ -165,7 +165,7 @@ if {[llength $unrouted] > 0} {
 }
 
 # Only the new wires are written. Held patches of odd width cannot be
-# written as special wiring (ODB-0465), and the splice takes nothing else.
+# written as special wiring, and the splice takes nothing else.
 foreach net $held {
     $net destroySWires
 }
