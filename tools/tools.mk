@@ -71,6 +71,32 @@ define run_eco_fault
 	@echo "eco fault test: refused: $$(grep -E "$(5)" $(3)/logs/eco.log | head -1)"
 endef
 
+# $(call run_eco_route,DIR,BASE_DEF)  new branches of the metal-only change in
+# DIR (patched.def, eco_pins.txt) routed on the lower metals, read back into
+# DIR/6_eco.odb and final.def, and compared with BASE_DEF net by net
+define run_eco_route
+	@rm -rf $(1)/route && mkdir -p $(1)/route $(1)/logs
+	@echo "routing of the change in $(1)"
+	@start=$$(date +%s); \
+	python3 scripts/def_splice.py cut $(ROUTE_CUT_FLAGS) --def $(1)/patched.def --pins $(1)/eco_pins.txt \
+	    --lef $(ROUTE_LEFS) --out $(1)/route/cut.def --plan $(1)/route/plan.txt \
+	    > $(1)/logs/eco_route.log 2>&1 || { tail -5 $(1)/logs/eco_route.log; exit 1; }; \
+	ROUTE_DIR=$(1)/route RESULTS_DIR=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    $(PNR) -exit eco/release_2_1/route.tcl >> $(1)/logs/eco_route.log 2>&1 \
+	    || { tail -20 $(1)/logs/eco_route.log; exit 1; }; \
+	python3 scripts/def_splice.py splice --def $(1)/route/cut.def --routed $(1)/route/scratch.def \
+	    --plan $(1)/route/plan.txt --lef $(ROUTE_LEFS) --out $(1)/route/spliced.def \
+	    >> $(1)/logs/eco_route.log 2>&1 || { tail -5 $(1)/logs/eco_route.log; exit 1; }; \
+	ROUTE_DIR=$(1)/route RESULTS_DIR=$(1) FLOW_SDC=$(FLOW_SDC) CHECK_WHOLE=$(CHECK_WHOLE) \
+	    $(PNR) -exit eco/release_2_1/readback.tcl >> $(1)/logs/eco_route.log 2>&1 \
+	    || { tail -20 $(1)/logs/eco_route.log; exit 1; }; \
+	echo "eco route: $$(( $$(date +%s) - start )) s"
+	@grep -E "^(cut:|splice:|route:|readback:|eco_route (slow|fast) )|DRT-990[35]|Number of violations|ANT-000[12]" \
+	    $(1)/logs/eco_route.log | grep -v "^cut: .* loses" | tail -40
+	@python3 scripts/def_compare.py --base $(2) --new $(1)/final.def --pins $(1)/eco_pins.txt \
+	    --lef $(ROUTE_LEFS) > $(1)/route/compare.txt; status=$$?; cat $(1)/route/compare.txt; exit $$status
+endef
+
 # $(call run_picture,DEF,PNG)  layout picture; the place-and-route tool draws none
 define run_picture
 	@QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
@@ -152,6 +178,29 @@ define run_gds
 	    || { tail -30 $(FLOW_DIR)/logs/gds.log; exit 1; }; \
 	echo "gds: $$(( $$(date +%s) - start )) s"
 	@grep -E "^gds" $(FLOW_DIR)/logs/gds.log || true
+endef
+
+# $(call run_gds_metal,BASE,DIR,LAYERS)  final DEF in DIR merged with the kit's
+# cells, the seal ring of the GDS in BASE, the fill of LAYERS drawn again and
+# that of every other layer taken from BASE/gds/filled.gds
+define run_gds_metal
+	@echo "GDS of $(TOP) in $(2), fill of $(3) drawn, the rest from $(1)"
+	@mkdir -p $(2)/gds $(2)/logs
+	@start=$$(date +%s); \
+	export RESULTS_DIR=$(2) BASE_DIR=$(1) TOP=$(TOP) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME); \
+	$(KLAYOUT_PYTHON) flow/gds.py merge > $(2)/logs/gds.log 2>&1 \
+	    || { tail -30 $(2)/logs/gds.log; exit 1; }; \
+	$(KLAYOUT_PYTHON) flow/gds.py seal >> $(2)/logs/gds.log 2>&1 \
+	    || { tail -30 $(2)/logs/gds.log; exit 1; }; \
+	echo "seal ring: $$(( $$(date +%s) - start )) s"; \
+	FILL_THREADS=4 FILL_LAYERS="$(3)" FILL_BASE=$(1)/gds/filled.gds \
+	    $(KLAYOUT_PYTHON) flow/fill.py >> $(2)/logs/gds.log 2>&1 \
+	    || { tail -30 $(2)/logs/gds.log; exit 1; }; \
+	echo "fill: $$(( $$(date +%s) - start )) s"; \
+	$(KLAYOUT_PYTHON) flow/gds.py finish >> $(2)/logs/gds.log 2>&1 \
+	    || { tail -30 $(2)/logs/gds.log; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s"
+	@grep -E "^gds|^fill .*(Metal|activ)" $(2)/logs/gds.log || true
 endef
 
 # $(call run_fill_timing,GDS,DIR)  parasitics of final.def with and without the
