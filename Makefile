@@ -220,6 +220,100 @@ $(R21_FLOW)/6_patched.odb: $(R21_FLOW)/eco.stamp
 
 $(R21_FLOW)/patched.def $(R21_FLOW)/patched.v $(R21_FLOW)/eco_pins.txt: $(R21_FLOW)/6_patched.odb ;
 
+# The router takes the patched DEF and the pin list, cuts the branches of
+# departed pins, routes the new branches on Metal1 to Metal3 in a scratch
+# session with every other net held as special wiring, splices them in and
+# compares the result with release 2.0 net by net.
+ROUTE_ECO_DIR    ?= $(R21_FLOW)
+ROUTE_BASE_DEF   ?= $(FLOW_DIR)/final.def
+ROUTE_ITERATIONS ?= 64
+ROUTE_CUT_FLAGS  ?= --clear-ties --anchor wire
+CHECK_WHOLE      ?= 0
+ROUTE_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ROUTE_LEFS       := $(ROUTE_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                    $(ROUTE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                    $(ROUTE_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+                    $(foreach size,1024x64 256x64 64x64 1024x16, \
+                        $(ROUTE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+ROUTE_TEST_DIR   := $(ROUTE_ECO_DIR)/compare_test
+R21_ROUTE_FILES  := scripts/def_splice.py scripts/def_compare.py $(R21_ECO)/route.tcl $(R21_ECO)/readback.tcl
+
+.PHONY: eco-route eco-route-compare-test
+
+$(R21_FLOW)/route.stamp: $(R21_FLOW)/6_patched.odb FORCE
+	@$(STAMP) $@ -t "$(ROUTE_CUT_FLAGS) $(ROUTE_ITERATIONS)" $(R21_FLOW)/eco.stamp $(R21_ROUTE_FILES) \
+	    $(SDC_FILES) $(LAYOUT_COMMON)
+
+$(R21_FLOW)/6_eco.odb: $(R21_FLOW)/route.stamp
+	$(call run_eco_route,$(R21_FLOW),$(FLOW_DIR)/final.def)
+
+eco-route: $(ROUTE_ECO_DIR)/patched.def $(ROUTE_ECO_DIR)/eco_pins.txt $(ROUTE_BASE_DEF)
+	$(call run_eco_route,$(ROUTE_ECO_DIR),$(ROUTE_BASE_DEF))
+
+# The comparison must refuse a held net with one segment moved by a track
+# and a changed net with a Metal4 segment.
+eco-route-compare-test: $(ROUTE_ECO_DIR)/final.def
+	@rm -rf $(ROUTE_TEST_DIR) && mkdir -p $(ROUTE_TEST_DIR)
+	@for fault in held upper; do \
+	    python3 scripts/def_faults.py $$fault --def $(ROUTE_ECO_DIR)/final.def \
+	        --pins $(ROUTE_ECO_DIR)/eco_pins.txt --out $(ROUTE_TEST_DIR)/$$fault.def || exit 1; \
+	    if python3 scripts/def_compare.py --base $(ROUTE_BASE_DEF) --new $(ROUTE_TEST_DIR)/$$fault.def \
+	        --pins $(ROUTE_ECO_DIR)/eco_pins.txt --lef $(ROUTE_LEFS) > $(ROUTE_TEST_DIR)/$$fault.txt; then \
+	        echo "eco-route-compare-test: the $$fault fault was not refused"; exit 1; \
+	    fi; \
+	    case $$fault in held) expect="held net .* differs";; upper) expect="gains a statement on Metal4";; esac; \
+	    grep -Eq "$$expect" $(ROUTE_TEST_DIR)/$$fault.txt \
+	        || { echo "eco-route-compare-test: $$fault refused for another reason"; tail -3 $(ROUTE_TEST_DIR)/$$fault.txt; exit 1; }; \
+	    echo "eco-route-compare-test: $$fault refused: $$(grep -E "$$expect" $(ROUTE_TEST_DIR)/$$fault.txt | head -1)"; \
+	done
+
+# Netlists of the routed change. The chains are those of release 2.0, since
+# every flop keeps its place in its chain.
+$(R21_FLOW)/$(TOP).v $(R21_FLOW)/$(TOP)_supplies.v: private FLOW_DIR := $(R21_FLOW)
+$(R21_FLOW)/$(TOP).v $(R21_FLOW)/$(TOP)_supplies.v &: $(R21_FLOW)/6_eco.odb flow/finish.tcl
+	$(call run_stage,finish)
+
+$(R21_FLOW)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
+	cp $< $@
+
+# Release 2.1 changes Metal1 to Metal3 and their vias alone. Its GDS takes
+# the seal ring and the fill of every other layer from the GDS of release 2.0
+# in the same build, and draws the fill of Metal1 to Metal3 again.
+R21_CHANGED := Metal1 Via1 Metal2 Via2 Metal3
+R21_FILL    := Metal1 Metal2 Metal3
+
+$(R21_FLOW)/$(TOP).gds: $(R21_FLOW)/$(TOP).v $(FLOW_DIR)/$(TOP).gds flow/gds.py flow/fill.py
+	$(call run_gds_metal,$(FLOW_DIR),$(R21_FLOW),$(R21_FILL))
+
+$(R21_FLOW)/routed.png: private FLOW_DIR := $(R21_FLOW)
+$(R21_FLOW)/routed.png: $(R21_FLOW)/6_eco.odb flow/picture.tcl
+	$(call run_picture,$(R21_FLOW)/final.def,$@)
+
+r21: r21-copy r21-synth $(R21_FLOW)/$(TOP).gds $(R21_FLOW)/scan_chains.txt $(R21_FLOW)/routed.png
+
+# Every layer and datatype of the GDS of release 2.1 against that of release
+# 2.0, where only the changed layers may differ.
+.PHONY: r21-gds-compare gds-compare-test
+
+r21-gds-compare: $(R21_FLOW)/$(TOP).gds scripts/gds_compare.py
+	@$(KLAYOUT_PYTHON) scripts/gds_compare.py $(FLOW_DIR)/$(TOP).gds $< --allow $(R21_CHANGED) \
+	    > $(R21_DIR)/gds_compare.rpt 2>&1 || { cat $(R21_DIR)/gds_compare.rpt; exit 1; }
+	@cat $(R21_DIR)/gds_compare.rpt
+
+# a Metal4 box added to a copy of the GDS of release 2.0, and a cut copy
+gds-compare-test: scripts/gds_compare.py scripts/gds_bad_copy.py
+	@test -f $(FLOW_DIR)/$(TOP).gds || { echo "no $(FLOW_DIR)/$(TOP).gds; run make gds first"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)/gds_compare_test
+	@$(KLAYOUT_PYTHON) scripts/gds_bad_copy.py $(FLOW_DIR)/$(TOP).gds $(VERIFY_DIR)/gds_compare_test
+	@! $(KLAYOUT_PYTHON) scripts/gds_compare.py $(FLOW_DIR)/$(TOP).gds $(VERIFY_DIR)/gds_compare_test/metal4.gds \
+	    --allow $(R21_CHANGED) > $(VERIFY_DIR)/gds_compare_test/metal4.log 2>&1
+	@grep -q "^FAIL gds compare: 1 outside the allowed list differ: 50/0 Metal4.drawing$$" \
+	    $(VERIFY_DIR)/gds_compare_test/metal4.log
+	@! $(KLAYOUT_PYTHON) scripts/gds_compare.py $(FLOW_DIR)/$(TOP).gds $(VERIFY_DIR)/gds_compare_test/cut.gds \
+	    --allow $(R21_CHANGED) > $(VERIFY_DIR)/gds_compare_test/cut.log 2>&1
+	@grep -q "^FAIL gds compare: .*cut.gds: unreadable" $(VERIFY_DIR)/gds_compare_test/cut.log
+	@echo "gds-compare-test: the comparison fails on an added Metal4 shape and on a cut file, as it must"
+
 # the script's own checks on a copy that leaves the INIT_BUSY flop tied
 r21-eco-test: $(FLOW_DIR)/6_eco.odb
 	$(call run_eco_fault,$(R21_SCRIPT),$(FLOW_DIR),$(R21_DIR)/eco_fault,flop_init_busy D,eco fault: spare_registers_flop_2/D is not on a logic net)
@@ -870,21 +964,34 @@ activity-split-test:
 	@echo "activity-split-test: the split fails on a cut dump, a missing load and a wrong group, as it must"
 
 # Power and drop of each shift slot of one round in the middle of the shift
-# window, from partial sign-off runs with the variants slot0 to slot3. Not
-# part of make signoff. The layout is not a prerequisite, so that the table
-# never starts a layout run.
-SLOT_RUNS := $(foreach slot,0 1 2 3,$(SIGNOFF_DIR)/slot$(slot))
+# window, and of the capture edge after the shift, from partial sign-off runs
+# with the variants slot0 to slot3 and capture. Not part of make signoff. The
+# layout is not a prerequisite, so that the table never starts a layout run.
+# SLOT_POWER_FLAGS takes -D syn=... and -D layout=... for another layout.
+SLOT_RUNS        := $(foreach slot,0 1 2 3,$(SIGNOFF_DIR)/slot$(slot))
+SLOT_POWER_FLAGS ?=
 
-.PHONY: slot-power slot-power-test
+.PHONY: slot-power capture-power slot-power-test
 
 slot-power:
 	@test -f $(FLOW_DIR)/final.def || { echo "no layout $(FLOW_DIR)/final.def"; exit 1; }
-	@for slot in 0 1 2 3; do \
-	    signoff run $(SIGNOFF_CONFIG) -j 4 -D variant=slot$$slot --only power,ir \
-	        --out $(SIGNOFF_DIR)/slot$$slot > $(SIGNOFF_DIR)/slot$$slot.log 2>&1 \
-	        || { tail -5 $(SIGNOFF_DIR)/slot$$slot.log; exit 1; }; \
+	@for variant in slot0 slot1 slot2 slot3 capture; do \
+	    signoff run $(SIGNOFF_CONFIG) -j 4 -D variant=$$variant $(SLOT_POWER_FLAGS) --only power,ir \
+	        --out $(SIGNOFF_DIR)/$$variant > $(SIGNOFF_DIR)/$$variant.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_DIR)/$$variant.log; exit 1; }; \
 	done
-	python3 scripts/slot_power.py $(SLOT_RUNS)
+	python3 scripts/slot_power.py $(SLOT_RUNS) --capture $(SIGNOFF_DIR)/capture
+
+# the capture window alone, beside slot runs made before on the same layout
+capture-power:
+	@test -f $(FLOW_DIR)/final.def || { echo "no layout $(FLOW_DIR)/final.def"; exit 1; }
+	@for run in $(SLOT_RUNS); do \
+	    test -f $$run/report.json || { echo "no $$run; run make slot-power first"; exit 1; }; \
+	done
+	@signoff run $(SIGNOFF_CONFIG) -j 4 -D variant=capture $(SLOT_POWER_FLAGS) --only power,ir \
+	    --out $(SIGNOFF_DIR)/capture > $(SIGNOFF_DIR)/capture.log 2>&1 \
+	    || { tail -5 $(SIGNOFF_DIR)/capture.log; exit 1; }
+	python3 scripts/slot_power.py $(SLOT_RUNS) --capture $(SIGNOFF_DIR)/capture
 
 # a drop item in a unit that the table does not read, in a copy of slot 3
 slot-power-test:
