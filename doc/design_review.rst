@@ -354,3 +354,56 @@ findings are listed below.
 |      | counted in both neighbouring windows, in |          |                                                      |                                      |
 |      | neither, or in the wrong one.            |          |                                                      |                                      |
 +------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+
+6. Review of the release 2.1 change
+===================================
+
+The plan of release 2.1 (specification, section 19) was reviewed once before
+the change was made, by a reviewer who had the requirements, the plan and the
+released design of release 2.0: its specification, interface, RTL, spare-cell
+script, ECO script, fill script, constraints and sign-off configurations.
+Held: the new ID drops bits 0 and 1 and sets bit 2; the decoder's error term
+is symmetric in a and b, so the swap changes only the second position bit, a
+write of ENC_REVERSE while a and b differ gives exactly one ENC_ERROR and no
+step, and one while they are equal gives nothing; the timeline clear's
+``init_busy_q`` resets to 1, is held at 1 through PIPE_RESET and BIST and
+falls once per clear, so an INIT_DONE flop that resets to 0 is set once per
+clear and never by reset; a spare flop resets to 0, which matches all four
+new reset values; the clocks, chains, chain balance, crossings and clock tree
+stay as they are once a spare flop's reset pin is joined; the frozen check's
+layer list compares the listed layers. The findings are listed below.
+
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                              | Covered by                           |
++======+==========================================+==========+======================================================+======================================+
+| G1   | The plan mapped the fan-in cones of a    | major    | The change is a minimal edit of the 2.0 netlist: new | spare count per cluster and kind     |
+|      | fresh synthesis of the patched RTL onto  |          | terms join the existing cones where the read value   | (section 13.4, run record 25); the   |
+|      | the spares. The read bits and the        |          | is still free of the read strobe, and the existing   | frozen and equiv checks of the       |
+|      | interrupt are selected by a 7-bit        |          | write strobes and address decode nets are reused. It | sign-off runs; make r21-equiv        |
+|      | address from 12 to 16 sources, so whole  |          | takes 4 flops and 18 gates of the registers cluster. |                                      |
+|      | cones need over 100 cells against 27     |          | The fresh synthesis is the reference for equivalence |                                      |
+|      | logic cells in a cluster.                |          | only.                                                |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| G2   | The ECO routing step destroys the whole  | major    | The change is routed in a scratch session from the   | make eco-route with its net by net   |
+|      | wire of every touched net, and the       |          | patched DEF, with every other net held as special    | comparison and its -test; the frozen |
+|      | router then moves neighbours and clock   |          | wiring, only the new branches routed on Metal1 to    | check of the sign-off runs; make     |
+|      | trunks. A shape of ``init_busy`` on      |          | Metal3, the branches of departed pins cut back, and  | r21-gds-compare (run records 26 and  |
+|      | Metal4, or a neighbour moved on Metal5,  |          | the new wire spliced in. The fill of Metal1 to       | 28)                                  |
+|      | fails the frozen layers, and a moved     |          | Metal3 alone is drawn again; every other layer's     |                                      |
+|      | clock trunk changes the Metal4 fill.     |          | fill comes from the release 2.0 GDS.                 |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| G3   | The latency and four-state benches       | minor    | Every bench that reads the ID or a changed register  | make r21-latency, r21-xcheck and     |
+|      | require the ID of release 2.0, so the    |          | is patched with the change, and every own check of   | r21-scan-shift in make signoff, each |
+|      | four-state check of the 2.1 netlist      |          | make signoff runs on the patched copy or the 2.1     | with its -test                       |
+|      | fails, and the latency check on the      |          | layout.                                              |                                      |
+|      | locked RTL checks 2.0, not 2.1.          |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
+| G4   | The decomposed proof of 2.0 against 1.2  | minor    | Each release's clock root is proved on its own from  | make equiv-1.2 and equiv-1.2-test    |
+|      | held the clock root's outputs only from  |          | any power-up; a bounded proof shows the units that   | (run record 24)                      |
+|      | the first cycle after the core reset, so |          | changed gates reach the same state by the second     |                                      |
+|      | no part held the power-up state in which |          | edge, inside the minimum reset, and an induction     |                                      |
+|      | gate 0's latch is closed and gate 2's    |          | that they are in reset or idle while ``rst_n`` is    |                                      |
+|      | open. On a first edge that gate 0        |          | low.                                                 |                                      |
+|      | blocks, 1.2 writes ``u_timeline`` and    |          |                                                      |                                      |
+|      | 2.0 does not.                            |          |                                                      |                                      |
++------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
