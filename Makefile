@@ -213,9 +213,18 @@ R21_SCRIPT := $(R21_ECO)/eco.tcl
 r21-eco: $(R21_FLOW)/6_patched.odb
 
 $(R21_FLOW)/eco.stamp: $(FLOW_DIR)/6_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(R21_SCRIPT) flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(FLOW_DIR)/eco.stamp $(R21_SCRIPT) scripts/def_splice.py flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
-$(R21_FLOW)/6_patched.odb: $(R21_FLOW)/eco.stamp
+# Pin access of every spare on the final DEF of release 2.0, from which the
+# connection script takes only spares whose needed pins are reachable
+SPARE_REACH := $(R21_FLOW)/spare_reach.txt
+
+$(SPARE_REACH): $(FLOW_DIR)/final.def scripts/def_splice.py
+	@mkdir -p $(dir $@)
+	python3 scripts/def_splice.py reach --def $< --lef $(ROUTE_LEFS) --out $@
+
+$(R21_FLOW)/6_patched.odb: export SPARE_REACH := $(SPARE_REACH)
+$(R21_FLOW)/6_patched.odb: $(R21_FLOW)/eco.stamp $(SPARE_REACH)
 	$(call run_eco,$(R21_SCRIPT),$(FLOW_DIR),$(R21_FLOW))
 
 $(R21_FLOW)/patched.def $(R21_FLOW)/patched.v $(R21_FLOW)/eco_pins.txt: $(R21_FLOW)/6_patched.odb ;
@@ -315,7 +324,8 @@ gds-compare-test: scripts/gds_compare.py scripts/gds_bad_copy.py
 	@echo "gds-compare-test: the comparison fails on an added Metal4 shape and on a cut file, as it must"
 
 # the script's own checks on a copy that leaves the INIT_BUSY flop tied
-r21-eco-test: $(FLOW_DIR)/6_eco.odb
+r21-eco-test: export SPARE_REACH := $(SPARE_REACH)
+r21-eco-test: $(FLOW_DIR)/6_eco.odb $(SPARE_REACH)
 	$(call run_eco_fault,$(R21_SCRIPT),$(FLOW_DIR),$(R21_DIR)/eco_fault,flop_init_busy D,eco fault: spare_registers_flop_2/D is not on a logic net)
 
 # The final netlist of release 2.1 against the synthesis of its patched RTL,

@@ -93,11 +93,25 @@ class Lef:
             elif words[:1] == ["RECT"] and pin is not None:
                 pins[pin].append((layer, self.rect(words[1:5])))
             elif words[:1] == ["POLYGON"] and pin is not None:
-                xs = [float(value) for value in words[1::2]]
-                ys = [float(value) for value in words[2::2]]
-                pins[pin].append((layer, self.rect([min(xs), min(ys), max(xs), max(ys)])))
+                points = [(round(float(x) * self.units), round(float(y) * self.units))
+                          for x, y in zip(words[1::2], words[2::2])]
+                pins[pin].extend((layer, rect) for rect in slabs(points))
         self.macros[name] = (size, dict(pins))
         return index
+
+
+def slabs(points):
+    """Rectilinear polygon as rectangles, one per band between its y values."""
+    edges = [(points[number][0], *sorted((points[number][1], points[(number + 1) % len(points)][1])))
+             for number in range(len(points)) if points[number][0] == points[(number + 1) % len(points)][0]]
+    levels = sorted({y for _, y in points})
+    rects = []
+    for low, high in zip(levels, levels[1:]):
+        middle = (low + high) / 2
+        crossings = sorted(x for x, bottom, top in edges if bottom < middle < top)
+        for left, right in zip(crossings[::2], crossings[1::2]):
+            rects.append((left, low, right, high))
+    return rects
 
 
 def place(rect, origin, orient, size):
@@ -606,58 +620,160 @@ def command_cut(arguments):
 # Pin access
 # =============================================================================
 
-def blocked_pins(design, lef, pins, spacing=210):
-    """Joined pins on which no Via1 fits clear of other nets' Metal2.
+class WireIndex:
+    """Metal1 and Metal2 of every net's wiring, binned for lookup by area."""
 
-    Each pin is tried on a 10 nm grid with both Via1 shapes of the kit; a
-    place counts when its Metal2 cover keeps the minimum spacing to every
-    Metal2 shape of another net. Returns pin, net and the nets in the way.
+    def __init__(self, design, lef, size=5000):
+        self.size = size
+        self.shapes = []
+        self.bins = collections.defaultdict(list)
+        for name, net in design.nets.items():
+            for number, statement in enumerate(net.statements):
+                if not any(layer in statement for layer in ("Metal1", "Metal2", "Via1", "Via2")):
+                    continue
+                for layer, rect in statement_shapes(statement, lef, {}):
+                    if layer in ("Metal1", "Metal2"):
+                        self.add((name, number, layer, rect))
+
+    def add(self, shape):
+        index = len(self.shapes)
+        self.shapes.append(shape)
+        rect = shape[3]
+        for bx in range(rect[0] // self.size, rect[2] // self.size + 1):
+            for by in range(rect[1] // self.size, rect[3] // self.size + 1):
+                self.bins[(bx, by)].append(index)
+
+    def near(self, box):
+        found = set()
+        for bx in range(box[0] // self.size, box[2] // self.size + 1):
+            for by in range(box[1] // self.size, box[3] // self.size + 1):
+                found.update(self.bins.get((bx, by), ()))
+        return [self.shapes[index] for index in sorted(found)]
+
+
+def grown(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def via_access(design, lef, index, net, instance, pin, gone=frozenset()):
+    """Nets in the way of a Via1 on a pin, or None where one fits.
+
+    The pin is tried on a 10 nm grid with both Via1 shapes of the kit. A
+    place counts when the via's Metal2 keeps the spacing of Metal2 to every
+    other net's Metal2, and its Metal1 keeps the spacing of Metal1 to the
+    cell's own Metal1 of other pins and to other nets' Metal1 wire. Wiring
+    listed in gone, as (net, statement number), is taken as cut.
     """
-    covers = [shape for name in ("Via1_XY", "Via1_YX") for layer, shape in lef.vias[name]
-              if layer == "Metal2"]
-    targets = []
-    for net, instance, pin in pins:
-        shapes = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
-        targets.append((net, instance, pin, shapes))
-    reach = 1000
-    boxes = [rect for _, _, _, shapes in targets for rect in shapes]
-    area = (min(r[0] for r in boxes) - reach, min(r[1] for r in boxes) - reach,
-            max(r[2] for r in boxes) + reach, max(r[3] for r in boxes) + reach)
-    near = []
-    for name, net in design.nets.items():
-        for statement in net.statements:
-            if "Metal2" not in statement and "Via1" not in statement and "Via2" not in statement:
-                continue
-            for layer, rect in statement_shapes(statement, lef, {}):
-                if layer == "Metal2" and touch(rect, area):
-                    near.append((name, rect))
+    vias = [{layer: shape for layer, shape in lef.vias[name]} for name in ("Via1_XY", "Via1_YX")]
+    m2_spacing, m1_spacing = 210, 180
+    rects = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
+    master = design.components[instance][0]
+    own = [(f"{instance}/{other}", rect) for other in lef.macros[master][1] if other != pin
+           for layer, rect in pin_shapes(design, lef, instance, other) if layer == "Metal1"]
+    area = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+    wires = [(name, layer, rect) for name, number, layer, rect in index.near(grown(area, 1000))
+             if name != net and (name, number) not in gone]
+    metal2 = [(name, rect) for name, layer, rect in wires if layer == "Metal2"]
+    metal1 = own + [(name, rect) for name, layer, rect in wires if layer == "Metal1"]
+    in_way = set()
+    for rect in rects:
+        for x in range(rect[0], rect[2] + 1, 10):
+            for y in range(rect[1], rect[3] + 1, 10):
+                for via in vias:
+                    top = grown(placed(via["Metal2"], x, y), m2_spacing - 1)
+                    bottom = grown(placed(via["Metal1"], x, y), m1_spacing - 1)
+                    hits = [name for name, other in metal2 if touch(top, other)]
+                    hits += [name for name, other in metal1 if touch(bottom, other)]
+                    if not hits:
+                        return None
+                    in_way.update(hits)
+    return sorted(in_way)
+
+
+def placed(rect, x, y):
+    return (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+
+
+def blocked_pins(design, lef, pins):
+    """Joined pins on which no Via1 fits, with the nets in the way."""
+    index = WireIndex(design, lef)
     found = []
-    for net, instance, pin, shapes in targets:
-        others = [(name, rect) for name, rect in near if name != net
-                  and any(touch(rect, (r[0] - reach, r[1] - reach, r[2] + reach, r[3] + reach)) for r in shapes)]
-        free = False
-        in_way = set()
-        for rect in shapes:
-            for x in range(rect[0], rect[2] + 1, 10):
-                for y in range(rect[1], rect[3] + 1, 10):
-                    for cover in covers:
-                        placed = (x + cover[0], y + cover[1], x + cover[2], y + cover[3])
-                        grown = (placed[0] - spacing + 1, placed[1] - spacing + 1,
-                                 placed[2] + spacing - 1, placed[3] + spacing - 1)
-                        hits = [name for name, other in others if touch(grown, other)]
-                        if not hits:
-                            free = True
-                            break
-                        in_way.update(hits)
-                    if free:
-                        break
-                if free:
-                    break
-            if free:
-                break
-        if not free:
-            found.append((net, instance, pin, sorted(in_way)))
+    for net, instance, pin in pins:
+        in_way = via_access(design, lef, index, net, instance, pin)
+        if in_way is not None:
+            found.append((net, instance, pin, in_way))
     return found
+
+
+# =============================================================================
+# Spare access
+# =============================================================================
+
+def command_reach(arguments):
+    lef = Lef(arguments.lef)
+    design = Def(arguments.def_file)
+    index = WireIndex(design, lef)
+    pins_of = collections.defaultdict(dict)
+    for name in design.order:
+        for instance, pin in design.nets[name].pins():
+            pins_of[instance][pin] = name
+    ties = {name for name in design.order
+            if any(instance != "PIN" and design.components.get(instance, ("",))[0].startswith("sg13g2_tie")
+                   for instance, _ in design.nets[name].pins())}
+    climbing = {name for name in ties if any(layer not in LOWER_LAYERS for statement in design.nets[name].statements
+                                            for layer, _ in statement_shapes(statement, lef, {}))}
+    spares = sorted(name for name, (master, _, _) in design.components.items()
+                    if re.match(arguments.match, name) and not master.startswith("sg13g2_tie"))
+    lines = []
+    blocked = 0
+    for instance in spares:
+        master = design.components[instance][0]
+        # every pin of the spare on a tie net leaves it when the spare is used
+        gone = set()
+        departing = collections.defaultdict(list)
+        for pin, net in pins_of[instance].items():
+            if net in ties:
+                departing[net].append((instance, pin))
+        for net, pins in departing.items():
+            copy = Net(net, design.nets[net].head, list(design.nets[net].statements))
+            removed = cut_branches(copy, design, lef, pins, [])[0]
+            numbers = {statement: number for number, statement in enumerate(design.nets[net].statements)}
+            gone.update((net, numbers[statement]) for statement in removed)
+        for pin in sorted(lef.macros[master][1]):
+            if pin in ("VDD", "VSS"):
+                continue
+            net = pins_of[instance].get(pin, "-")
+            if net not in ties and net != "-":
+                joined = "kept"
+            else:
+                joined = "free"
+            own = None if net in ties else net
+            in_way = via_access(design, lef, index, own, instance, pin, gone)
+            # A tie wire in the way is cut clear of the pin, as the cut does.
+            # One that climbs to Metal4 stays, because with the other spares
+            # of its net gone the cut can leave the upper piece without a pin.
+            cleared = set()
+            for other in [name for name in in_way or [] if name in ties and name not in climbing]:
+                rects = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
+                keepouts = [("Metal2", grown(rect, 360)) for rect in rects]
+                statements = [statement for number, statement in enumerate(design.nets[other].statements)
+                              if (other, number) not in gone]
+                copy = Net(other, design.nets[other].head, statements)
+                try:
+                    removed = cut_branches(copy, design, lef, departing.get(other, []), [], keepouts)[0]
+                except SpliceError:
+                    continue
+                numbers = {statement: number for number, statement in enumerate(design.nets[other].statements)}
+                cleared.update((other, numbers[statement]) for statement in removed)
+            if cleared:
+                in_way = via_access(design, lef, index, own, instance, pin, gone | cleared)
+            state = "reachable" if in_way is None else "blocked"
+            blocked += in_way is not None
+            lines.append(f"{instance} {master} {pin} {joined} {state} {' '.join(in_way or [])}".rstrip())
+    with open(arguments.out, "w") as handle:
+        handle.write("# spare pin access: instance master pin free|kept reachable|blocked nets\n")
+        handle.write("\n".join(lines) + "\n")
+    print(f"reach: {len(spares)} spares, {len(lines)} pins, {blocked} blocked")
 
 
 # =============================================================================
@@ -711,9 +827,14 @@ def main():
     splice.add_argument("--plan", required=True)
     splice.add_argument("--lef", nargs="+", required=True)
     splice.add_argument("--out", required=True)
+    reach = commands.add_parser("reach")
+    reach.add_argument("--def", dest="def_file", required=True)
+    reach.add_argument("--lef", nargs="+", required=True)
+    reach.add_argument("--match", default=r"^spare_")
+    reach.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
-        {"cut": command_cut, "splice": command_splice}[arguments.command](arguments)
+        {"cut": command_cut, "splice": command_splice, "reach": command_reach}[arguments.command](arguments)
     except SpliceError as error:
         print(f"def_splice: {error}", file=sys.stderr)
         return 1

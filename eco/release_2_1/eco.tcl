@@ -115,18 +115,6 @@ proc net_back {inst pin steps} {
     return [pin_net $cell $last]
 }
 
-proc spare {name master} {
-    global block
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no spare cell $name"
-    }
-    if {[[$inst getMaster] getName] ne $master} {
-        error "eco: $name is [[$inst getMaster] getName], not $master"
-    }
-    return $inst
-}
-
 proc centre {inst} {
     global dbu
     set box [$inst getBBox]
@@ -152,6 +140,91 @@ proc sink_count {net} {
         }
     }
     return $count
+}
+
+# =============================================================================
+# Spare access
+# =============================================================================
+
+# Pins of the spares on which no Via1 fits, from the pin access report on
+# the final DEF of release 2.0. A spare is taken only with all the pins it
+# needs free.
+set blocked [dict create]
+set reach_file $::env(SPARE_REACH)
+set reach [open $reach_file]
+while {[gets $reach line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign $line name master pin use state
+    dict lappend blocked $name
+    if {$state eq "blocked"} {
+        dict lappend blocked $name $pin
+    } elseif {$state ne "reachable"} {
+        error "eco: unread line in $reach_file: $line"
+    }
+}
+close $reach
+
+set cluster_rank {registers 0 correction 1}
+set taken {}
+
+# Spare of a kind nearest to the logic it serves, by cluster first: the
+# registers cluster, then the correction cluster, then the others.
+proc pick {kind pins near} {
+    global block blocked cluster_rank taken
+    set best ""
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^spare_(\[a-z\]+)_${kind}_\\d+\$" $name -> cluster] || $name in $taken} {
+            continue
+        }
+        if {![dict exists $blocked $name]} {
+            error "eco: the pin access report has no $name"
+        }
+        set free 1
+        foreach pin $pins {
+            if {$pin in [dict get $blocked $name]} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set rank [expr {[dict exists $cluster_rank $cluster] ? [dict get $cluster_rank $cluster] : 2}]
+        set cost [list $rank [distance [centre $inst] $near]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
+                || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+            set best [list $cost $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no spare $kind with pins $pins reachable is left"
+    }
+    set inst [lindex $best 1]
+    lappend taken [$inst getName]
+    return $inst
+}
+
+# centre of the cells that drive the given nets
+proc near_of {nets} {
+    set points {}
+    foreach net $nets {
+        set source [scan::driver $net]
+        if {$source ne "" && [lindex $source 0] ne "PIN"} {
+            lappend points [centre [$source getInst]]
+        }
+    }
+    if {[llength $points] == 0} {
+        error "eco: no driving cell to place a spare by"
+    }
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
 # =============================================================================
@@ -184,11 +257,17 @@ proc output_net {inst pin name} {
     return $net
 }
 
-# A spare gate with its inputs and a new output net. Spare gates are kept
-# from repair, so the mark is lifted for the edit and set again.
-proc use_gate {name master inputs output net_name} {
+# A spare gate of a kind with its inputs and a new output net. Spare gates
+# are kept from repair, so the mark is lifted for the edit and set again.
+proc use_gate {kind inputs output net_name} {
     global used_spares
-    set inst [spare $name $master]
+    set pins [list $output]
+    set nets {}
+    foreach {pin net} $inputs {
+        lappend pins $pin
+        lappend nets $net
+    }
+    set inst [pick $kind $pins [near_of $nets]]
     $inst setDoNotTouch 0
     foreach {pin net} $inputs {
         join_pin $inst $pin $net
@@ -296,10 +375,40 @@ set position_1 [register u_core/u_encoder/position_q\[1\]]
 # The four new registers stand in the registers cluster on group clock 3,
 # the register block's clock. Each flop keeps its clock, scan input, scan
 # enable and place in its chain; D and RESET_B leave their tie nets.
-set flop_enc_reverse [spare spare_registers_flop_0 sg13g2_sdfrbpq_1]
-set flop_irq_enable  [spare spare_registers_flop_1 sg13g2_sdfrbpq_1]
-set flop_init_busy   [spare spare_registers_flop_2 sg13g2_sdfrbpq_1]
-set flop_init_done   [spare spare_registers_flop_3 sg13g2_sdfrbpq_1]
+# Spare flops are taken in order from the registers cluster, with D and
+# RESET_B both reachable.
+proc pick_flop {} {
+    global block
+    for {set number 0} {$number < 6} {incr number} {
+        set inst [$block findInst spare_registers_flop_$number]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+            error "eco: no spare flop spare_registers_flop_$number"
+        }
+        if {[catch {pick_named $inst {D RESET_B}}] == 0} {
+            return $inst
+        }
+    }
+    error "eco: no spare flop of the registers cluster with D and RESET_B reachable is left"
+}
+
+proc pick_named {inst pins} {
+    global blocked taken
+    set name [$inst getName]
+    if {$name in $taken || ![dict exists $blocked $name]} {
+        error "$name taken or not in the report"
+    }
+    foreach pin $pins {
+        if {$pin in [dict get $blocked $name]} {
+            error "$name/$pin blocked"
+        }
+    }
+    lappend taken $name
+}
+
+set flop_enc_reverse [pick_flop]
+set flop_irq_enable  [pick_flop]
+set flop_init_busy   [pick_flop]
+set flop_init_done   [pick_flop]
 set new_flops [list $flop_enc_reverse $flop_irq_enable $flop_init_busy $flop_init_done]
 
 foreach flop $new_flops {
@@ -353,71 +462,72 @@ foreach flop $new_flops {
 # =============================================================================
 
 # CONTROL[6] ENC_REVERSE, loaded by a CONTROL write
-set next [use_gate spare_registers_mux2_0 sg13g2_mux2_1 \
+set next [use_gate mux2 \
     [list A0 $data_6 A1 $enc_reverse S $write_control_n] X r21_enc_reverse_next]
 join_pin $flop_enc_reverse D $next
 
 # IRQ_ENABLE[14]
-set next [use_gate spare_registers_mux2_1 sg13g2_mux2_1 \
+set next [use_gate mux2 \
     [list A0 $irq_enable A1 $data_14 S $write_irq_enable] X r21_irq_enable_next]
 join_pin $flop_irq_enable D $next
 
 # INIT_BUSY one cycle later
-set init_busy [use_gate spare_registers_inv_3 sg13g2_inv_1 [list A $init_busy_n] Y r21_init_busy]
+set init_busy [use_gate inv [list A $init_busy_n] Y r21_init_busy]
 join_pin $flop_init_busy D $init_busy
 
 # STATUS[14] INIT_DONE, set after the fall of INIT_BUSY, cleared by a one
 # written to bit 14; the set wins
-set clear_n [use_gate spare_registers_nand2_0 sg13g2_nand2_1 \
+set clear_n [use_gate nand2 \
     [list A $write_status B $data_14] Y r21_init_done_clear_n]
-set hold_n [use_gate spare_registers_nand2_2 sg13g2_nand2_1 \
+set hold_n [use_gate nand2 \
     [list A $init_done B $clear_n] Y r21_init_done_hold_n]
-set busy_was_n [use_gate spare_registers_inv_0 sg13g2_inv_1 \
+set busy_was_n [use_gate inv \
     [list A $init_busy_q] Y r21_init_busy_q_n]
-set next [use_gate spare_registers_o21ai_0 sg13g2_o21ai_1 \
+set next [use_gate o21ai \
     [list A1 $init_busy A2 $busy_was_n B1 $hold_n] Y r21_init_done_next]
 join_pin $flop_init_done D $next
 
 # interrupt term of bit 14, joined to the term of bit 11
-set term_14_n [use_gate spare_registers_nand2_3 sg13g2_nand2_1 \
+set term_14_n [use_gate nand2 \
     [list A $init_done B $irq_enable] Y r21_irq_term_14_n]
-set terms_n [use_gate spare_registers_and2_0 sg13g2_and2_1 \
+set terms_n [use_gate and2 \
     [list A $irq_term_11 B $term_14_n] X r21_irq_terms_n]
 lassign [trace_back $irq D {sg13g2_nand3_1 C}] cell pin
 move_load $cell $pin $terms_n
 
 # ID 0x48524534: bits 0 and 1 drop and bit 2 rises at address 0
 lassign [trace_back [dict get $read_hold 0] D {sg13g2_o21ai_1 A2}] cell pin
-move_load $cell $pin [use_gate spare_registers_or2_0 sg13g2_or2_1 \
+move_load $cell $pin [use_gate or2 \
     [list A $read_not_0 B $address_0] X r21_read_not_0]
 
 lassign [trace_back [dict get $read_hold 1] D {sg13g2_nand2_1 A}] cell pin
-move_load $cell $pin [use_gate spare_registers_or2_1 sg13g2_or2_1 \
+move_load $cell $pin [use_gate or2 \
     [list A $read_nand_1 B $address_0] X r21_read_nand_1]
 
 lassign [trace_back [dict get $read_hold 2] D {sg13g2_nand2_1 A sg13g2_o21ai_1 A2}] cell pin
-move_load $cell $pin [use_gate spare_registers_or2_2 sg13g2_or2_1 \
+move_load $cell $pin [use_gate or2 \
     [list A $read_half_2 B $address_0] X r21_read_half_2]
 
 # CONTROL[6] at address 1
 lassign [trace_back [dict get $read_hold 6] D {sg13g2_inv_1 A sg13g2_a22oi_1 A1}] cell pin
-set value_6_n [use_gate spare_registers_a21oi_0 sg13g2_a21oi_1 \
+set value_6_n [use_gate a21oi \
     [list A1 $enc_reverse A2 $address_1 B1 $read_value_6] Y r21_read_value_6_n]
-move_load $cell $pin [use_gate spare_registers_inv_2 sg13g2_inv_1 \
+move_load $cell $pin [use_gate inv \
     [list A $value_6_n] Y r21_read_value_6]
 
-# bit 14: INIT_DONE at address 2, IRQ_ENABLE[14] at address 3
-set enable_term [use_gate spare_registers_and2_1 sg13g2_and2_1 \
-    [list A $irq_enable B $address_3] X r21_read_enable_14]
-set terms_n [use_gate spare_registers_a21oi_1 sg13g2_a21oi_1 \
-    [list A1 $init_done A2 $address_2 B1 $enable_term] Y r21_read_terms_14_n]
+# bit 14: INIT_DONE at address 2, IRQ_ENABLE[14] at address 3. The value
+# is NOR(NOT value, OR of the two terms), built from NAND2 and NOR2 because
+# no reachable AND2 or AOI21 is left near the register block.
+set done_term_n [use_gate nand2 [list A $init_done B $address_2] Y r21_read_done_14_n]
+set enable_term_n [use_gate nand2 [list A $irq_enable B $address_3] Y r21_read_enable_14_n]
+set terms [use_gate nand2 [list A $done_term_n B $enable_term_n] Y r21_read_terms_14]
+set value_14 [use_gate inv [list A $read_not_14] Y r21_read_value_14]
 lassign [trace_back [dict get $read_hold 14] D {sg13g2_o21ai_1 A2}] cell pin
-move_load $cell $pin [use_gate spare_registers_and2_2 sg13g2_and2_1 \
-    [list A $read_not_14 B $terms_n] X r21_read_not_14]
+move_load $cell $pin [use_gate nor2 [list A $value_14 B $terms] Y r21_read_not_14]
 
 # Encoder swap. Position bit 1 is b, or a while ENC_REVERSE is 1; bit 0 is
 # a XOR b and stays. The synchronizer's scan path is not touched.
-set position_b [use_gate spare_registers_mux2_2 sg13g2_mux2_1 \
+set position_b [use_gate mux2 \
     [list A0 $sync_b A1 $sync_a S $enc_reverse] X r21_position_b]
 set moved 0
 foreach iterm [$sync_b getITerms] {
