@@ -554,7 +554,7 @@ def command_cut(arguments):
         for net, instance, pin, in_way in blocked:
             rects = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
             keepouts = [("Metal2", (r[0] - grow, r[1] - grow, r[2] + grow, r[3] + grow)) for r in rects]
-            for other in in_way:
+            for other in [name for name in in_way if name in design.nets]:
                 clock = "+ USE CLOCK" in " ".join(design.nets[other].head)
                 if other == net or clock or (other not in left and not arguments.clear_neighbours):
                     continue
