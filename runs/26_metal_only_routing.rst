@@ -74,6 +74,8 @@ Attempt  Input        Branch method                        Nets  Route  Markers 
 6        release 2.1  as 5, Metal3 under a kept Via3 kept  45    281 s  16       0        +0.348 / +0.078
 7        release 2.1  as 6, other nets' Metal2 also cut    60    269 s  14       0        +0.353 / +0.078
                       clear of blocked pins (probe)
+8        release 2.1  as 6, spares chosen by pin access     51    78 s   10       0        +0.342 / +0.078
+                      (20 gates in three clusters)
 =======  ===========  ===================================  ====  =====  =======  =======  ================
 
 .. [1] Count of the scratch session. Its DEF was not written, because held
@@ -181,6 +183,46 @@ The markers fell only to 14 (5 shorts, 4 spacing, 4 Metal2 below the
 minimum area where the cut left short pieces, 1 cut short), and the
 comparison refused the result, as it must, with 16 held nets that differ.
 Attempt 6 therefore stays the result of this record.
+
+Attempt 8 changes the connection script instead of the route. ``def_splice.py
+reach`` reports every input and output pin of every spare of the four
+clusters on the final DEF of release 2.0 as reachable or blocked. A Via1 is
+tried on the pin as in the cut, and must also keep the Metal1 spacing to the
+cell's other pins and to other nets' Metal1 wire. The spare's own tie
+branches are taken as cut, and so is a tie wire in the way that can be cut
+clear of the pin, unless the tie net climbs to Metal4. The report names all
+11 pins listed above as blocked, and 130 of the 504 pins in all. The
+connection script then takes, for each function, the nearest spare of its
+kind with every needed pin reachable, first in the registers cluster, then
+in the correction cluster, then in the others by distance. No reachable
+AOI21 or AND2 was left near the register block for the read term of bit 14,
+so that term is now built as NOR2(NOT value, NAND2(NAND2(INIT_DONE, address
+2), NAND2(IRQ_ENABLE[14], address 3))). The edit takes 4 flops and 20
+gates, 14 of them in the registers cluster, 7 in the correction cluster and
+2 in the scorer cluster. The cut reports no blocked joined pin.
+
+Of the 10 markers of attempt 8, none lies on a joined pin.
+
+=========================  =====  ============================================================
+Marker                     Count  Place
+=========================  =====  ============================================================
+tie net joined again       6      ``spare_correction_low_1`` (short on Metal2 with
+                                  ``u_core/u_correction/_0871_``, Metal1 spacing to ``_1177_``),
+                                  ``spare_correction_low_2`` (Metal1 spacing to ``_0662_``, 2),
+                                  ``spare_scorer_low_0`` (cut short, Metal1 spacing),
+                                  ``spare_registers_low_0`` (Metal2 below the minimum area)
+short on Metal2            2      changed nets ``_0451_`` and ``_0475_`` against each other
+spacing on Metal1          1      new wire of ``access_data_q[14]`` beside
+                                  ``spare_correction_mux2_0``
+=========================  =====  ============================================================
+
+The timing report of the read-back gave +0.342 ns setup at the slow corner
+and +0.078 ns hold at the fast corner, the worst of the whole chip; the
+worst new path by placement estimate is the swap mux in the scorer cluster
+(+2.752 ns setup, +1.306 ns hold at the slow corner). The comparison passed
+with 37,042 held nets equal and 58 changed nets. The route adds about 9,800
+um of Metal2 and 5,900 um of Metal3, because seven gates stand about 380 um
+away in the correction cluster and two in the scorer cluster.
 
 4. Checks
 =========
@@ -301,3 +343,4 @@ The rows below are those of the run table for the attempts of this record.
     61,26_metal_only_routing,routing,1c48f44,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on 1c48f44)"
     62,26_metal_only_routing,GDS,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
     63,26_metal_only_routing,routing,a39c175,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
+    64,26_metal_only_routing,routing,28aa856,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
