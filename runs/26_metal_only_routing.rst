@@ -343,4 +343,4 @@ The rows below are those of the run table for the attempts of this record.
     61,26_metal_only_routing,routing,1c48f44,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on 1c48f44)"
     62,26_metal_only_routing,GDS,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
     63,26_metal_only_routing,routing,a39c175,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
-    64,26_metal_only_routing,routing,28aa856,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
+    64,26_metal_only_routing,routing,32fbbdd,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
