@@ -1272,6 +1272,41 @@ Slot  Core 1.2   Core 2.0   Comb. 1.2  Comb. 2.0  Drop VSS 1.2  Drop VSS 2.0
 In release 1.2 slot 3 drew 1.30 times the mean core power of the four slots;
 in release 2.0 the busiest slot draws 1.09 times the mean.
 
+The capture edge after the shift has a window of its own. The sign-off power
+check takes its activity from a testbench run, and the capture cycle of the
+scan shift simulation (141.71 pF) is not one, so the window is taken in the
+testbench's shift run instead. That run takes ``test_mode`` and ``scan_en``
+low together after its last shift round, and the ``clk`` edge at 79,690 ns
+then loads every flop from the logic while the chains hold random bits:
+1,170 flop toggles, against at most 519 in a cycle of the shift window (run
+``r23-activity``). The window counts 10 ns from 2.5 ns before that edge in
+the capture mode. Its power and drop at the typical corner are listed below
+beside the slots of release 2.0, from partial sign-off runs of the power and
+drop checks (``make slot-power``: runs ``slot0`` to ``slot3`` and
+``capture``, run record 28).
+
+=======  =========  =========  =========  =========  =========  ========  ========
+Window   Power      Pads       Core       Macros     Comb.      Drop VDD  Drop VSS
+=======  =========  =========  =========  =========  =========  ========  ========
+slot 0   38.75 mW   23.78 mW   14.97 mW   2.56 mW    1.78 mW    0.602 mV  0.783 mV
+slot 1   21.33 mW   7.97 mW    13.36 mW   0.93 mW    2.49 mW    0.611 mV  0.845 mV
+slot 2   31.75 mW   15.91 mW   15.84 mW   2.38 mW    2.85 mW    0.494 mV  0.775 mV
+slot 3   37.74 mW   23.77 mW   13.97 mW   1.13 mW    2.15 mW    0.577 mV  0.854 mV
+capture  126.01 mW  63.29 mW   62.73 mW   13.69 mW   17.42 mW   1.41 mV   2.49 mV
+=======  =========  =========  =========  =========  =========  ========  ========
+
+The capture edge draws 4.32 times the mean core power of the four slots
+(14.53 mW) and 3.96 times the busiest. The macros take 13.69 mW of it, since
+``scan_enable`` no longer holds their enables at 0 (section 11.3). Its worst
+drop is 1.41 mV (0.118%) on VDD and 2.49 mV (0.207%) on VSS, 2.3 and 2.9
+times the worst slot and above the functional case, but far under the limit
+of 19.2 mV. The pads draw 63.29 mW as ``spi_irq`` and six valve outputs
+change into their 10 pF, and the drop leaves that current out. Because
+``test_mode`` is already 0 at this edge, the window is a stand-in for the
+capture cycle of the scan shift simulation, which has no power run of its
+own. These figures are of release 2.0; release 2.1 changes no cell and adds
+wire on Metal1 to Metal3 only, and the windows were not run again on it.
+
 15. Verification plan
 =====================
 
@@ -1326,8 +1361,16 @@ floorplan and scan check (CI)       utilization before repair, halos and overlap
                                     orientation, pin sides, routing layers, chain count and
                                     lengths, flops per group, no clock-root flop in a chain
 scan shift simulation               every chain through shift, capture and shift again, group
-                                    pulse counts, idle rounds and round phase, and flop toggles by slot
-reset simulation (four states)      no control output unknown after reset
+                                    pulse counts, idle rounds and round phase, flop toggles by slot,
+                                    and from release 2.1 every hold gate of the netlist at 0 in each
+                                    cycle with the applied scan enable at 1 (fails when none is found
+                                    or the counts differ)
+reset simulation (four states)      no control output unknown after reset; from release 2.1 also
+                                    CONTROL, IRQ_ENABLE and INIT_DONE read, and spi_irq raised and
+                                    cleared through IRQ_ENABLE[14]
+object merge read flags (proof)     no object table read in flight where the BIST start is
+                                    accepted or the merge's clear acts, in functional mode, by
+                                    k-induction and PDR
 hold buffer area                    under 8% of cell area across all modes
 group tree skew                     each group's tree at the fast corner
 latency                             the measured count against 77 cycles
