@@ -298,7 +298,17 @@ $(R21_FLOW)/routed.png: private FLOW_DIR := $(R21_FLOW)
 $(R21_FLOW)/routed.png: $(R21_FLOW)/6_eco.odb flow/picture.tcl
 	$(call run_picture,$(R21_FLOW)/final.def,$@)
 
-r21: r21-copy r21-synth $(R21_FLOW)/$(TOP).gds $(R21_FLOW)/scan_chains.txt $(R21_FLOW)/routed.png
+# the changed nets alone over the cells around the spare clusters
+$(R21_FLOW)/change.png: $(R21_FLOW)/6_eco.odb $(R21_FLOW)/eco_pins.txt flow/picture_change.tcl
+	@QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(R21_FLOW) PICTURE_DEF=$(R21_FLOW)/final.def \
+	    PICTURE_PINS=$(R21_FLOW)/eco_pins.txt PICTURE_PNG=$@ \
+	    $(OPENROAD) -gui -no_init flow/picture_change.tcl > $(R21_FLOW)/logs/picture_change.log 2>&1 \
+	    || { tail -20 $(R21_FLOW)/logs/picture_change.log; exit 1; }
+	@test -s $@ || { echo "no picture written to $@"; exit 1; }
+	@grep "^picture_change:" $(R21_FLOW)/logs/picture_change.log
+
+r21: r21-copy r21-synth $(R21_FLOW)/$(TOP).gds $(R21_FLOW)/scan_chains.txt $(R21_FLOW)/routed.png \
+     $(R21_FLOW)/change.png
 
 # Every layer and datatype of the GDS of release 2.1 against that of release
 # 2.0, where only the changed layers may differ.
@@ -712,6 +722,11 @@ endif
 # release 2.1
 doc/layout.png: $(R21_FLOW)/routed.png
 	convert $< -resize 640x640 $@
+
+# the README's picture of the change, reduced from the picture of the changed
+# nets
+doc/change.png: $(R21_FLOW)/change.png
+	convert $< -resize 600x600 $@
 
 # =============================================================================
 # Continuous integration
