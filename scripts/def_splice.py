@@ -26,6 +26,7 @@ class Lef:
         self.widths = {}
         self.vias = {}
         self.macros = {}
+        self.obstructions = {}
         for path in paths:
             self.read(path)
 
@@ -75,7 +76,9 @@ class Lef:
     def read_macro(self, name, lines, index):
         size = (0, 0)
         pins = collections.defaultdict(list)
+        obstructions = []
         pin = None
+        obstruction = False
         layer = None
         while index < len(lines):
             words = lines[index].replace(";", " ").split()
@@ -86,17 +89,22 @@ class Lef:
                 size = (round(float(words[1]) * self.units), round(float(words[3]) * self.units))
             elif words[:1] == ["PIN"]:
                 pin = words[1]
+                obstruction = False
             elif words[:1] == ["OBS"]:
                 pin = None
+                obstruction = True
             elif words[:1] == ["LAYER"]:
                 layer = words[1]
             elif words[:1] == ["RECT"] and pin is not None:
                 pins[pin].append((layer, self.rect(words[1:5])))
+            elif words[:1] == ["RECT"] and obstruction:
+                obstructions.append((layer, self.rect(words[1:5])))
             elif words[:1] == ["POLYGON"] and pin is not None:
                 points = [(round(float(x) * self.units), round(float(y) * self.units))
                           for x, y in zip(words[1::2], words[2::2])]
                 pins[pin].extend((layer, rect) for rect in slabs(points))
         self.macros[name] = (size, dict(pins))
+        self.obstructions[name] = obstructions
         return index
 
 
@@ -655,39 +663,68 @@ def grown(rect, margin):
     return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
 
 
-def via_access(design, lef, index, net, instance, pin, gone=frozenset()):
+def via_access(design, lef, index, net, instance, pin, gone=frozenset(), moving=False, columns=None):
     """Nets in the way of a Via1 on a pin, or None where one fits.
 
     The pin is tried on a 10 nm grid with both Via1 shapes of the kit. A
     place counts when the via's Metal2 keeps the spacing of Metal2 to every
     other net's Metal2, and its Metal1 keeps the spacing of Metal1 to the
-    cell's own Metal1 of other pins and to other nets' Metal1 wire. Wiring
-    listed in gone, as (net, statement number), is taken as cut.
+    cell's own Metal1 of other pins and obstructions and to other nets'
+    Metal1 wire. Wiring listed in gone, as (net, statement number), is taken
+    as cut. A pin that moves to another net must also keep the spacing of
+    Metal1 to other nets' wire with its own shape. Where columns is a set,
+    the Metal2 tracks on which a via fits are added to it.
     """
     vias = [{layer: shape for layer, shape in lef.vias[name]} for name in ("Via1_XY", "Via1_YX")]
-    m2_spacing, m1_spacing = 210, 180
+    m2_spacing, m1_spacing, pitch = 210, 180, 480
     rects = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
-    master = design.components[instance][0]
+    master, origin, orient = design.components[instance]
+    size = lef.macros[master][0]
     own = [(f"{instance}/{other}", rect) for other in lef.macros[master][1] if other != pin
            for layer, rect in pin_shapes(design, lef, instance, other) if layer == "Metal1"]
+    own += [(f"{instance}/OBS", place(rect, origin, orient, size))
+            for layer, rect in lef.obstructions.get(master, []) if layer == "Metal1"]
     area = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
     wires = [(name, layer, rect) for name, number, layer, rect in index.near(grown(area, 1000))
              if name != net and (name, number) not in gone]
     metal2 = [(name, rect) for name, layer, rect in wires if layer == "Metal2"]
-    metal1 = own + [(name, rect) for name, layer, rect in wires if layer == "Metal1"]
+    metal1 = [(name, rect) for name, layer, rect in wires if layer == "Metal1"]
     in_way = set()
+    if moving:
+        for rect in rects:
+            in_way.update(name for name, other in metal1 if touch(grown(rect, m1_spacing - 1), other))
+        if in_way:
+            return sorted(in_way)
+    metal1 = own + metal1
+
+    def hits(x, y, via):
+        top = grown(placed(via["Metal2"], x, y), m2_spacing - 1)
+        bottom = grown(placed(via["Metal1"], x, y), m1_spacing - 1)
+        return ([name for name, other in metal2 if touch(top, other)]
+                + [name for name, other in metal1 if touch(bottom, other)])
+
+    fits = False
     for rect in rects:
         for x in range(rect[0], rect[2] + 1, 10):
             for y in range(rect[1], rect[3] + 1, 10):
                 for via in vias:
-                    top = grown(placed(via["Metal2"], x, y), m2_spacing - 1)
-                    bottom = grown(placed(via["Metal1"], x, y), m1_spacing - 1)
-                    hits = [name for name, other in metal2 if touch(top, other)]
-                    hits += [name for name, other in metal1 if touch(bottom, other)]
-                    if not hits:
-                        return None
-                    in_way.update(hits)
-    return sorted(in_way)
+                    found = hits(x, y, via)
+                    if not found:
+                        fits = True
+                        break
+                    in_way.update(found)
+                if fits:
+                    break
+            if fits:
+                break
+        if fits:
+            break
+    if fits and columns is not None:
+        for rect in rects:
+            for x in range(-(-rect[0] // pitch) * pitch, rect[2] + 1, pitch):
+                if any(not hits(x, y, via) for y in range(rect[1], rect[3] + 1, 10) for via in vias):
+                    columns.add(x)
+    return None if fits else sorted(in_way)
 
 
 def placed(rect, x, y):
@@ -709,6 +746,16 @@ def blocked_pins(design, lef, pins):
 # Spare access
 # =============================================================================
 
+def without(head, pins):
+    """Net head lines with the given pins taken off, as the connection script leaves them."""
+    lines = []
+    for line in head:
+        for instance, pin in pins:
+            line = line.replace(f" ( {instance} {pin} )", "")
+        lines.append(line)
+    return lines
+
+
 def command_reach(arguments):
     lef = Lef(arguments.lef)
     design = Def(arguments.def_file)
@@ -725,18 +772,23 @@ def command_reach(arguments):
     spares = sorted(name for name, (master, _, _) in design.components.items()
                     if re.match(arguments.match, name) and not master.startswith("sg13g2_tie"))
     lines = []
-    blocked = 0
+    counts = collections.Counter()
     for instance in spares:
         master = design.components[instance][0]
-        # every pin of the spare on a tie net leaves it when the spare is used
+        # Every pin of the spare on a tie net leaves it when the spare is
+        # used. Where that cut splits the tie net, because its wire runs over
+        # a departed pin, the pieces would have to be joined again by new
+        # wire, and every pin of the spare is marked for it.
         gone = set()
+        split = False
         departing = collections.defaultdict(list)
         for pin, net in pins_of[instance].items():
             if net in ties:
                 departing[net].append((instance, pin))
         for net, pins in departing.items():
-            copy = Net(net, design.nets[net].head, list(design.nets[net].statements))
-            removed = cut_branches(copy, design, lef, pins, [])[0]
+            copy = Net(net, without(design.nets[net].head, pins), list(design.nets[net].statements))
+            removed, _, _, rejoin = cut_branches(copy, design, lef, pins, [])
+            split |= bool(rejoin)
             numbers = {statement: number for number, statement in enumerate(design.nets[net].statements)}
             gone.update((net, numbers[statement]) for statement in removed)
         for pin in sorted(lef.macros[master][1]):
@@ -748,32 +800,43 @@ def command_reach(arguments):
             else:
                 joined = "free"
             own = None if net in ties else net
-            in_way = via_access(design, lef, index, own, instance, pin, gone)
+            moving = net in ties or net == "-"
+            columns = set()
+            in_way = via_access(design, lef, index, own, instance, pin, gone, moving, columns)
             # A tie wire in the way is cut clear of the pin, as the cut does.
             # One that climbs to Metal4 stays, because with the other spares
             # of its net gone the cut can leave the upper piece without a pin.
             cleared = set()
+            pieces = False
             for other in [name for name in in_way or [] if name in ties and name not in climbing]:
                 rects = [rect for layer, rect in pin_shapes(design, lef, instance, pin) if layer == "Metal1"]
                 keepouts = [("Metal2", grown(rect, 360)) for rect in rects]
                 statements = [statement for number, statement in enumerate(design.nets[other].statements)
                               if (other, number) not in gone]
-                copy = Net(other, design.nets[other].head, statements)
+                copy = Net(other, without(design.nets[other].head, departing.get(other, [])), statements)
                 try:
-                    removed = cut_branches(copy, design, lef, departing.get(other, []), [], keepouts)[0]
+                    removed, _, _, rejoin = cut_branches(copy, design, lef, departing.get(other, []), [], keepouts)
                 except SpliceError:
                     continue
+                pieces |= bool(rejoin)
                 numbers = {statement: number for number, statement in enumerate(design.nets[other].statements)}
                 cleared.update((other, numbers[statement]) for statement in removed)
             if cleared:
-                in_way = via_access(design, lef, index, own, instance, pin, gone | cleared)
-            state = "reachable" if in_way is None else "blocked"
-            blocked += in_way is not None
-            lines.append(f"{instance} {master} {pin} {joined} {state} {' '.join(in_way or [])}".rstrip())
+                columns = set()
+                in_way = via_access(design, lef, index, own, instance, pin, gone | cleared, moving, columns)
+            if in_way is not None:
+                state, rest = "blocked", " ".join(in_way)
+            else:
+                state = "rejoin" if split or (cleared and pieces) else "reachable"
+                rest = ",".join(str(x) for x in sorted(columns)) or "-"
+            counts[state] += 1
+            lines.append(f"{instance} {master} {pin} {joined} {state} {rest}")
     with open(arguments.out, "w") as handle:
-        handle.write("# spare pin access: instance master pin free|kept reachable|blocked nets\n")
+        handle.write("# spare pin access: instance master pin free|kept reachable|rejoin|blocked"
+                     " Metal2 tracks|nets in the way\n")
         handle.write("\n".join(lines) + "\n")
-    print(f"reach: {len(spares)} spares, {len(lines)} pins, {blocked} blocked")
+    print(f"reach: {len(spares)} spares, {len(lines)} pins, {counts['reachable']} reachable, "
+          f"{counts['rejoin']} reachable with a tie net joined again, {counts['blocked']} blocked")
 
 
 # =============================================================================

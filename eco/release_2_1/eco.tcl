@@ -150,29 +150,66 @@ proc sink_count {net} {
 # the final DEF of release 2.0. A spare is taken only with all the pins it
 # needs free.
 set blocked [dict create]
+set rejoined [dict create]
+set tracks [dict create]
 set reach_file $::env(SPARE_REACH)
 set reach [open $reach_file]
 while {[gets $reach line] >= 0} {
     if {[string match "#*" $line]} {
         continue
     }
-    lassign $line name master pin use state
+    lassign $line name master pin use state columns
     dict lappend blocked $name
     if {$state eq "blocked"} {
         dict lappend blocked $name $pin
+        continue
+    } elseif {$state eq "rejoin"} {
+        dict set rejoined $name 1
     } elseif {$state ne "reachable"} {
         error "eco: unread line in $reach_file: $line"
     }
+    dict set tracks $name $pin [expr {$columns eq "-" ? {} : [split $columns ,]}]
 }
 close $reach
 
 set cluster_rank {registers 0 correction 1}
 set taken {}
 
-# Spare of a kind nearest to the logic it serves, by cluster first: the
-# registers cluster, then the correction cluster, then the others.
+# Needed pins that share their only Metal2 tracks, so that the router must
+# bring two nets down one track. Every set of pins needs as many tracks as
+# pins. A pin with no via on a track is left out.
+proc crowded {name pins} {
+    global tracks
+    set placed {}
+    foreach pin $pins {
+        set columns [dict get $tracks $name $pin]
+        if {[llength $columns] > 0} {
+            lappend placed $columns
+        }
+    }
+    set count [llength $placed]
+    for {set mask 1} {$mask < (1 << $count)} {incr mask} {
+        set union {}
+        set size 0
+        for {set bit 0} {$bit < $count} {incr bit} {
+            if {$mask & (1 << $bit)} {
+                incr size
+                lappend union {*}[lindex $placed $bit]
+            }
+        }
+        if {[llength [lsort -unique $union]] < $size} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Spare of a kind nearest to the logic it serves. A spare whose tie net
+# would have to be joined again after the cut, or whose needed pins share
+# a track, is taken only where no other is left. Then the registers
+# cluster comes first, the correction cluster next and the others last.
 proc pick {kind pins near} {
-    global block blocked cluster_rank taken
+    global block blocked rejoined cluster_rank taken
     set best ""
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -191,10 +228,10 @@ proc pick {kind pins near} {
         if {!$free} {
             continue
         }
+        set penalty [expr {[dict exists $rejoined $name] + [crowded $name $pins]}]
         set rank [expr {[dict exists $cluster_rank $cluster] ? [dict get $cluster_rank $cluster] : 2}]
-        set cost [list $rank [distance [centre $inst] $near]]
-        if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
-                || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+        set cost [list $penalty $rank [distance [centre $inst] $near]]
+        if {$best eq "" || [cheaper $cost [lindex $best 0]]} {
             set best [list $cost $inst]
         }
     }
@@ -203,7 +240,22 @@ proc pick {kind pins near} {
     }
     set inst [lindex $best 1]
     lappend taken [$inst getName]
+    if {[lindex $best 0 0] > 0} {
+        puts "eco: [$inst getName] taken with a rejoined tie net or shared tracks, no better $kind left"
+    }
     return $inst
+}
+
+# cost lists compared element by element
+proc cheaper {cost other} {
+    foreach value $cost reference $other {
+        if {$value < $reference} {
+            return 1
+        } elseif {$value > $reference} {
+            return 0
+        }
+    }
+    return 0
 }
 
 # centre of the cells that drive the given nets
