@@ -24,6 +24,7 @@ class Lef:
     def __init__(self, paths):
         self.units = 1000
         self.widths = {}
+        self.areas = {}
         self.vias = {}
         self.macros = {}
         self.obstructions = {}
@@ -52,6 +53,8 @@ class Lef:
                         break
                     if inner[:1] == ["WIDTH"] and len(inner) >= 2 and name not in self.widths:
                         self.widths[name] = round(float(inner[1].rstrip(";")) * self.units)
+                    if inner[:1] == ["AREA"] and len(inner) >= 2:
+                        self.areas[name] = float(inner[1].rstrip(";")) * self.units ** 2
             elif keyword == "VIA" and len(words) >= 2:
                 name = words[1]
                 shapes = []
@@ -414,19 +417,47 @@ def cut_branches(net, design, lef, departed, unwired, keepouts=()):
                 if any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
                     raise SpliceError(f"{net.name}: {net.statements[number]} is left without a pin")
                 removed.add(number)
-    # A via that the cut leaves hanging from one wire is a stub below the
-    # minimum area; it goes as well.
-    changed = bool(through)
+    # A via that the cut leaves hanging from one wire, or standing on a pin
+    # with nothing above it, is a stub below the minimum area; it goes as
+    # well.
+    changed = bool(removed)
     while changed:
         changed = False
         for number in range(count):
             if number in removed or "Via" not in net.statements[number] \
-                    or any(layer not in LOWER_LAYERS for layer, _ in shapes[number]):
+                    or any(layer not in LOWER_LAYERS for layer, _ in shapes[number]) \
+                    or not neighbours[number] & removed:
                 continue
             others = [other for other in neighbours[number] if other not in removed]
-            if len(others) <= 1 and all(other < count for other in others):
+            wires = [other for other in others if other < count]
+            if (len(others) <= 1 and len(wires) == len(others)) \
+                    or (not wires and sound(removed | {number})):
                 removed.add(number)
                 changed = True
+    # A piece of Metal1 to Metal3 that the cut leaves below the minimum area
+    # (a via stack whose wire went) keeps the cut wire that touched it.
+    changed = True
+    while changed:
+        changed = False
+        for layer in ("Metal1", "Metal2", "Metal3"):
+            minimum = lef.areas.get(layer)
+            if minimum is None:
+                continue
+            kept = [(number, rect) for number in range(count) if number not in removed
+                    for shape_layer, rect in shapes[number] if shape_layer == layer]
+            for island in islands(kept):
+                rects = [rect for _, rect in island]
+                if union_area(rects) >= minimum:
+                    continue
+                stubs = [number for number in sorted(removed) if "Via" not in net.statements[number]
+                         and net.statements[number].split()[0] == layer
+                         and any(touch(rect, other) for _, rect in shapes[number] for other in rects)]
+                if stubs:
+                    removed.discard(stubs[0])
+                    changed = True
+                    break
+            if changed:
+                break
     rejoin = []
     if through:
         groups = [group for group in components(neighbours, count, len(pins), removed)
@@ -444,6 +475,36 @@ def cut_branches(net, design, lef, departed, unwired, keepouts=()):
     cut = [net.statements[number] for number in sorted(removed)]
     net.statements = left
     return cut, kept_upper, len(through), rejoin
+
+
+def islands(items):
+    """Groups of (number, rect) whose rectangles touch."""
+    groups = []
+    for item in items:
+        joined = [group for group in groups if any(touch(item[1], other) for _, other in group)]
+        merged = [item]
+        for group in joined:
+            merged.extend(group)
+            groups.remove(group)
+        groups.append(merged)
+    return groups
+
+
+def union_area(rects):
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered, top = 0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
 
 
 def components(neighbours, count, pin_count, removed):
