@@ -922,15 +922,25 @@ def command_splice(arguments):
         added = routed.nets[name].statements
         if not added:
             raise SpliceError(f"{name} has no wiring in {arguments.routed}")
+        # A via that the router drops on the net's own held via is the same
+        # cut twice, which the rule check reports as a cut short; it goes.
+        present = {" ".join(statement.split()) for statement in design.nets[name].statements}
+        fresh = []
         for statement in added:
             for token in statement.split():
                 if token.startswith("Via") and token not in lef.vias and token not in known_vias:
                     raise SpliceError(f"{name}: via {token} is defined nowhere")
+            if " ".join(statement.split()) in present:
+                counts["repeated"] += 1
+                continue
             counts[statement.split()[0]] += 1
-        design.nets[name].statements.extend(added)
+            fresh.append(statement)
+        design.nets[name].statements.extend(fresh)
     design.write(arguments.out)
+    repeated = counts.pop("repeated", 0)
     print(f"splice: {len(planned)} nets, " +
-          ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts)) + " statements added")
+          ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts)) + " statements added, "
+          f"{repeated} repeated statements left out")
 
 
 def main():
