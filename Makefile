@@ -336,7 +336,7 @@ gds-compare-test: scripts/gds_compare.py scripts/gds_bad_copy.py
 # the script's own checks on a copy that leaves the INIT_BUSY flop tied
 r21-eco-test: export SPARE_REACH := $(SPARE_REACH)
 r21-eco-test: $(FLOW_DIR)/6_eco.odb $(SPARE_REACH)
-	$(call run_eco_fault,$(R21_SCRIPT),$(FLOW_DIR),$(R21_DIR)/eco_fault,flop_init_busy D,eco fault: spare_registers_flop_3/D is not on a logic net)
+	$(call run_eco_fault,$(R21_SCRIPT),$(FLOW_DIR),$(R21_DIR)/eco_fault,flop_init_busy D,eco fault: spare_registers_flop_4/D is not on a logic net)
 
 # The final netlist of release 2.1 against the synthesis of its patched RTL,
 # register by register, with the used spare flops named after the registers

@@ -428,16 +428,22 @@ set position_1 [register u_core/u_encoder/position_q\[1\]]
 # the register block's clock. Each flop keeps its clock, scan input, scan
 # enable and place in its chain; D and RESET_B leave their tie nets.
 # Spare flops are taken in order from the registers cluster, with D and
-# RESET_B both reachable.
+# RESET_B both reachable, and first those whose tie nets need not be joined
+# again after the cut.
 proc pick_flop {} {
-    global block
-    for {set number 0} {$number < 6} {incr number} {
-        set inst [$block findInst spare_registers_flop_$number]
-        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
-            error "eco: no spare flop spare_registers_flop_$number"
-        }
-        if {[catch {pick_named $inst {D RESET_B}}] == 0} {
-            return $inst
+    global block rejoined
+    foreach clean {1 0} {
+        for {set number 0} {$number < 6} {incr number} {
+            set inst [$block findInst spare_registers_flop_$number]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+                error "eco: no spare flop spare_registers_flop_$number"
+            }
+            if {$clean && [dict exists $rejoined [$inst getName]]} {
+                continue
+            }
+            if {[catch {pick_named $inst {D RESET_B}}] == 0} {
+                return $inst
+            }
         }
     }
     error "eco: no spare flop of the registers cluster with D and RESET_B reachable is left"
