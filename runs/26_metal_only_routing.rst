@@ -76,6 +76,13 @@ Attempt  Input        Branch method                        Nets  Route  Markers 
                       clear of blocked pins (probe)
 8        release 2.1  as 6, spares chosen by pin access     51    78 s   10       0        +0.342 / +0.078
                       (20 gates in three clusters)
+9        release 2.1  as 8, spares that split a tie net    46    55 s   2        0        +0.338 / +0.078
+                      or share a track taken last
+10       release 2.1  as 9, stubs kept for the minimum     46    71 s   1        0        +0.350 / +0.078
+                      area, via pads on pins dropped
+11       release 2.1  as 10, repeated vias left out of     45    53 s   0        0        +0.340 / +0.078
+                      the splice, flops with whole tie
+                      nets first
 =======  ===========  ===================================  ====  =====  =======  =======  ================
 
 .. [1] Count of the scratch session. Its DEF was not written, because held
@@ -224,6 +231,104 @@ with 37,042 held nets equal and 58 changed nets. The route adds about 9,800
 um of Metal2 and 5,900 um of Metal3, because seven gates stand about 380 um
 away in the correction cluster and two in the scorer cluster.
 
+Attempts 9 to 11 took each marker of attempt 8 back to the shapes named by
+the router's report in the DEF. The two Metal2 shorts lie on
+``spare_registers_or2_0``, whose inputs A and B took ``_0475_`` and
+``_0451_``. Both nets were routed in the scratch session, so neither was a
+held obstacle of the other, and the anchor of ``_0451_`` lies on its own
+Metal3 wire about 26 um away. Between the held Metal2 of ``spare_registers_low_3``,
+``spare_registers_low_7``, ``_0472_`` and ``_0515_``, the track at x =
+1253.76 um was the only one free over both pins, and the router brought both
+nets down it. The Metal1 spacing between ``_0662_`` and
+``spare_correction_low_2`` lies on the pin ``spare_correction_inv_1/A``
+itself, which left the tie net and stands 0.11 um from a Via1 of that net
+which stays for the next spare. On one net this was no fault in release
+2.0, and no via on the pin can clear it. The marker of ``access_data_q[14]``
+is the Via1 on ``spare_correction_mux2_0/A1`` against the cell's own Metal1
+obstruction, which the pin access report did not read. The other markers lie
+on tie nets joined again. At ``spare_correction_low_1`` the tie pin lies
+under the held Metal2 of ``u_core/u_correction/_0871_``, so the new via on
+it shorts that net, and the old Metal1 of the tie ends 0.025 um from
+``spare_correction_and2_0/A``, which now belongs to ``_1177_``.
+
+The pin access report also took the spare's own tie branches as cut with
+the spare's pins still on the tie net. The cut could then remove little
+more than a wire over a pin, so the report was too strict (130 pins
+blocked) and could not see a tie net that the cut splits. From attempt 9 it
+takes the pins off the tie net first, as the connection script does, and it
+reads the cells' Metal1 obstructions. A pin that leaves a tie net must also
+keep the Metal1 spacing to other nets' wire with its own shape. Each
+reachable pin lists the Metal2 tracks (480 nm pitch) on which a Via1 fits,
+and it is marked for a rejoin where the cut of the spare's tie pins splits a
+tie net, or where a tie wire in the way can only be cut clear in pieces. The
+report now gives 408 pins reachable, 34 reachable with a rejoin and 62
+blocked of 504. The connection script ranks a spare first by a penalty, one
+for a rejoin and one where its needed pins cannot each take a track of their
+own, then by cluster and distance as before.
+
+The two markers of attempt 9 were Metal2 below the minimum area on
+``spare_correction_low_1`` and ``spare_correction_low_2``. Each is a stack
+of Via1 and Via2 on the pin of a spare that stays tied
+(``spare_correction_mux2_0/A1`` on ``_low_2``), whose Metal2 wire down to a
+departed spare the cut had taken, which leaves 0.061 um2 of Metal2 against
+the minimum of 0.144 um2. From attempt 10 the cut keeps a cut wire on
+Metal1 to Metal3 that touches a piece left below the minimum area (1.26 um
+of Metal2 on ``_low_2`` and 6.72 um on ``_low_1``, wire of release 2.0), and
+drops a via that the cut leaves on a pin with nothing above it. With those
+stubs kept, the report blocks ``spare_registers_flop_1/D``, so the flops
+became 0, 2, 3 and 4, and the O21AI moved to the valves cluster. The
+register table of the equivalence proof follows the flops in each attempt.
+
+The one marker of attempt 10 was a cut short on Via2 of
+``spare_registers_high_0``, still the only tie net joined again, because
+``spare_registers_flop_2/RESET_B`` is reachable only with a tie wire cut
+clear of it. The router put its own Via2 exactly on the held Via2 under the
+net's anchor at (1223.04, 1190.28) um, and the splice added the same via a
+second time. From attempt 11 the splice leaves out a routed statement that
+the net holds already, and the flops are taken first among those not
+marked for a rejoin (0, 3, 4 and 5). No tie net is then cut apart or joined
+again, and every tie net of the change only loses wire.
+
+The markers of the last four attempts by kind are listed below.
+
+=================================  =========  =========  ==========  ==========
+Marker                             Attempt 8  Attempt 9  Attempt 10  Attempt 11
+=================================  =========  =========  ==========  ==========
+short on Metal2                    3          0          0           0
+cut short                          1          0          1           0
+spacing on Metal1                  5          0          0           0
+Metal2 below the minimum area      1          2          0           0
+total                              10         2          1           0
+tie nets joined again              6          1          1           0
+=================================  =========  =========  ==========  ==========
+
+The spares that attempt 11 takes are listed below by cluster and kind, with
+the number left unused in parentheses. The scorer cluster is not used.
+
+==========  ===========================================================================
+Cluster     Spares used (left)
+==========  ===========================================================================
+registers   flop 4 (2), inv 2 (2), mux2 2 (1), nand2 3 (1), or2 2 (1)
+correction  a21oi 1 (1), and2 1 (2), inv 2 (2), mux2 1 (2), nand2 1 (3), nor2 1 (3),
+            or2 1 (2)
+valves      nand2 2 (2), o21ai 1 (1)
+==========  ===========================================================================
+
+Every other kind of each cluster is left whole (each cluster holds 2 A21OI,
+3 AND2, 3 BUF, 6 flops, 4 INV, 3 MUX2, 4 NAND2, 4 NOR2, 2 O21AI, 3 OR2 and
+2 XOR2). The three OR2 gates and the O21AI of the valves cluster, carry the
+penalty of a shared track, because no OR2 or O21AI without one was left.
+Every OR2 of the four clusters has a single Metal2 track over both inputs,
+so ``spare_registers_or2_0`` again takes ``_0475_`` and ``_0451_`` on the
+one track at x = 1253.76 um. In attempts 9 to 11 the router joined both
+pins there without a marker (in attempt 11 one leaves upward and the other
+downward). Which change of the neighbourhood let it do so was not
+isolated. Attempt 11 gave +0.340 ns
+setup at the slow corner and +0.078 ns hold at the fast corner. The
+comparison passed with 37,036 held nets equal and 64 changed nets, and the
+route adds 12,134 um of Metal2 and 5,821 um of Metal3 (216 um and 160 um
+lost).
+
 4. Checks
 =========
 
@@ -269,30 +374,36 @@ not compared.
 5. Open
 =======
 
-* The routed change is not clean. In every attempt the router's check
-  finds shorts and spacing markers at the joined pins listed in section 3,
-  and the partial sign-off fails its routing check on them. The plan's
-  rules (every net outside the change keeps its wiring, nothing changes on
-  Metal4 and above, no clock wire moves) and a clean route were not met
-  together, and the change is not ready for the GDS.
-* Tie nets that lost pins were cut beyond the departed branch where their
-  wire overlapped a departed pin or blocked a joined one, and were joined
-  again by new wire on Metal1 to Metal3 (``spare_registers_high_0``,
-  ``_low_4`` and ``_low_7``). The plan allows such a net only to lose the
-  branch to the departed pin.
+* Attempts 3 to 10 are not clean. Attempt 11 has no marker in the
+  router's check over the changed region; its partial sign-off is given
+  in section 4. The kit's decks were not run on its GDS.
+* In attempts 3 to 10, tie nets that lost pins were cut beyond the
+  departed branch where their wire overlapped a departed pin or blocked a
+  joined one, and were joined again by new wire on Metal1 to Metal3. The
+  plan allows such a net only to lose the branch to the departed pin. In
+  attempt 11 no tie net is joined again, but the cut still does so where
+  the connection script has to take a spare marked for a rejoin.
 * Where a departed branch climbs to Metal4, the cut stops below Via3 and
-  leaves the upper part as a stub hanging from the net
-  (``spare_registers_low_3`` and ``u_core/u_registers/_0517_``), because
-  Metal4 must not change.
+  leaves the upper part as a stub hanging from the net (in attempt 11
+  ``spare_correction_low_3``, ``spare_correction_low_7`` and
+  ``u_core/u_registers/_0517_``), because Metal4 must not change. From
+  attempt 10 the cut also keeps a Metal2 stub of release 2.0 where a via
+  stack would be left below the minimum area.
 * Cutting the held nets in the way (attempt 7) did not close the route
   either, and breaks the rule on held nets.
 * No attempt routed the new branches with Metal4 allowed. The blocked pins
   are blocked on Metal2, at the Via1 onto the pin, which a higher layer
   does not free.
 * The comparison traces each changed net by its own shapes and pins; a
-  short to another net is left to the rule check. The blocked-pin report
-  counts only Metal2 of other nets around a Via1, not the cell's own
-  Metal1.
+  short to another net is left to the rule check. The pin access report
+  judges each spare alone, while the cut takes the pins of every used
+  spare of a tie net at once. It lists only Via1 places centred on a
+  Metal2 track, and a pin with none is left out of the shared-track
+  penalty.
+* Every OR2 spare has one Metal2 track over both inputs. The router joined
+  the two nets of ``spare_registers_or2_0`` on it in attempts 9 to 11 but
+  not in attempt 8, and nothing in the connection script keeps it from a
+  short there in another run.
 * The timing was read with the flow's constraints in the place-and-route
   tool on its own extraction, at the slow and fast corners. The sign-off
   timing checks were not run.
@@ -326,11 +437,16 @@ specification's section on release 2.1.
     branch of each departed pin is first cut back to where it joins the rest
     of its net, never above Via3. A new net is routed whole, and a net that
     gains pins is routed from its new pins to the nearest piece of its own
-    Metal2 or Metal3 wire. A tie wire that lies on a departed pin, or leaves
-    no room for a via on a joined pin, is cut as well, and its net is joined
-    again. The new wires are added to the patched DEF as new segments. The
-    result must equal release 2.0 on every held net, change nothing on
-    Metal4 and above, and join every pin of each changed net.
+    Metal2 or Metal3 wire. Spares are taken first among those whose pins
+    the cut of their own tie branches frees without splitting the tie net,
+    so that a tie net only loses the branches of its departed pins. A tie
+    wire that lies on a departed pin, or leaves no room for a via on a
+    joined pin, is cut as well, and its net is then joined again. Where the
+    cut would leave a via stack below the minimum area, the wire of release
+    2.0 under it is kept. The new wires are added to the patched DEF as new
+    segments, except a via that the net holds already. The result must
+    equal release 2.0 on every held net, change nothing on Metal4 and
+    above, and join every pin of each changed net.
 
 The rows below are those of the run table for the attempts of this record.
 
