@@ -357,6 +357,40 @@ routing  fail    inside, opens (0 of 37,138 signal nets open), top layer and top
                  spacing 4, Metal2 short 15, Metal3 short 6) and 10 shorts fail
 =======  ======  ==============================================================
 
+``make r21`` ran attempt 11 end to end, from the patched copy to the GDS
+and its picture. The checks below were run on its result.
+
+=====================  ======  ==========================================================
+Check                  Result  Items
+=====================  ======  ==========================================================
+region rule check      pass    0 markers over the changed region
+antenna (router)       pass    0 net and 0 pin violations
+``def_compare``        pass    37,036 held nets equal, 64 changed nets
+``r21-equiv``          pass    equivalent register by register, exit 0, 4 flops renamed
+``r21-gds-compare``    pass    only Metal1, Via1, Metal2, Via2 and Metal3 differ
+``r21-eco-test``       pass    refused: spare_registers_flop_4/D is not on a logic net
+=====================  ======  ==========================================================
+
+The paths through the changed nets in the read-back have +1.73 ns of setup
+slack and +0.21 ns of hold slack at worst, none violated.
+
+The partial sign-off of attempt 11, ``signoff run signoff/hre_chip_r21.toml
+--only frozen,routing,antenna`` (run ``route_9``), passed the three checks
+it ran and gave SIGNOFF PARTIAL, because every other check was left out by
+that choice.
+
+=======  ======  ==============================================================
+Check    Result  Items
+=======  ======  ==============================================================
+frozen   pass    14 of 14, 153 s
+antenna  pass    1 of 1, 77 s (pad inputs without a gate area not checked)
+routing  pass    6 of 6, 596 s (some enclosure rules of the LEF not checked
+                 by the router's checker)
+=======  ======  ==============================================================
+
+The full sign-off, the kit's decks on the GDS and the sign-off timing were
+not run on attempt 11.
+
 ``make eco-route-gds`` ran the flow's finish stage and GDS step on the
 result of attempt 6. The finish stage wrote both netlists (37,019 cells and
 82,924 fill cells, as in release 2.0), and the GDS step wrote the filled
@@ -375,8 +409,9 @@ not compared.
 =======
 
 * Attempts 3 to 10 are not clean. Attempt 11 has no marker in the
-  router's check over the changed region; its partial sign-off is given
-  in section 4. The kit's decks were not run on its GDS.
+  router's check over the changed region, and its partial sign-off passes
+  the frozen, routing and antenna checks (section 4). The kit's decks, the
+  full sign-off and the sign-off timing were not run on it.
 * In attempts 3 to 10, tie nets that lost pins were cut beyond the
   departed branch where their wire overlapped a departed pin or blocked a
   joined one, and were joined again by new wire on Metal1 to Metal3. The
@@ -460,3 +495,6 @@ The rows below are those of the run table for the attempts of this record.
     62,26_metal_only_routing,GDS,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
     63,26_metal_only_routing,routing,a39c175,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
     64,26_metal_only_routing,routing,32fbbdd,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
+    65,26_metal_only_routing,routing,efb6f10,0.338,0.00,0.078,,2,,"route9, pin access report with the pins off the tie net and the cells' obstructions, spares that split a tie net or share a track taken last: 2 markers (Metal2 below the minimum area on two tie nets), antenna 0, comparison pass; GDS step not finished"
+    66,26_metal_only_routing,GDS,7cf8a35,0.350,0.00,0.078,,1,,"route10, stubs kept for the minimum area: 1 marker (repeated Via2 on the rejoined spare_registers_high_0), antenna 0, comparison pass, flops 0, 2, 3 and 4; equivalence not run"
+    67,26_metal_only_routing,GDS,d8afc8c,0.340,0.00,0.078,,0,,"route11, make r21: 0 markers, no tie net joined again, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass; hre_chip_r21 --only frozen,routing,antenna: frozen 14 of 14, routing 6 of 6, antenna 1 of 1, SIGNOFF PARTIAL"
