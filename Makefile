@@ -788,7 +788,7 @@ signoff-quick: gds
 # builds release 2.0, makes the change of release 2.1 on it and signs off
 # release 2.1; signoff-2.0 signs off release 2.0 alone.
 R21_OWN_CHECKS := r21-scan-shift r21-check-layout r21-latency r21-xcheck r21-trees r21-hold-area \
-                  activity-targets r21-gds-compare "merge-read-flag MERGE_PROOF_RTL=$(R21_DIR)/rtl"
+                  activity-targets r21-gds-compare r21-equiv "merge-read-flag MERGE_PROOF_RTL=$(R21_DIR)/rtl"
 
 signoff: r21
 	@failed=""; \

@@ -58,15 +58,14 @@ build = "grep -q 'if (rx_stop && in_line) begin' build/r21/rtl/correction.sv && 
 fails = "bench"
 
 # ---------------------------------------------------------------- hand-off tables
-# The pins and chains of release 2.0 stay, so the committed tables serve both.
 [[rebuilt]]
-committed = "doc/pins.rst"
+committed = "doc/release_2_1/pins.rst"
 built     = "build/r21/handoff/pins.rst"
 
 [[rebuilt]]
-committed = "doc/scan_chains.rst"
+committed = "doc/release_2_1/scan_chains.rst"
 built     = "build/r21/handoff/scan_chains.rst"
 
 [[rebuilt]]
-committed = "doc/scan_chains.txt"
+committed = "doc/release_2_1/scan_chains.txt"
 built     = "build/r21/handoff/scan_chains.txt"
