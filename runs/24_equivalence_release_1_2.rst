@@ -140,7 +140,7 @@ sweep of 1,024 cycles, and the job ended without an answer (exit 2 after
 Jobs
 ====
 
-A clean clone of commit ba01763 ran ``make equiv-1.2`` (run ``r24_parts``,
+A clean clone of commit 4e6bc20 ran ``make equiv-1.2`` (run ``r24_parts``,
 59 s) and then ``make equiv-1.2-test`` (run ``r24_test``, 32 s), one job at a
 time, the equivalence jobs on two threads and the formal jobs on one. Both
 exited 0. Each job is listed below with the command that the make target

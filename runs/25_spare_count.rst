@@ -230,4 +230,4 @@ Not done or open
 
 Run table row::
 
-    57,25_spare_count,ECO connections,9219191,3.274,0.00,0.256,,,,"release 2.1 on the 2.0 spares: 4 flops and 18 gates, all of the registers cluster; slack of the new paths by placement estimate; r21-equiv: EQUIVALENT, register by register"
+    58,25_spare_count,ECO connections,a6d91f8,3.274,0.00,0.256,,,,"release 2.1 on the 2.0 spares: 4 flops and 18 gates, all of the registers cluster; slack of the new paths by placement estimate; r21-equiv: EQUIVALENT, register by register"

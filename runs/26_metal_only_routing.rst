@@ -405,6 +405,45 @@ same probe found 43 shapes (8.22 um2) of difference on Metal1. It was run
 from the build folder and is not part of the stage; Metal2 and Metal3 were
 not compared.
 
+4.1 Slew of the far read term (attempts 12 and 13)
+--------------------------------------------------
+
+A partial sign-off of attempt 11 rebuilt on the tree (``--only
+frozen,routing,antenna,electrical,slack,equiv,rebuilt``, run ``probe3``)
+passed frozen, antenna, equiv and slack, and failed the slew limit on one
+net in every mode at the slow corner::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst spare_correction_or2_0/A 2.639 ns
+         (at most 2.507), u_core/u_registers/_1692_/Y 2.639 ns (at most 2.507)
+
+``_1692_`` is a NAND4 of drive 1 in the register block, which drives the half
+value of read bit 2 (``_0517_``). The choice by pin access gives that term
+the OR2 of the correction cluster, about 480 um away, so the NAND4 drives
+the whole new Metal2 and Metal3 wire. The same pin was 2.592 ns in attempt
+8. Two attempts were made on the script of attempt 11.
+
+=======  ==========================================  =====  ======  =======  ========================
+Attempt  Change                                      Gates  Pins    Markers  Slew of the read term
+=======  ==========================================  =====  ======  =======  ========================
+11       as in section 2                             20     77      0        2.639 ns (limit 2.507)
+12       the input of a weak stacked gate farther    21     79      1        not run
+         than 250 um taken through the spare
+         buffer nearest its driver
+13       bit 2 takes its OR2 first, so the           20     77      2        not run
+         registers cluster's serves it
+=======  ==========================================  =====  ======  =======  ========================
+
+Attempt 12 took ``spare_registers_buf_1`` and left a Metal3 spacing marker
+between ``_0517_`` and ``u_core/_0448_`` at (1251.51, 1201.94) um, where the
+buffer's branch climbs to the old wire of ``_0517_`` beside the NAND4.
+Attempt 13 left Metal3 and Metal2 spacing markers between ``_0517_`` and
+``_0511_`` and ``write_strobe_q`` at (1253.4, 1203.6) um, at the same place.
+The new branch of ``_0517_`` has to join it in the crowded corner of the
+register block next to its driver, and neither run found room there. Both
+scripts were given up, and the committed script is that of attempt 11. The
+slew miss stands in ``signoff/pending`` with its figure, as a listed miss of
+the release.
+
 5. Open
 =======
 
@@ -487,14 +526,16 @@ The rows below are those of the run table for the attempts of this record.
 
 ::
 
-    57,26_metal_only_routing,routing,7be1fd3,,,,,7,,"route1, small patch, branch to the nearest old pin with the old wire on a second special net: 7 markers in the scratch session, no DEF written (working tree on 7be1fd3)"
-    58,26_metal_only_routing,routing,7be1fd3,,,,,4,,"route2, small patch, old wire held on the net itself: 4 markers in the region, antenna 0 (working tree on 7be1fd3)"
-    59,26_metal_only_routing,routing,7be1fd3,0.350,0.00,0.078,,40,543269,"route3, release 2.1 (43 nets), tie wires over departed pins cut and joined again: 40 markers, antenna 0, comparison pass (working tree on 7be1fd3)"
-    60,26_metal_only_routing,routing,1c48f44,0.354,0.00,0.078,,39,543269,"route4, tie wires that block joined pins cut as well: 39 markers, 11 joined pins still blocked, antenna 0, comparison pass (working tree on 1c48f44)"
-    61,26_metal_only_routing,routing,1c48f44,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on 1c48f44)"
-    62,26_metal_only_routing,GDS,edeb37e,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
-    63,26_metal_only_routing,routing,a39c175,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
-    64,26_metal_only_routing,routing,32fbbdd,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
-    65,26_metal_only_routing,routing,efb6f10,0.338,0.00,0.078,,2,,"route9, pin access report with the pins off the tie net and the cells' obstructions, spares that split a tie net or share a track taken last: 2 markers (Metal2 below the minimum area on two tie nets), antenna 0, comparison pass; GDS step not finished"
-    66,26_metal_only_routing,GDS,7cf8a35,0.350,0.00,0.078,,1,,"route10, stubs kept for the minimum area: 1 marker (repeated Via2 on the rejoined spare_registers_high_0), antenna 0, comparison pass, flops 0, 2, 3 and 4; equivalence not run"
-    67,26_metal_only_routing,GDS,d8afc8c,0.340,0.00,0.078,,0,,"route11, make r21: 0 markers, no tie net joined again, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass; hre_chip_r21 --only frozen,routing,antenna: frozen 14 of 14, routing 6 of 6, antenna 1 of 1, SIGNOFF PARTIAL"
+    65,26_metal_only_routing,routing,7be1fd3,,,,,7,,"route1, small patch, branch to the nearest old pin with the old wire on a second special net: 7 markers in the scratch session, no DEF written (working tree on 7be1fd3)"
+    66,26_metal_only_routing,routing,7be1fd3,,,,,4,,"route2, small patch, old wire held on the net itself: 4 markers in the region, antenna 0 (working tree on 7be1fd3)"
+    67,26_metal_only_routing,routing,7be1fd3,0.350,0.00,0.078,,40,543269,"route3, release 2.1 (43 nets), tie wires over departed pins cut and joined again: 40 markers, antenna 0, comparison pass (working tree on 7be1fd3)"
+    68,26_metal_only_routing,routing,cd00aa2,0.354,0.00,0.078,,39,543269,"route4, tie wires that block joined pins cut as well: 39 markers, 11 joined pins still blocked, antenna 0, comparison pass (working tree on cd00aa2)"
+    69,26_metal_only_routing,routing,cd00aa2,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on cd00aa2)"
+    70,26_metal_only_routing,GDS,5e6b853,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
+    71,26_metal_only_routing,routing,77d4918,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
+    72,26_metal_only_routing,routing,042124d,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
+    73,26_metal_only_routing,routing,fdd6ca5,0.338,0.00,0.078,,2,,"route9, pin access report with the pins off the tie net and the cells' obstructions, spares that split a tie net or share a track taken last: 2 markers (Metal2 below the minimum area on two tie nets), antenna 0, comparison pass; GDS step not finished"
+    74,26_metal_only_routing,GDS,e277f6e,0.350,0.00,0.078,,1,,"route10, stubs kept for the minimum area: 1 marker (repeated Via2 on the rejoined spare_registers_high_0), antenna 0, comparison pass, flops 0, 2, 3 and 4; equivalence not run"
+    75,26_metal_only_routing,GDS,eeadb6c,0.340,0.00,0.078,,0,,"route11, make r21: 0 markers, no tie net joined again, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass; hre_chip_r21 --only frozen,routing,antenna: frozen 14 of 14, routing 6 of 6, antenna 1 of 1, SIGNOFF PARTIAL"
+    76,26_metal_only_routing,routing,bb0b067,,,,,1,,"route12, the input of a weak stacked gate farther than 250 um taken through the spare buffer nearest its driver: 1 Metal3 spacing marker beside the NAND4 _1692_ (working tree on bb0b067)"
+    77,26_metal_only_routing,routing,bb0b067,,,,,2,,"route13, read bit 2 takes its OR2 first: 2 spacing markers at the same place (working tree on bb0b067); probe3 on attempt 11: slew of spare_correction_or2_0/A 2.639 ns against 2.507 ns"

@@ -4,7 +4,7 @@ Run 28: capture window and GDS comparison
 
 The runs below were made on a copy of the release 2.0 build (the synthesized
 netlist, final DEF, filled GDS and its pieces of the release run of run
-record 23) from commit 065d614, with four threads throughout.
+record 23) from commit 8f44447, with four threads throughout.
 
 GDS of a change in metal alone
 ==============================

@@ -56,3 +56,24 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 54,23_release_2_0,synthesis,33e3e0b,,,,,,,"equiv-1.2: exit 2 after 1012 s; seven further jobs with other settings exit 2; a structural proof of the two RTLs stopped after 62 minutes"
 55,23_release_2_0,RTL,f8e9eea,,,,,,,"fold_bench, lock, design and bench checks on the folded tree: 17 of 17 bench items, bench_lines_per_s 12204, bench_fill_time_idle 2049"
 56,23_release_2_0,GDS,4f8ce73,0.492,0.00,0.076,0,0,543269,"release run, make signoff SIGNOFF_FLAGS=--release and make handoff from a clean clone: SIGNOFF PASS with 32 checks each, every own check passed, outputs byte-identical to the record build, 129 minutes"
+57,24_equivalence_release_1_2,synthesis,4e6bc20,,,,,,,"make equiv-1.2 in three parts from a clean clone: clock roots, joined designs and reset window each exit 0, 59 s; make equiv-1.2-test refused all four faulty inputs, 32 s"
+58,25_spare_count,ECO connections,a6d91f8,3.274,0.00,0.256,,,,"release 2.1 on the 2.0 spares, first count: 4 flops and 18 gates, all of the registers cluster; slack of the new paths by placement estimate; r21-equiv: EQUIVALENT, register by register"
+59,27_bench_release_2_1,RTL,a3d8305,,,,,,,"r21_bench, design and bench checks of the release 2.1 copy: 14 of 14 and 17 of 17, bench 38 s, bench_fill_time_idle 2049"
+60,27_bench_release_2_1,RTL,a3d8305,,,,,,,"r21_cov, coverage and mutants of the copy: lines 98.2%, branches 97.3%, 27 of 30 and 18 of 20 caught"
+61,27_bench_release_2_1,RTL,a3d8305,,,,,,,"r21-bench-test: the new checks fail on the RTL of release 2.0 and the capture run on two changes of the patched RTL"
+62,28_capture_window_and_gds_compare,GDS,a7b26d9,,,,,,,"gds20_again: 2.0 GDS built again from its final DEF with the changed fill, byte-identical but for header dates, gds_compare no difference"
+63,28_capture_window_and_gds_compare,GDS,5579a31,,,,,,,"r21_dev: 2.1 GDS step on a development DEF, 141 s; gds_compare: only Metal2, Via2, Metal3 and their fill differ; gds-compare-test fails on a Metal4 box and a cut file"
+64,28_capture_window_and_gds_compare,GDS,8f44447,,,,,,,"capture: power,ir of the capture edge at 79,690 ns, 126.01 mW (core 62.73 mW, 4.32 times the mean slot), drop VDD 1.41 mV, VSS 2.49 mV; slot0 to slot3 again equal run record 23"
+65,26_metal_only_routing,routing,7be1fd3,,,,,7,,"route1, small patch, branch to the nearest old pin with the old wire on a second special net: 7 markers in the scratch session, no DEF written (working tree on 7be1fd3)"
+66,26_metal_only_routing,routing,7be1fd3,,,,,4,,"route2, small patch, old wire held on the net itself: 4 markers in the region, antenna 0 (working tree on 7be1fd3)"
+67,26_metal_only_routing,routing,7be1fd3,0.350,0.00,0.078,,40,543269,"route3, release 2.1 (43 nets), tie wires over departed pins cut and joined again: 40 markers, antenna 0, comparison pass (working tree on 7be1fd3)"
+68,26_metal_only_routing,routing,cd00aa2,0.354,0.00,0.078,,39,543269,"route4, tie wires that block joined pins cut as well: 39 markers, 11 joined pins still blocked, antenna 0, comparison pass (working tree on cd00aa2)"
+69,26_metal_only_routing,routing,cd00aa2,0.348,0.00,0.078,,18,543269,"route5, branches end on the net's own wire: 18 markers, antenna 0, comparison pass (working tree on cd00aa2)"
+70,26_metal_only_routing,GDS,5e6b853,0.348,0.00,0.078,,16,543269,"route6, make eco-route: 16 markers, antenna 0, comparison pass; hre_chip_r21_route --only frozen,routing,antenna: frozen and antenna pass, routing fails on 27 markers and 10 shorts; upper masks of the GDS equal to 2.0"
+71,26_metal_only_routing,routing,77d4918,0.353,0.00,0.078,,14,543269,"route7, probe with the Metal2 of 16 held nets also cut clear of blocked pins: 14 markers, comparison fails on the 16 held nets"
+72,26_metal_only_routing,routing,042124d,0.342,0.00,0.078,,10,,"route8, spares chosen by pin access (4 flops, 20 gates in three clusters): no blocked joined pin, 10 markers on rejoined tie nets and two changed nets, antenna 0, comparison pass"
+73,26_metal_only_routing,routing,fdd6ca5,0.338,0.00,0.078,,2,,"route9, pin access report with the pins off the tie net and the cells' obstructions, spares that split a tie net or share a track taken last: 2 markers (Metal2 below the minimum area on two tie nets), antenna 0, comparison pass; GDS step not finished"
+74,26_metal_only_routing,GDS,e277f6e,0.350,0.00,0.078,,1,,"route10, stubs kept for the minimum area: 1 marker (repeated Via2 on the rejoined spare_registers_high_0), antenna 0, comparison pass, flops 0, 2, 3 and 4; equivalence not run"
+75,26_metal_only_routing,GDS,eeadb6c,0.340,0.00,0.078,,0,,"route11, make r21: 0 markers, no tie net joined again, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass; hre_chip_r21 --only frozen,routing,antenna: frozen 14 of 14, routing 6 of 6, antenna 1 of 1, SIGNOFF PARTIAL"
+76,26_metal_only_routing,routing,bb0b067,,,,,1,,"route12, the input of a weak stacked gate farther than 250 um taken through the spare buffer nearest its driver: 1 Metal3 spacing marker beside the NAND4 _1692_ (working tree on bb0b067)"
+77,26_metal_only_routing,routing,bb0b067,,,,,2,,"route13, read bit 2 takes its OR2 first: 2 spacing markers at the same place (working tree on bb0b067); probe3 on attempt 11: slew of spare_correction_or2_0/A 2.639 ns against 2.507 ns"
