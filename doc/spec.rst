@@ -1030,6 +1030,29 @@ group 1, where the class 0 MAC has its leaves, although most scorer flops are
 in group 3, because two clusters in group 3 would put its chains outside 1%
 of the mean.
 
+Release 2.1 takes its change from these spares (section 19.2). Each spare is
+chosen by the access to its pins on the layout of release 2.0, so the change
+spreads over three clusters. The table below gives the spares that release
+2.1 uses and leaves, for each cluster and kind.
+
+==========  ==========  ==========  ==========  ==========
+Kind        registers   correction  scorer      valves
+            used, left  used, left  used, left  used, left
+==========  ==========  ==========  ==========  ==========
+scan flop   4, 2        0, 6        0, 6        0, 6
+NAND2       3, 1        1, 3        0, 4        2, 2
+NOR2        0, 4        1, 3        0, 4        0, 4
+AND2        0, 3        1, 2        0, 3        0, 3
+OR2         2, 1        1, 2        0, 3        0, 3
+XOR2        0, 2        0, 2        0, 2        0, 2
+inverter    2, 2        2, 2        0, 4        0, 4
+2:1 mux     2, 1        1, 2        0, 3        0, 3
+AOI21       0, 2        1, 1        0, 2        0, 2
+OAI21       0, 2        0, 2        0, 2        1, 1
+buffer      0, 3        0, 3        0, 3        0, 3
+gates       9, 21       8, 22       0, 30       3, 27
+==========  ==========  ==========  ==========  ==========
+
 14. Power grid and IR budget
 ============================
 
@@ -1845,3 +1868,176 @@ The sign-off of release 2.0 runs ``signoff/hre_chip.toml`` in both power
 cases, with the locked limits and no frozen table, since no earlier layout is
 kept, and every own check of section 15, on the final netlist and layout of
 the tree.
+
+19. Release 2.1
+===============
+
+19.1 Change
+-----------
+
+Release 2.1 gives the host three functions that the sorter's next parts ask
+for, and is the first change of function made in the metal layers alone.
+Every base-layer mask of release 2.0 is reused, and so is every mask from
+Via3 up. The new logic is built from the spare cells of section 13.4.
+
+* ID reads 0x48524534 ("HRE4").
+* CONTROL[6] ENC_REVERSE swaps the synchronized encoder inputs ahead of the
+  decoder, so a mirrored encoder counts forward (interface specification,
+  section 9).
+* STATUS[14] INIT_DONE is set at the end of every timeline clear, and
+  IRQ_ENABLE[14] puts it on ``spi_irq`` (interface specification, sections
+  3.1 and 4).
+
+The RTL of release 2.0 is locked and stays buildable as it is. The change is
+the patch ``eco/release_2_1/rtl.patch``, which make applies to a copy in
+``build/r21`` with the patches of the testbench and the own-check benches,
+and ``make signoff`` builds release 2.0 and then the change on its final
+database.
+
+19.2 Spare mapping
+------------------
+
+The change is a minimal edit of the final netlist of release 2.0
+(``eco/release_2_1/eco.tcl``, run record 25). The netlist already holds
+every decode that it needs: the address decodes of addresses 0 to 3 and the
+write strobes of CONTROL, STATUS and IRQ_ENABLE are taken where they stand.
+Each new read term joins the existing cone of its ``read_hold_q`` bit where
+the value is still free of the read strobe, and the interrupt term joins the
+bit 11 term of the ``irq_q`` cone. The decoder builds position bit 0 as one
+XNOR of a and b, which is symmetric, so only the two loads of b that stand
+for position bit 1 move behind a mux. The synchronizers and their scan
+paths are untouched. A fresh synthesis of the patched RTL (``make
+r21-synth``) is the reference for equivalence, not the source of the cells.
+
+The four new registers are the spare flops listed below, all of the
+registers cluster and so on group clock 3, the register block's clock. Each
+keeps its clock, scan input, scan enable and place in its chain. Its D pin
+leaves the tie net for the logic, and its reset pin leaves the tie-high net
+for the nearest core reset net with room under eight loads.
+
+==========================  =============================
+Spare flop                  Register
+==========================  =============================
+``spare_registers_flop_0``  CONTROL[6] ENC_REVERSE
+``spare_registers_flop_3``  IRQ_ENABLE[14]
+``spare_registers_flop_4``  INIT_BUSY one cycle later
+``spare_registers_flop_5``  STATUS[14] INIT_DONE
+==========================  =============================
+
+A gate is the nearest spare of its kind whose pins can take a Via1 clear of
+other nets' wiring on the layout of release 2.0, first in the registers
+cluster and then in the correction cluster, with spares whose tie net the cut
+would split taken last (``scripts/def_splice.py reach``). Of the 30 gates of
+the registers cluster, 17 have a pin that no via can reach, so the edit of 20
+gates spreads over three clusters (section 13.4). The sign-off command's
+equivalence check matches the spare flops to the registers of the RTL by
+itself. ``make r21-equiv``, which compares register by register, uses the
+names of ``eco/release_2_1/registers.txt``.
+
+19.3 Routing and masks
+----------------------
+
+The change is routed on Metal1 to Metal3 in a scratch session read from the
+patched DEF (``eco/release_2_1/route.tcl``, run record 26). Every net
+outside the change is held there as special wiring, shape for shape, so that
+the router treats it as fixed. The branch of each departed pin is first cut
+back to where it joins the rest of its net, never above Via3. A new net is
+routed whole, and a net that gains pins is routed from its new pins to the
+nearest piece of its own Metal2 or Metal3 wire. Where the cut would leave a
+via stack below the minimum area, the wire of release 2.0 under it is kept.
+The new wires are added to the patched DEF as new segments, and
+``scripts/def_compare.py`` holds the result to release 2.0 net by net: every
+held net must be equal, nothing may change on Metal4 and above, and every
+pin of each changed net must be joined. No step that creates cells runs.
+
+The GDS of release 2.1 takes the seal ring and the fill of every layer but
+Metal1 to Metal3 from the GDS of release 2.0 of the same build, and the fill
+of Metal1 to Metal3 is drawn again. ``make r21-gds-compare`` compares the
+two GDS files layer by layer and datatype by datatype and fails when a layer
+outside Metal1, Via1, Metal2, Via2 and Metal3 differs. The masks that change
+are given in run record 29.
+
+Eleven attempts led to the committed route, and two more tried to mend its
+one miss. Spares chosen only by kind left 11 joined pins under other nets'
+Metal2, where no via could land. Choosing them by pin access and cutting tie
+nets only where they leave a pin brought the router's markers over the
+changed region to 0. The read bit 2 term is driven by a NAND4 of the
+register block over about 480 um to the correction cluster's OR2, and its
+slew at the slow corner is 2.639 ns against the limit of 2.507 ns. A spare
+buffer beside the NAND4, and a remap that kept the term in the registers
+cluster, each left spacing markers beside the NAND4, so the miss stands in
+``signoff/pending``.
+
+19.4 Tests of the change
+------------------------
+
+The testbench of release 2.1 keeps every check of release 2.0 within its
+twelve runs, and the identity reads expect 0x48524534. Its cases are
+generated again in the patched copy. The model swaps the decoder's a and b
+while CONTROL.ENC_REVERSE is 1 and flags a change of the bit while they
+differ. It sets INIT_DONE at the end of every timeline clear and enables it
+on ``spi_irq``. The bench times ``spi_irq`` on exact core cycles against
+the model: from the release of ``rst_n``, from the take of a write placed
+3 ns after a ``clk`` edge, or from the rise for BIST_DONE. Timed writes are
+checked to be taken on their planned cycles against each other. The cycle
+budget of each run came from its count on release 2.0, and the new cases
+went to the runs with room, as listed below.
+
+==========  ==========  ==========  ====================================================================
+Run         2.0 cycles  2.1 cycles  Added checks
+==========  ==========  ==========  ====================================================================
+spi         169,974     177,026     ENC_REVERSE and IRQ_ENABLE bit 14 in the read-back patterns;
+                                    INIT_DONE 0 during the clear after ``rst_n`` and ``spi_irq``
+                                    rising in cycle 1,028; ``rst_n`` clears INIT_DONE, IRQ_ENABLE
+                                    bit 14 and ENC_REVERSE, and the belt then counts forward;
+                                    INIT_DONE cleared by writing 1
+encoder     131,236     152,749     counting up and down with ENC_REVERSE set, below 0 at a pitch of
+                                    2; five writes of the bit at a pitch of 1 (a and b different:
+                                    changed twice and unchanged once; equal: changed twice), each with
+                                    ENC_ERROR and SLOT around it
+capture     114,915     150,851     a probe object that fires valve 0 as the belt backs up and runs
+                                    on, with the bit set and clear; ``spi_irq`` in cycle P + 1,027
+                                    after PIPE_RESET, and none with every other enable set; writes of
+                                    1 to INIT_DONE taken in cycle F and F + 1; ``spi_irq`` 1,024
+                                    cycles after its rise for BIST_DONE
+==========  ==========  ==========  ====================================================================
+
+The other runs change only in their identity reads and in STATUS reads that
+now include INIT_DONE. The spi, encoder and capture runs on the RTL of
+release 2.0 must fail every new check, and the capture run must fail on a
+write of 1 that wins over the INIT_DONE event and on ``spi_irq`` one cycle
+early (``make r21-bench-test``, run record 27).
+
+The own checks of section 15 run on the copy or on the layout of release
+2.1 (``r21-latency``, ``r21-xcheck``, ``r21-scan-shift``, ``r21-trees``,
+``r21-hold-area``, ``r21-check-layout``, the activity targets), each with a
+``-test`` target where it is the project's own. The scan shift simulation
+watches each of the 299 hold gates and fails on a gate held open, the
+netlist form of the release 2.0 mutant that holds bit 9 of the BIST address
+open. A proof on the register file, BIST sequencer and object merge, with
+every other input free, shows that both object table read flags are 0
+wherever the BIST start is accepted or the merge's clear acts, in
+functional mode (``make merge-read-flag``, k-induction and PDR). The
+mutant that keeps the second flag through ``clear`` therefore changes no
+output, and no pin sequence reaches it.
+
+The following are known weaknesses of these tests. The cycle of the
+ENC_ERROR that a write of ENC_REVERSE gives is not checked, only that it is
+set once and the count does not move. A PIPE_RESET set during a running
+clear has no case. ``spi_irq`` is timed at one release phase of ``rst_n``
+and one phase of the SPI clock for each write. The length of a BIST run is
+not timed. The proof of the read flags does not cover test mode. The hold
+gate watch samples once a cycle in a simulation without delays.
+
+19.5 Sign-off
+-------------
+
+Release 2.1 is signed off by ``signoff/hre_chip_r21.toml`` in both power
+cases, with the locked limits, on the patched copy and its layout. Its
+frozen table starts from the final DEF of release 2.0 built in the same
+tree and keeps the base layers (the same cells in the same places), ports,
+pins, pin order, outline and clock tree, with Metal4, Via3, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 as frozen layers. Its goals hold
+the cells added, removed, moved and resized to 0. The own checks of section
+15 and ``make r21-gds-compare``, ``make r21-equiv`` and the proof of the
+read flags run in ``make signoff``.
