@@ -196,12 +196,16 @@ def main():
                  % (len(strange), strange[0][1], strange[0][0]))
 
     # A port net runs from its pad to the bond pad, which the extraction
-    # leaves out, so it carries the pad pin alone.
+    # leaves out, so it carries the pad pin alone. A net with a driver and no
+    # input pin, such as a spare tie cell whose loads have all been taken,
+    # has no wire and no load.
     load = {}
     unrouted = []
     for net in nets + ports:
-        pin_ff = sum(1000.0 * capacitance.get(sink, 0.0) for sink in pins.get(net, []))
-        if net not in wire and pins.get(net) and net not in ports:
+        sinks = pins.get(net, [])
+        pin_ff = sum(1000.0 * capacitance.get(sink, 0.0) for sink in sinks)
+        loaded = any(sink in capacitance for sink in sinks)
+        if net not in wire and loaded and net not in ports:
             unrouted.append(net)
         load[net] = wire.get(net, 0.0) + pin_ff
     if unrouted:
