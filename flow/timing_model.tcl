@@ -60,6 +60,19 @@ foreach line [lrange [split $annotation \n] 1 end] {
         if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
             continue
         }
+
+        # a spare tie cell whose loads have all been taken drives no input
+        if {$iterm ne "NULL"} {
+            set loaded 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} {
+                    set loaded 1
+                }
+            }
+            if {!$loaded && [[$iterm getNet] getBTermCount] == 0} {
+                continue
+            }
+        }
     }
     lappend bare $name
 }
