@@ -77,3 +77,6 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 75,26_metal_only_routing,GDS,eeadb6c,0.340,0.00,0.078,,0,,"route11, make r21: 0 markers, no tie net joined again, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass; hre_chip_r21 --only frozen,routing,antenna: frozen 14 of 14, routing 6 of 6, antenna 1 of 1, SIGNOFF PARTIAL"
 76,26_metal_only_routing,routing,bb0b067,,,,,1,,"route12, the input of a weak stacked gate farther than 250 um taken through the spare buffer nearest its driver: 1 Metal3 spacing marker beside the NAND4 _1692_ (working tree on bb0b067)"
 77,26_metal_only_routing,routing,bb0b067,,,,,2,,"route13, read bit 2 takes its OR2 first: 2 spacing markers at the same place (working tree on bb0b067); probe3 on attempt 11: slew of spare_correction_or2_0/A 2.639 ns against 2.507 ns"
+78,29_release_2_1,GDS,bb0b067,0.492,0.00,0.076,0,0,543269,"record run, make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF OPEN hre_chip_r21-func and -shift (30 passed, open: slew 2.639 ns on one new net), frozen and goals 0 changes, every own check passed, activity targets after the load count was mended (f1e4000), 125 minutes"
+79,29_release_2_1,placement,21d6945,,,,,,,"ci21, .ci/run in a clean clone with an empty home directory beside the record run: pass in 539 s"
+80,29_release_2_1,GDS,bb0b067,,,,,,,"r21_slots, make slot-power on the release 2.1 layout: busiest slot 1.09 times the mean core power, capture window 62.89 mW of core power and 2.50 mV of VSS drop"
