@@ -118,7 +118,8 @@ CI
 
 ``.ci/run`` ran in a clean clone of commit 21d6945 with an empty home
 directory and only the tool paths in its environment (run ``ci21``), beside
-the record run. It passed in 539 s.
+the record run. It passed in 539 s. A second run on commit eb41361, which
+holds every fix above, passed in 660 s (run ``ci21b``).
 
 Not run
 =======

@@ -80,3 +80,4 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 78,29_release_2_1,GDS,bb0b067,0.492,0.00,0.076,0,0,543269,"record run, make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF OPEN hre_chip_r21-func and -shift (30 passed, open: slew 2.639 ns on one new net), frozen and goals 0 changes, every own check passed, activity targets after the load count was mended (f1e4000), 125 minutes"
 79,29_release_2_1,placement,21d6945,,,,,,,"ci21, .ci/run in a clean clone with an empty home directory beside the record run: pass in 539 s"
 80,29_release_2_1,GDS,bb0b067,,,,,,,"r21_slots, make slot-power on the release 2.1 layout: busiest slot 1.09 times the mean core power, capture window 62.89 mW of core power and 2.50 mV of VSS drop"
+81,29_release_2_1,placement,eb41361,,,,,,,"ci21b, .ci/run in a clean clone of the final tree with an empty home directory: pass in 660 s"
