@@ -208,7 +208,7 @@ proc crowded {name pins} {
 # would have to be joined again after the cut, or whose needed pins share
 # a track, is taken only where no other is left. Then the registers
 # cluster comes first, the correction cluster next and the others last.
-proc pick {kind pins near} {
+proc pick {kind pins near {order ranked}} {
     global block blocked rejoined cluster_rank taken
     set best ""
     foreach inst [$block getInsts] {
@@ -230,6 +230,9 @@ proc pick {kind pins near} {
         }
         set penalty [expr {[dict exists $rejoined $name] + [crowded $name $pins]}]
         set rank [expr {[dict exists $cluster_rank $cluster] ? [dict get $cluster_rank $cluster] : 2}]
+        if {$order eq "nearest"} {
+            set rank 0
+        }
         set cost [list $penalty $rank [distance [centre $inst] $near]]
         if {$best eq "" || [cheaper $cost [lindex $best 0]]} {
             set best [list $cost $inst]
@@ -311,7 +314,7 @@ proc output_net {inst pin name} {
 
 # A spare gate of a kind with its inputs and a new output net. Spare gates
 # are kept from repair, so the mark is lifted for the edit and set again.
-proc use_gate {kind inputs output net_name} {
+proc use_gate {kind inputs output net_name {order ranked}} {
     global used_spares
     set pins [list $output]
     set nets {}
@@ -319,7 +322,7 @@ proc use_gate {kind inputs output net_name} {
         lappend pins $pin
         lappend nets $net
     }
-    set inst [pick $kind $pins [near_of $nets]]
+    set inst [pick $kind $pins [near_of $nets] $order]
     $inst setDoNotTouch 0
     foreach {pin net} $inputs {
         join_pin $inst $pin $net
@@ -349,12 +352,12 @@ set irq      [register u_core/u_registers/irq_q]
 # last gates, so each term joins where the value is still free of it.
 #   bit 0   o21ai A2 is NOT value
 #   bit 1   nand2 A is NAND(value, strobe)
-#   bit 2   nand2 A is o21ai(A1 | A2, strobe), A2 one half of value
+#   bit 2   nand2 A is o21ai(A1 | A2, strobe), A1 one half of value
 #   bit 6   inv, a22oi A1 is value
 #   bit 14  o21ai A2 is NOT value where TABLE_DATA_HI is not read
 set read_not_0   [net_back [dict get $read_hold 0]  D {sg13g2_o21ai_1 A2}]
 set read_nand_1  [net_back [dict get $read_hold 1]  D {sg13g2_nand2_1 A}]
-set read_half_2  [net_back [dict get $read_hold 2]  D {sg13g2_nand2_1 A sg13g2_o21ai_1 A2}]
+set read_half_2  [net_back [dict get $read_hold 2]  D {sg13g2_nand2_1 A sg13g2_o21ai_1 A1}]
 set read_value_6 [net_back [dict get $read_hold 6]  D {sg13g2_inv_1 A sg13g2_a22oi_1 A1}]
 set read_not_14  [net_back [dict get $read_hold 14] D {sg13g2_o21ai_1 A2}]
 
@@ -562,9 +565,13 @@ lassign [trace_back [dict get $read_hold 1] D {sg13g2_nand2_1 A}] cell pin
 move_load $cell $pin [use_gate or2 \
     [list A $read_nand_1 B $address_0] X r21_read_nand_1]
 
-lassign [trace_back [dict get $read_hold 2] D {sg13g2_nand2_1 A sg13g2_o21ai_1 A2}] cell pin
+# Bit 2 takes the half at A1, whose NAND4 stands beside the o21ai, and the
+# nearest OR2 of any cluster. The half at A2 comes from a NAND4 of drive 1
+# about 260 um away, which broke the slew limit once it also drove a branch
+# to a spare.
+lassign [trace_back [dict get $read_hold 2] D {sg13g2_nand2_1 A sg13g2_o21ai_1 A1}] cell pin
 move_load $cell $pin [use_gate or2 \
-    [list A $read_half_2 B $address_0] X r21_read_half_2]
+    [list A $read_half_2 B $address_0] X r21_read_half_2 nearest]
 
 # CONTROL[6] at address 1
 lassign [trace_back [dict get $read_hold 6] D {sg13g2_inv_1 A sg13g2_a22oi_1 A1}] cell pin
