@@ -1043,14 +1043,14 @@ scan flop   4, 2        0, 6        0, 6        0, 6
 NAND2       3, 1        1, 3        0, 4        2, 2
 NOR2        0, 4        1, 3        0, 4        0, 4
 AND2        0, 3        1, 2        0, 3        0, 3
-OR2         2, 1        1, 2        0, 3        0, 3
+OR2         2, 1        0, 3        0, 3        1, 2
 XOR2        0, 2        0, 2        0, 2        0, 2
 inverter    2, 2        2, 2        0, 4        0, 4
 2:1 mux     2, 1        1, 2        0, 3        0, 3
 AOI21       0, 2        1, 1        0, 2        0, 2
 OAI21       0, 2        0, 2        0, 2        1, 1
 buffer      0, 3        0, 3        0, 3        0, 3
-gates       9, 21       8, 22       0, 30       3, 27
+gates       9, 21       7, 23       0, 30       4, 26
 ==========  ==========  ==========  ==========  ==========
 
 14. Power grid and IR budget
@@ -1931,7 +1931,10 @@ Spare flop                  Register
 A gate is the nearest spare of its kind whose pins can take a Via1 clear of
 other nets' wiring on the layout of release 2.0, first in the registers
 cluster and then in the correction cluster, with spares whose tie net the cut
-would split taken last (``scripts/def_splice.py reach``). Of the 30 gates of
+would split taken last (``scripts/def_splice.py reach``). The OR2 of read
+bit 2 is the one exception: it is the nearest OR2 of any cluster, in the
+valves cluster, because its input comes from a NAND4 of drive 1 (section
+19.3). Of the 30 gates of
 the registers cluster, 17 have a pin that no via can reach, so the edit of 20
 gates spreads over three clusters (section 13.4). The sign-off command's
 equivalence check matches the spare flops to the registers of the RTL by
@@ -1961,16 +1964,22 @@ two GDS files layer by layer and datatype by datatype and fails when a layer
 outside Metal1, Via1, Metal2, Via2 and Metal3 differs. The masks that change
 are given in run record 29.
 
-Eleven attempts led to the committed route, and two more tried to mend its
-one miss. Spares chosen only by kind left 11 joined pins under other nets'
-Metal2, where no via could land. Choosing them by pin access and cutting tie
-nets only where they leave a pin brought the router's markers over the
-changed region to 0. The read bit 2 term is driven by a NAND4 of the
-register block over about 480 um to the correction cluster's OR2, and its
-slew at the slow corner is 2.639 ns against the limit of 2.507 ns. A spare
-buffer beside the NAND4, and a remap that kept the term in the registers
-cluster, each left spacing markers beside the NAND4, so the miss stands in
-``signoff/pending``.
+Fourteen attempts led to the committed route. Spares chosen only by kind
+left 11 joined pins under other nets' Metal2, where no via could land.
+Choosing them by pin access and cutting tie nets only where they leave a pin
+brought the router's markers over the changed region to 0 in attempt 11.
+That attempt joined the read bit 2 term to the half value at the o21ai's
+A2 pin, which comes from a NAND4 of drive 1 about 260 um away. With a new
+branch of about 480 um to the correction cluster's OR2, its slew at the
+slow corner was 2.639 ns against the limit of 2.507 ns. A spare buffer
+beside that NAND4, and a remap that kept the term in the registers cluster,
+each left spacing markers beside it (attempts 12 and 13). Since the o21ai
+ORs its two inputs, the term can join either half. Attempt 14 joins it to
+the half at A1, whose NAND4 stands beside the o21ai, through the nearest
+OR2, about 170 um away in the valves cluster. Its route has no marker, the
+slew at that NAND4's output is 0.822 ns at the slow corner, and the sign-off
+command's slew check finds no pin over its limit in any mode (run record
+26, section 4.2).
 
 19.4 Tests of the change
 ------------------------

@@ -440,17 +440,72 @@ Attempt 13 left Metal3 and Metal2 spacing markers between ``_0517_`` and
 ``_0511_`` and ``write_strobe_q`` at (1253.4, 1203.6) um, at the same place.
 The new branch of ``_0517_`` has to join it in the crowded corner of the
 register block next to its driver, and neither run found room there. Both
-scripts were given up, and the committed script is that of attempt 11. The
-slew miss stands in ``signoff/pending`` with its figure, as a listed miss of
-the release.
+scripts were given up.
+
+4.2 Read bit 2 at its other half (attempt 14)
+---------------------------------------------
+
+The o21ai ahead of ``read_hold_q[2]`` ORs two halves of the read value (A1
+and A2) before the read strobe, so the address-0 term may join either of
+them. Attempts 11 to 13 took the half at A2, ``_0517_``, which ``_1692_``
+drives from about (1250, 1202) um, 260 um north of the o21ai at (1248,
+941) um, in the crowded corner beside the registers cluster. The half at
+A1, ``_0508_``, comes from the NAND4 ``_1683_`` at (1258, 930) um, beside
+the o21ai. Attempt 14 moves the term there and takes the nearest OR2 of any
+cluster for it, ``spare_valves_or2_2`` at (1297, 798) um, about 170 um away.
+Every other spare is chosen as in attempt 11. The OR2 has one Metal2 track
+over both inputs, as every OR2 spare has. ``_0517_`` keeps its wiring of
+release 2.0 and is no longer a changed net.
+
+The router's rounds went from 60 markers to 0, and its check over the
+changed region found none. ``make r21`` ran the attempt end to end in
+2 min 47 s. The table below compares it with attempt 11.
+
+=====================  ==============  ==============================================
+Figure                 Attempt 11      Attempt 14
+=====================  ==============  ==============================================
+gates, pins joined     20, 77          20, 77
+markers                0               0
+changed nets           64              64 (``_0508_`` and ``spare_valves_low_7`` in
+                                       place of ``_0517_`` and
+                                       ``spare_correction_low_1``)
+new Metal2, Metal3     12,134, 5,821   11,434, 5,549 um
+setup, slow (router)   +0.340 ns       +0.332 ns
+hold, fast (router)    +0.078 ns       +0.078 ns
+slew, slow             2.639 ns, over  no pin over the limit (sign-off command)
+=====================  ==============  ==============================================
+
+``make r21-equiv`` passed (exit 0) and ``make r21-gds-compare`` found only
+Metal1, Via1, Metal2, Via2 and Metal3 and their fill changed. A partial
+sign-off, ``signoff run signoff/hre_chip_r21.toml -D variant=func --only
+frozen,routing,antenna,electrical,slack,equiv,rebuilt --out
+build/signoff/a14`` (run ``a14``), passed frozen (14 of 14), routing (6 of
+6), antenna, equiv, rebuilt and slack (57 of 57, setup +0.492 ns, hold
++0.076 ns). Every slew, capacitance and fanout item of the electrical check
+passed in the three modes at the three corners, and the check failed only on
+the pending row, under which nothing failed any more::
+
+    fail pending/slew/*: nothing fails under the pending row hre_chip_r21:electrical:slew/*: remove the row
+
+The row was removed. The slews below were read on the slow extraction of
+that run with the place-and-route tool's timer on the flow's database.
+
+==============================  ==========  ==========
+Pin                             Rise (ns)   Fall (ns)
+==============================  ==========  ==========
+``_1683_/Y`` (NAND4, A1 half)   0.347       0.822
+``spare_valves_or2_2/X``        0.298       0.254
+``_1692_/Y`` (NAND4, A2 half)   0.455       1.202
+==============================  ==========  ==========
+
+The committed script is that of attempt 14.
 
 5. Open
 =======
 
-* Attempts 3 to 10 are not clean. Attempt 11 has no marker in the
-  router's check over the changed region, and its partial sign-off passes
-  the frozen, routing and antenna checks (section 4). The kit's decks, the
-  full sign-off and the sign-off timing were not run on it.
+* Attempts 3 to 10, 12 and 13 are not clean. Attempts 11 and 14 have no
+  marker in the router's check over the changed region. The whole sign-off
+  of attempt 11 is run record 29, and that of attempt 14 run record 30.
 * In attempts 3 to 10, tie nets that lost pins were cut beyond the
   departed branch where their wire overlapped a departed pin or blocked a
   joined one, and were joined again by new wire on Metal1 to Metal3. The
@@ -460,7 +515,8 @@ the release.
 * Where a departed branch climbs to Metal4, the cut stops below Via3 and
   leaves the upper part as a stub hanging from the net (in attempt 11
   ``spare_correction_low_3``, ``spare_correction_low_7`` and
-  ``u_core/u_registers/_0517_``), because Metal4 must not change. From
+  ``u_core/u_registers/_0517_``, in attempt 14 the first two), because
+  Metal4 must not change. From
   attempt 10 the cut also keeps a Metal2 stub of release 2.0 where a via
   stack would be left below the minimum area.
 * Cutting the held nets in the way (attempt 7) did not close the route
@@ -475,12 +531,14 @@ the release.
   Metal2 track, and a pin with none is left out of the shared-track
   penalty.
 * Every OR2 spare has one Metal2 track over both inputs. The router joined
-  the two nets of ``spare_registers_or2_0`` on it in attempts 9 to 11 but
-  not in attempt 8, and nothing in the connection script keeps it from a
-  short there in another run.
-* The timing was read with the flow's constraints in the place-and-route
-  tool on its own extraction, at the slow and fast corners. The sign-off
-  timing checks were not run.
+  the two nets of ``spare_registers_or2_0`` on it in attempts 9 to 11 and
+  14, and of ``spare_registers_or2_1`` and ``spare_valves_or2_2`` in
+  attempt 14, but not in attempt 8, and nothing in the connection script
+  keeps it from a short there in another run.
+* In attempts 3 to 13 the timing was read with the flow's constraints in
+  the place-and-route tool on its own extraction, at the slow and fast
+  corners, and the sign-off timing checks ran only in ``probe3`` (attempt
+  11) and ``a14`` (attempt 14).
 
 6. Commands
 ===========
@@ -539,3 +597,5 @@ The rows below are those of the run table for the attempts of this record.
     75,26_metal_only_routing,GDS,eeadb6c,0.340,0.00,0.078,,0,,"route11, make r21: 0 markers, no tie net joined again, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass; hre_chip_r21 --only frozen,routing,antenna: frozen 14 of 14, routing 6 of 6, antenna 1 of 1, SIGNOFF PARTIAL"
     76,26_metal_only_routing,routing,bb0b067,,,,,1,,"route12, the input of a weak stacked gate farther than 250 um taken through the spare buffer nearest its driver: 1 Metal3 spacing marker beside the NAND4 _1692_ (working tree on bb0b067)"
     77,26_metal_only_routing,routing,bb0b067,,,,,2,,"route13, read bit 2 takes its OR2 first: 2 spacing markers at the same place (working tree on bb0b067); probe3 on attempt 11: slew of spare_correction_or2_0/A 2.639 ns against 2.507 ns"
+    82,26_metal_only_routing,GDS,895ff53,0.332,0.00,0.078,,0,,"route14, make r21: read bit 2's term joins the half at A1 beside the o21ai through the nearest OR2 (valves cluster): 0 markers, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass"
+    83,26_metal_only_routing,GDS,895ff53,0.492,0.00,0.076,,,,"a14, hre_chip_r21-func --only frozen,routing,antenna,electrical,slack,equiv,rebuilt on attempt 14: all pass, no slew over the limit; the electrical check failed only on the pending row, which was removed"

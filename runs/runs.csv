@@ -81,3 +81,5 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 79,29_release_2_1,placement,21d6945,,,,,,,"ci21, .ci/run in a clean clone with an empty home directory beside the record run: pass in 539 s"
 80,29_release_2_1,GDS,bb0b067,,,,,,,"r21_slots, make slot-power on the release 2.1 layout: busiest slot 1.09 times the mean core power, capture window 62.89 mW of core power and 2.50 mV of VSS drop"
 81,29_release_2_1,placement,eb41361,,,,,,,"ci21b, .ci/run in a clean clone of the final tree with an empty home directory: pass in 660 s"
+82,26_metal_only_routing,GDS,895ff53,0.332,0.00,0.078,,0,,"route14, make r21: read bit 2's term joins the half at A1 beside the o21ai through the nearest OR2 (valves cluster): 0 markers, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass"
+83,26_metal_only_routing,GDS,895ff53,0.492,0.00,0.076,,,,"a14, hre_chip_r21-func --only frozen,routing,antenna,electrical,slack,equiv,rebuilt on attempt 14: all pass, no slew over the limit; the electrical check failed only on the pending row, which was removed"
