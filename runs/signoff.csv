@@ -147,10 +147,10 @@ hre_chip_r21-func,max_delays_ns,10
 hre_chip_r21-func,multicycles,10
 hre_chip_r21-func,period_ns,10
 hre_chip_r21-func,power_mw,40.426
-hre_chip_r21-func,setup_slack_ns,0.491998
+hre_chip_r21-func,setup_slack_ns,0.491891
 hre_chip_r21-func,synth_cells,31312
 hre_chip_r21-func,timed_endpoints,39903
-hre_chip_r21-func,wire_length_um,2.02196e+06
+hre_chip_r21-func,wire_length_um,2.02099e+06
 hre_chip_r21-shift,bench_busy_line_end_ns,1.52982e+06
 hre_chip_r21-shift,bench_busy_line_start_ns,1.44788e+06
 hre_chip_r21-shift,bench_cycles,160696
@@ -168,8 +168,8 @@ hre_chip_r21-shift,hold_slack_ns,0.076434
 hre_chip_r21-shift,max_delays_ns,10
 hre_chip_r21-shift,multicycles,10
 hre_chip_r21-shift,period_ns,10
-hre_chip_r21-shift,power_mw,32.5644
-hre_chip_r21-shift,setup_slack_ns,0.491998
+hre_chip_r21-shift,power_mw,32.5643
+hre_chip_r21-shift,setup_slack_ns,0.491891
 hre_chip_r21-shift,synth_cells,31312
 hre_chip_r21-shift,timed_endpoints,39903
-hre_chip_r21-shift,wire_length_um,2.02196e+06
+hre_chip_r21-shift,wire_length_um,2.02099e+06
