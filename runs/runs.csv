@@ -83,3 +83,6 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 81,29_release_2_1,placement,eb41361,,,,,,,"ci21b, .ci/run in a clean clone of the final tree with an empty home directory: pass in 660 s"
 82,26_metal_only_routing,GDS,895ff53,0.332,0.00,0.078,,0,,"route14, make r21: read bit 2's term joins the half at A1 beside the o21ai through the nearest OR2 (valves cluster): 0 markers, antenna 0, comparison pass, r21-equiv pass, r21-gds-compare pass"
 83,26_metal_only_routing,GDS,895ff53,0.492,0.00,0.076,,,,"a14, hre_chip_r21-func --only frozen,routing,antenna,electrical,slack,equiv,rebuilt on attempt 14: all pass, no slew over the limit; the electrical check failed only on the pending row, which was removed"
+84,30_release_2_1_signoff,GDS,895ff53,0.492,0.00,0.076,0,0,543269,"record run, make signoff SIGNOFF_FLAGS=--record from a clean clone beside the lock: SIGNOFF PASS hre_chip_r21-func and -shift (32 passed each), frozen and goals 0 changes, every own check passed, 135 minutes"
+85,30_release_2_1_signoff,placement,0e1076e,,,,,,,"ci22, .ci/run in a clean clone with an empty home directory beside the record run: pass in 593 s"
+86,30_release_2_1_signoff,GDS,895ff53,0.427,0.00,0.076,,,,"make fill-timing on the layout of attempt 14: fill costs at most 189 ps of setup (capture, slow), worst slack with fill +0.427 ns (shift, slow)"
