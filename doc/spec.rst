@@ -1962,7 +1962,7 @@ Metal1 to Metal3 from the GDS of release 2.0 of the same build, and the fill
 of Metal1 to Metal3 is drawn again. ``make r21-gds-compare`` compares the
 two GDS files layer by layer and datatype by datatype and fails when a layer
 outside Metal1, Via1, Metal2, Via2 and Metal3 differs. The masks that change
-are given in run record 29.
+are given in run record 30.
 
 Fourteen attempts led to the committed route. Spares chosen only by kind
 left 11 joined pins under other nets' Metal2, where no via could land.

@@ -123,3 +123,29 @@ directory, beside the record run (run ``ci22``), and passed in 593 s. A first
 start of it with an emptied environment stopped in the floorplan, because
 the flow's home folder comes from the environment; the run that passed kept
 the machine's environment and emptied only the home directory.
+
+Slot and capture windows
+========================
+
+``make slot-power SIGNOFF_CONFIG=signoff/hre_chip_r21.toml`` ran the four
+slot windows and the capture window in the record build, after ``make
+signoff`` (30 minutes)::
+
+    window     total      pads      core     clock       seq      comb  drop VDD  drop VSS
+    0          38.75     23.78     14.97      1.93      8.70      1.78     0.602     0.784
+    1          21.34      7.97     13.36      1.77      8.17      2.49     0.611     0.845
+    2          31.77     15.91     15.86      1.94      8.68      2.86     0.495     0.776
+    3          37.78     23.77     14.01      1.98      8.73      2.17     0.579     0.856
+    capture   126.17     63.29     62.89      6.83     24.87     17.50     1.420     2.500
+    core power: mean 14.55 mW, busiest slot 1.09 times the mean
+
+The figures are within 0.01 mW and 0.001 mV of those of attempt 11 in the
+working tree (run ``r21_slots``, run record 29).
+
+Hand-off
+========
+
+``make handoff`` built every view of release 2.1 in the record build. The
+Liberty models are written one corner a session, and the fast model's
+clock-to-output of ``valve[5]`` is 2.32 to 4.48 ns against 5.59 to 9.22 ns
+in the slow one, so the fast view does not carry the slow delays.

@@ -86,3 +86,4 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 84,30_release_2_1_signoff,GDS,895ff53,0.492,0.00,0.076,0,0,543269,"record run, make signoff SIGNOFF_FLAGS=--record from a clean clone beside the lock: SIGNOFF PASS hre_chip_r21-func and -shift (32 passed each), frozen and goals 0 changes, every own check passed, 135 minutes"
 85,30_release_2_1_signoff,placement,0e1076e,,,,,,,"ci22, .ci/run in a clean clone with an empty home directory beside the record run: pass in 593 s"
 86,30_release_2_1_signoff,GDS,895ff53,0.427,0.00,0.076,,,,"make fill-timing on the layout of attempt 14: fill costs at most 189 ps of setup (capture, slow), worst slack with fill +0.427 ns (shift, slow)"
+87,30_release_2_1_signoff,GDS,895ff53,,,,,,,"slot-power in the record build: busiest slot 1.09 times the mean core power, capture window 62.89 mW of core power and 2.50 mV of VSS drop"
