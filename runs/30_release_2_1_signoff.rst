@@ -89,6 +89,41 @@ Layer      Name             XOR (um2)
 30/22      Metal3.filler    2,251.213
 =========  ===============  =========
 
+Release run
+===========
+
+Release 2.1 is commit dbcd843. Against commit 895ff53 of the record run it
+adds run record 26's section on attempt 14, the renewed spare table and the
+record run's ``runs/signoff.csv``. It was cloned into an empty folder beside
+the folder of the locked limits and built with one ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff``, which took 132 minutes
+together::
+
+    SIGNOFF PASS hre_chip_r21-func: 33 passed; not applicable: levels
+    SIGNOFF PASS hre_chip_r21-shift: 33 passed; not applicable: levels
+    PASS scan shift: 12 chains, 1618 rounds
+    FIGURE latency_cycles_max 70
+    XCHECK PASS
+    FIGURE group_skew_ps_max 69.0
+    PASS hold area: 2.01 % (under 8 %)
+    PASS slot balance: busiest shift slot (slot 3) 1.046 times the mean slot over 326 fill rounds, bound 1.10
+    PASS gds compare: only allowed layers differ
+    signoff: every step passed
+    handoff: views in build/r21/handoff
+
+The record check passed all 24 items of each case against the rows of the
+record run, and every ``FIGURE`` line of the own checks equals the record
+run's. The synthesized netlists of both releases, the final DEF and netlists
+of release 2.0, and the patched DEF, pin list, final DEF, both final
+netlists and chain list of release 2.1 are byte-identical to the record
+build's. So is every hand-off view (GDS apart), the Liberty models, SPEF,
+LEF, pin table, chain order and drop results among them. Only the scripts
+of the drop runs, which name the build folder, differ. The two GDS files of
+release 2.1 differ in their header dates, and a layer-by-layer comparison
+of them (``scripts/gds_compare.py`` with no layer allowed) found no
+difference. The pin table and chain order of the release build equal the
+committed tables in ``doc/release_2_1``.
+
 Fill coupling
 =============
 
