@@ -387,8 +387,8 @@ layer list compares the listed layers. The findings are listed below.
 | G2   | The ECO routing step destroys the whole  | major    | The change is routed in a scratch session from the   | make eco-route with its net by net   |
 |      | wire of every touched net, and the       |          | patched DEF, with every other net held as special    | comparison and its -test; the frozen |
 |      | router then moves neighbours and clock   |          | wiring, only the new branches routed on Metal1 to    | check of the sign-off runs; make     |
-|      | trunks. A shape of ``init_busy`` on      |          | Metal3, the branches of departed pins cut back, and  | r21-gds-compare (run records 26 and  |
-|      | Metal4, or a neighbour moved on Metal5,  |          | the new wire spliced in. The fill of Metal1 to       | 28)                                  |
+|      | trunks. A shape of ``init_busy`` on      |          | Metal3, the branches of departed pins cut back, and  | r21-gds-compare (run records 26, 28  |
+|      | Metal4, or a neighbour moved on Metal5,  |          | the new wire spliced in. The fill of Metal1 to       | and 30)                              |
 |      | fails the frozen layers, and a moved     |          | Metal3 alone is drawn again; every other layer's     |                                      |
 |      | clock trunk changes the Metal4 fill.     |          | fill comes from the release 2.0 GDS.                 |                                      |
 +------+------------------------------------------+----------+------------------------------------------------------+--------------------------------------+
