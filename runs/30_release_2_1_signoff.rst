@@ -184,3 +184,7 @@ Hand-off
 Liberty models are written one corner a session, and the fast model's
 clock-to-output of ``valve[5]`` is 2.32 to 4.48 ns against 5.59 to 9.22 ns
 in the slow one, so the fast view does not carry the slow delays.
+
+A run of ``.ci/run`` on commit a7072f3, the tree after the release run
+whose later commits change documents only, passed in 673 s with an empty
+home directory (run ``ci22c``).

@@ -88,3 +88,4 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 86,30_release_2_1_signoff,GDS,895ff53,0.427,0.00,0.076,,,,"make fill-timing on the layout of attempt 14: fill costs at most 189 ps of setup (capture, slow), worst slack with fill +0.427 ns (shift, slow)"
 87,30_release_2_1_signoff,GDS,895ff53,,,,,,,"slot-power in the record build: busiest slot 1.09 times the mean core power, capture window 62.89 mW of core power and 2.50 mV of VSS drop"
 88,30_release_2_1_signoff,GDS,dbcd843,0.492,0.00,0.076,0,0,543269,"release run, make signoff SIGNOFF_FLAGS=--release and make handoff from a clean clone beside the lock: SIGNOFF PASS hre_chip_r21-func and -shift (33 passed each, record 24 of 24), every own check passed, DEF, netlists, chains and views byte-identical to the record build, 132 minutes"
+89,30_release_2_1_signoff,placement,a7072f3,,,,,,,"ci22c, .ci/run in a clean clone of the tree after the release run with an empty home directory: pass in 673 s"
