@@ -52,7 +52,7 @@ define run_eco
 	    $(PNR) -exit $(1) > $(3)/logs/eco.log 2>&1 \
 	    || { tail -40 $(3)/logs/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s"
-	@grep -E "^(WARNING: |valve mask|mask bit|table fill|table port|new flop|release (1\.[01]|2\.1)|eco fault|hold buffers|[a-z_]+ (slow|fast) |supply pins|  [a-z]+ +[a-z0-9]+ +[0-9]+$$)" \
+	@grep -E "^(WARNING: |valve mask|mask bit|table fill|table port|new flop|release (1\.[01]|2\.[12])|spare |pin |eco fault|hold buffers|[a-z_]+ (slow|fast) |supply pins|  [a-z]+ +[a-z0-9]+ +[0-9]+$$)" \
 	    $(3)/logs/eco.log || true
 endef
 
