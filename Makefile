@@ -346,6 +346,140 @@ r21-equiv: $(R21_FLOW)/$(TOP).v $(R21_SYN)/$(TOP).v tools/equiv_r21.yaml $(R21_E
 	$(call run_equiv_eco,$(R21_FLOW)/$(TOP).v,$(R21_SYN)/$(TOP).v,$(EQUIV_DIR)/r21_eco,$(R21_ECO)/registers.txt)
 
 # =============================================================================
+# Release 2.2: repairs of release 2.1 as an ECO on its final database
+# =============================================================================
+
+# The copy of release 2.2 takes every patch of release 2.1 and then its own,
+# and its cases are generated again. Its design description names the copy,
+# so the path prefix of release 2.1 is rewritten before the patches of 2.2.
+R22_DIR      := $(BUILD)/r22
+R22_ECO      := eco/release_2_2
+R22_PATCHES  := $(R22_ECO)/rtl.patch $(wildcard $(R22_ECO)/bench.patch) $(wildcard $(R22_ECO)/checks.patch)
+R22_SYN      := $(R22_DIR)/syn
+R22_FLOW     := $(R22_DIR)/flow
+R22_RTL      := $(addprefix $(R22_DIR)/,$(RTL_FILES))
+
+.PHONY: r22-copy r22-synth
+
+r22-copy: $(R22_DIR)/design.json
+r22-synth: $(R22_SYN)/$(TOP).v
+
+$(R22_DIR)/copy.stamp: FORCE
+	@$(STAMP) $@ $(R21_PATCHES) $(R22_PATCHES) $(R21_SOURCES)
+
+$(R22_DIR)/design.json: $(R22_DIR)/copy.stamp
+	@rm -rf $(R22_DIR)/rtl $(R22_DIR)/tb $(R22_DIR)/model $(R22_DIR)/tests $(R22_DIR)/design.json
+	@mkdir -p $(R22_DIR)
+	@cp -r rtl tb model design.json $(R22_DIR)/
+	@for patch in $(R21_PATCHES); do \
+	    patch -p1 -s -d $(R22_DIR) < $$patch || { echo "r22-copy: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i 's#build/r21/#build/r22/#g' $(R22_DIR)/design.json
+	@for patch in $(R22_PATCHES); do \
+	    patch -p1 -s -d $(R22_DIR) < $$patch || { echo "r22-copy: $$patch does not apply"; exit 1; }; \
+	done
+	python3 $(R22_DIR)/model/gen_cases.py > $(R22_DIR)/gen_cases.log
+
+$(R22_SYN)/inputs.stamp: $(R22_DIR)/design.json FORCE
+	@$(STAMP) $@ $(R22_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+$(R22_SYN)/$(TOP).v: private SYN_DIR := $(R22_SYN)
+$(R22_SYN)/$(TOP).v: private RTL_FILES := $(R22_RTL)
+$(R22_SYN)/$(TOP).v: $(R22_SYN)/inputs.stamp
+	$(call run_synth)
+
+# The connection script takes free spares of release 2.1 and routes the
+# nets whose pins changed on every layer, on the final database of release
+# 2.1. No cell is added, moved or removed.
+R22_SCRIPT := $(R22_ECO)/eco.tcl
+
+.PHONY: r22-eco r22
+
+r22-eco: $(R22_FLOW)/6_eco.odb
+
+$(R22_FLOW)/eco.stamp: $(R21_FLOW)/6_eco.odb $(R21_FLOW)/scan_chains.txt FORCE
+	@$(STAMP) $@ $(R21_FLOW)/route.stamp $(R22_SCRIPT) eco/eco_common.tcl flow/scan_common.tcl $(SDC_FILES) \
+	    $(LAYOUT_COMMON)
+
+$(R22_FLOW)/6_eco.odb: $(R22_FLOW)/eco.stamp
+	$(call run_eco,$(R22_SCRIPT),$(R21_FLOW),$(R22_FLOW))
+
+$(R22_FLOW)/final.def $(R22_FLOW)/scan_chains.txt: $(R22_FLOW)/6_eco.odb ;
+
+$(R22_FLOW)/$(TOP).v $(R22_FLOW)/$(TOP)_supplies.v: private FLOW_DIR := $(R22_FLOW)
+$(R22_FLOW)/$(TOP).v $(R22_FLOW)/$(TOP)_supplies.v &: $(R22_FLOW)/6_eco.odb flow/finish.tcl
+	$(call run_stage,finish)
+
+# every layer drawn and filled again from the final DEF
+$(R22_FLOW)/$(TOP).gds: private FLOW_DIR := $(R22_FLOW)
+$(R22_FLOW)/$(TOP).gds: $(R22_FLOW)/$(TOP).v flow/gds.py flow/fill.py
+	$(call run_gds)
+
+$(R22_FLOW)/routed.png: private FLOW_DIR := $(R22_FLOW)
+$(R22_FLOW)/routed.png: $(R22_FLOW)/6_eco.odb flow/picture.tcl
+	$(call run_picture,$(R22_FLOW)/final.def,$@)
+
+# The final netlist of release 2.2 against the synthesis of its patched RTL,
+# register by register, with the spare flops of release 2.1 named after the
+# registers they hold.
+.PHONY: r22-equiv
+
+r22-equiv: $(R22_FLOW)/$(TOP).v $(R22_SYN)/$(TOP).v tools/equiv_r21.yaml $(R21_ECO)/registers.txt \
+        scripts/eco_proof_copy.py
+	$(call run_equiv_eco,$(R22_FLOW)/$(TOP).v,$(R22_SYN)/$(TOP).v,$(EQUIV_DIR)/r22_eco,$(R21_ECO)/registers.txt)
+
+# own checks of release 2.2, on its patched RTL and testbenches or on its
+# layout and netlist. The floorplan and placement are those of release 2.0.
+.PHONY: r22-latency r22-xcheck r22-scan-shift r22-check-layout r22-trees r22-hold-area r22-gds-compare
+
+r22-latency: $(R22_DIR)/design.json
+	@$(MAKE) --no-print-directory latency LATENCY_RTL="$(R22_RTL)" \
+	    LATENCY_TB=$(R22_DIR)/tb/latency_tb.sv LATENCY_DIR=$(R22_DIR)/verify/latency
+
+r22-xcheck: $(R22_DIR)/design.json $(R22_FLOW)/$(TOP).v
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(R22_FLOW)/$(TOP).v \
+	    XCHECK_TB=$(R22_DIR)/tb/xprop_tb.sv XCHECK_DIR=$(R22_DIR)/verify/xcheck
+
+r22-scan-shift: $(R22_DIR)/design.json $(R22_FLOW)/$(TOP).v $(R22_FLOW)/scan_chains.txt
+	$(call run_scan_shift,$(R22_FLOW)/$(TOP).v,$(R22_FLOW)/scan_chains.txt,$(R22_DIR)/dft/sim,$(R22_DIR)/tb/scan_shift_tb.sv)
+
+r22-check-layout: r22
+	python3 scripts/check_layout.py --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --placed $(R22_FLOW)/final.def --chains $(R22_FLOW)/scan_chains.txt
+
+r22-trees: r22
+	$(MAKE) --no-print-directory trees TREE_DB=$(R22_FLOW)/6_eco.odb TREES_REPORT=$(R22_FLOW)/reports/trees.rpt
+
+r22-hold-area: r22
+	$(MAKE) --no-print-directory hold-area FINAL_DEF=$(R22_FLOW)/final.def
+
+# Every layer and datatype of the GDS of release 2.2 against that of release
+# 2.1, where only metal and via layers may differ.
+R22_CHANGED := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+r22-gds-compare: $(R22_FLOW)/$(TOP).gds scripts/gds_compare.py
+	@$(KLAYOUT_PYTHON) scripts/gds_compare.py $(R21_FLOW)/$(TOP).gds $< --allow $(R22_CHANGED) \
+	    > $(R22_DIR)/gds_compare.rpt 2>&1 || { cat $(R22_DIR)/gds_compare.rpt; exit 1; }
+	@cat $(R22_DIR)/gds_compare.rpt
+
+# The proof must refuse the final netlist of release 2.1 against the
+# synthesis of release 2.2.
+.PHONY: r22-equiv-test
+
+r22-equiv-test: $(R21_FLOW)/$(TOP).v $(R22_SYN)/$(TOP).v tools/equiv_r21.yaml $(R21_ECO)/registers.txt \
+        scripts/eco_proof_copy.py
+	@! $(MAKE) --no-print-directory r22-equiv-run EQUIV_RUN_NETLIST=$(R21_FLOW)/$(TOP).v \
+	    EQUIV_RUN_DIR=$(EQUIV_DIR)/r22_eco_test > $(EQUIV_DIR)/r22_eco_test.log 2>&1
+	@grep -h "Verdict" $(EQUIV_DIR)/r22_eco_test/eqcheck.log | cut -c1-160
+	@echo "r22-equiv-test: the proof refuses the netlist of release 2.1, as it must"
+
+.PHONY: r22-equiv-run
+r22-equiv-run:
+	$(call run_equiv_eco,$(EQUIV_RUN_NETLIST),$(R22_SYN)/$(TOP).v,$(EQUIV_RUN_DIR),$(R21_ECO)/registers.txt)
+
+r22: r21 r22-copy r22-synth $(R22_FLOW)/$(TOP).gds $(R22_FLOW)/scan_chains.txt $(R22_FLOW)/routed.png
+
+# =============================================================================
 # Own checks
 # =============================================================================
 
@@ -719,8 +853,8 @@ ifneq ($(EQUIV_NETLIST),$(SYN_DIR)/$(TOP).v)
 endif
 
 # the README's picture, a reduced copy of the routed layout picture of
-# release 2.1
-doc/layout.png: $(R21_FLOW)/routed.png
+# release 2.2
+doc/layout.png: $(R22_FLOW)/routed.png
 	convert $< -resize 640x640 $@
 
 # the README's picture of the change, reduced from the picture of the changed
@@ -734,10 +868,11 @@ doc/change.png: $(R21_FLOW)/change.png
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 R21_CONFIG     := signoff/$(TOP)_r21.toml
+R22_CONFIG     := signoff/$(TOP)_r22.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 CI_JOBS        ?= 3
 
-.PHONY: early bench r21-bench ci ci-parts
+.PHONY: early bench r21-bench r22-bench ci ci-parts
 
 # constraints and taps of the placed chip
 early: $(FLOW_DIR)/3_place.def
@@ -747,9 +882,12 @@ early: $(FLOW_DIR)/3_place.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_bench
 
-# the same checks on the patched copy of release 2.1
+# the same checks on the patched copies of releases 2.1 and 2.2
 r21-bench: $(R21_DIR)/design.json
 	signoff run $(R21_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_r21_bench
+
+r22-bench: $(R22_DIR)/design.json
+	signoff run $(R22_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_r22_bench
 
 # The bench and mutants run beside the layout. Any failed part fails ci.
 ci:
@@ -758,22 +896,27 @@ ci:
 	echo "ci: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-parts: bench r21-bench merge-read-flag merge-read-flag-test place check-layout check-layout-test equiv early strict-antenna-test
+ci-parts: bench r22-bench merge-read-flag merge-read-flag-test place check-layout check-layout-test equiv early strict-antenna-test
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-.PHONY: signoff signoff-func signoff-shift signoff-quick signoff-2.0 signoff-2.0-func signoff-2.0-shift
+.PHONY: signoff signoff-func signoff-shift signoff-quick signoff-2.0 signoff-2.0-func signoff-2.0-shift \
+        signoff-2.1-func signoff-2.1-shift
 
 # One whole run at a time, on a fixed core count. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# whole runs of the two power cases of release 2.1, into
-# $(SIGNOFF_DIR)/$(TOP)_r21-func and -shift
-signoff-func signoff-shift: signoff-%: r21
+# whole runs of the two power cases of release 2.2, into
+# $(SIGNOFF_DIR)/$(TOP)_r22-func and -shift
+signoff-func signoff-shift: signoff-%: r22
+	$(call run_signoff,$*,$(R22_CONFIG))
+
+# the same for release 2.1, into $(SIGNOFF_DIR)/$(TOP)_r21-func and -shift
+signoff-2.1-func signoff-2.1-shift: signoff-2.1-%: r21
 	$(call run_signoff,$*,$(R21_CONFIG))
 
 # the same for release 2.0, into $(SIGNOFF_DIR)/$(TOP)-func and -shift
@@ -785,14 +928,14 @@ signoff-quick: gds
 
 # Every step runs even after an earlier one has failed, so that one call
 # lists all that is open. Any failed step fails the target. make signoff
-# builds release 2.0, makes the change of release 2.1 on it and signs off
-# release 2.1; signoff-2.0 signs off release 2.0 alone.
-R21_OWN_CHECKS := r21-scan-shift r21-check-layout r21-latency r21-xcheck r21-trees r21-hold-area \
-                  activity-targets r21-gds-compare r21-equiv "merge-read-flag MERGE_PROOF_RTL=$(R21_DIR)/rtl"
+# builds release 2.0, makes the changes of releases 2.1 and 2.2 on it and
+# signs off release 2.2; signoff-2.0 signs off release 2.0 alone.
+R22_OWN_CHECKS := r22-scan-shift r22-check-layout r22-latency r22-xcheck r22-trees r22-hold-area \
+                  activity-targets r22-gds-compare r22-equiv "merge-read-flag MERGE_PROOF_RTL=$(R22_DIR)/rtl"
 
-signoff: r21
+signoff: r22
 	@failed=""; \
-	for step in signoff-func signoff-shift $(R21_OWN_CHECKS); do \
+	for step in signoff-func signoff-shift $(R22_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
@@ -841,13 +984,13 @@ r21-hold-area: r21
 # ACTIVITY_NETLIST, ACTIVITY_CHAINS, ACTIVITY_SPEF, ACTIVITY_TB,
 # ACTIVITY_CASES, ACTIVITY_SCAN_TB and ACTIVITY_DIR (ACTIVITY_2_0 gives
 # those of release 2.0).
-ACTIVITY_NETLIST ?= $(R21_FLOW)/$(TOP).v
-ACTIVITY_CHAINS  ?= $(R21_FLOW)/scan_chains.txt
-ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)_r21-shift/parasitics/typ_1p20V_25C.spef
+ACTIVITY_NETLIST ?= $(R22_FLOW)/$(TOP).v
+ACTIVITY_CHAINS  ?= $(R22_FLOW)/scan_chains.txt
+ACTIVITY_SPEF    ?= $(SIGNOFF_DIR)/$(TOP)_r22-shift/parasitics/typ_1p20V_25C.spef
 ACTIVITY_DIR     ?= $(BUILD)/activity
-ACTIVITY_TB      ?= $(R21_DIR)/tb/hre_tb.sv
-ACTIVITY_CASES   ?= $(R21_DIR)/tests/cases
-ACTIVITY_SCAN_TB ?= $(R21_DIR)/tb/scan_shift_tb.sv
+ACTIVITY_TB      ?= $(R22_DIR)/tb/hre_tb.sv
+ACTIVITY_CASES   ?= $(R22_DIR)/tests/cases
+ACTIVITY_SCAN_TB ?= $(R22_DIR)/tb/scan_shift_tb.sv
 ACTIVITY_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ACTIVITY_LIBS    := $(ACTIVITY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(ACTIVITY_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -1117,13 +1260,15 @@ endef
 # final.def is written with the database, and has no rule of its own.
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_eco.odb ;
 
-# make handoff collects the views of release 2.1, and handoff-2.0 those of
-# release 2.0 in $(HANDOFF_DIR).
-$(eval $(call handoff_rules,handoff,$(R21_FLOW),$(R21_DIR)/handoff,$(TOP)_r21))
+# make handoff collects the views of release 2.2, handoff-2.1 those of
+# release 2.1 and handoff-2.0 those of release 2.0 in $(HANDOFF_DIR).
+$(eval $(call handoff_rules,handoff,$(R22_FLOW),$(R22_DIR)/handoff,$(TOP)_r22))
+$(eval $(call handoff_rules,handoff-2.1,$(R21_FLOW),$(R21_DIR)/handoff,$(TOP)_r21))
 $(eval $(call handoff_rules,handoff-2.0,$(FLOW_DIR),$(HANDOFF_DIR),$(TOP)))
 
 # The sign-off runs compare the committed tables in doc/ with these.
-signoff-func signoff-shift: $(call handoff_tables,$(R21_DIR)/handoff)
+signoff-func signoff-shift: $(call handoff_tables,$(R22_DIR)/handoff)
+signoff-2.1-func signoff-2.1-shift: $(call handoff_tables,$(R21_DIR)/handoff)
 signoff-2.0-func signoff-2.0-shift: $(call handoff_tables,$(HANDOFF_DIR))
 
 $(R21_FLOW)/final.def: $(R21_FLOW)/6_eco.odb ;
