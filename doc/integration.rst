@@ -254,8 +254,9 @@ runs the test with the register sequence below.
 #. Write CONTROL (0x01) with RX_ENABLE = 0 and wait at least two line times
    (164 us), so that the current line passes through the pipeline.
 #. Write BIST (0x0C) with bit 0 = 1. The start is refused, with
-   STATUS.BIST_REFUSED, unless the receiver issues no line, the pipeline has
-   drained, no table write is pending, and INIT_BUSY and BIST_BUSY are 0.
+   STATUS.BIST_REFUSED, unless RX_ENABLE is 0, the receiver issues no line, the
+   pipeline has drained, no table write is pending, and INIT_BUSY and BIST_BUSY
+   are 0.
 #. Wait for STATUS.BIST_DONE, or for ``spi_irq`` with IRQ_ENABLE (0x03) bit 9
    set. A run ends within 12,000 core cycles (120 us).
 #. Read BIST for the result, then write 1 to STATUS bit 9 to clear the event.
@@ -286,7 +287,9 @@ STATUS [14]     INIT_DONE     end of the timeline clear that follows the run (re
 ==============  ============  ==============================================================
 
 The result stays until the next accepted start. The valves stay at 0 from the
-start until the end of the timeline clear that follows the run.
+start until the end of the timeline clear that follows the run. PIPE_RESET set
+during a run does not stop it. The timeline clear then starts once the run has
+ended and PIPE_RESET is 0, and INIT_DONE comes once.
 
 6. Scan test
 ============

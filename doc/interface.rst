@@ -134,9 +134,10 @@ edge while the core takes them.
 A frame is accepted when ``spi_cs_n`` falls at least 100 ns after ``rst_n``
 rises and ``rst_n`` stays high until the frame ends. A frame that starts while
 ``rst_n`` is low, or during which ``rst_n`` falls, is ignored whole, even when
-the reset ends inside the frame. It writes nothing and a read returns 0. For a
-frame whose ``spi_cs_n`` falls less than 100 ns after ``rst_n`` rises, whether
-it is accepted is free. The core ignores requests until it has seen
+the reset ends inside the frame. It writes nothing, a read that starts in reset
+returns 0, and where ``rst_n`` falls inside a read, MISO is 0 from the fall on.
+For a frame whose ``spi_cs_n`` falls less than 100 ns after ``rst_n`` rises,
+whether it is accepted is free. The core ignores requests until it has seen
 ``spi_cs_n`` high after its reset ends.
 
 Two frames follow each other in order. The write of one frame completes before
@@ -260,9 +261,9 @@ CONTROL reads back bits [6:0]. Every field is cleared by ``rst_n`` alone.
 ======  ============  ================================================================
 Bits    Field         Function
 ======  ============  ================================================================
-[0]     RX_ENABLE     receiver enabled, sampled when a line starts
+[0]     RX_ENABLE     receiver enabled, sampled when a line starts (section 11)
 [1]     VALVE_ENABLE  valves driven from the timeline, 0 holds the valves at 0
-[3:2]   RECIPE        recipe for lines whose first sample is issued after the write
+[3:2]   RECIPE        recipe of a line, sampled when the line starts (section 11)
 [4]     RX_RESET      holds the receiver in reset while 1
 [5]     PIPE_RESET    holds correction, projection, scorer, object merge and the reject
                       queue in reset while 1, and its fall starts INIT_BUSY
@@ -392,14 +393,18 @@ Table            Owner       Wait while streaming  Commit
 ===============  ==========  ====================  =============================================
 0 correction     correction  4 core cycles         first cycle without a correction read
 1 weights        projection  up to one line        between a line's last weight read and the next
-                                                   line's first, or while the camera is stopped
+                                                   line's first, or while no line is in flight
+                                                   (``cam_lval`` low), with ``cam_clk`` running
+                                                   or held low between lines
 2 coefficients   scorer      64 core cycles        a cycle in which the scorer reads no word
 ===============  ==========  ====================  =============================================
 
-While lines stream at full rate, the weights therefore load at one word per
-line (12,204 words/s, 21 ms for all 256 words), and the other tables at the
-rate of the SPI frames (two frames, about 9 us per word at 10 MHz). The host
-polls WRITE_PENDING, or checks WRITE_REFUSED, before each TABLE_DATA_HI write.
+A weight write posted in a line, the tail of a long line included, lands after
+the line's end event. While lines stream at full rate, the weights therefore
+load at one word per line (12,204 words/s, 21 ms for all 256 words), and the
+other tables at the rate of the SPI frames (two frames, about 9 us per word at
+10 MHz). The host polls WRITE_PENDING, or checks WRITE_REFUSED, before each
+TABLE_DATA_HI write.
 
 5.2 Correction table
 --------------------
@@ -469,6 +474,11 @@ pair), so a fill across it needs one cycle more. A fill takes longer only
 where correction is held by PIPE_RESET, during which no word commits, or where
 lines arrive with the FIFO's cadence broken.
 
+A fill cut by PIPE_RESET starts again at word 0 when the reset ends. Let R be
+the cycle in which the CONTROL write that clears PIPE_RESET is taken. Where no
+sample arrives, the fill's words commit from cycle R + 2 and WRITE_PENDING is 0
+from cycle R + 2,050.
+
 6. Memory BIST
 ==============
 
@@ -477,9 +487,12 @@ The host runs the memory BIST as follows:
 #. Write CONTROL.RX_ENABLE = 0 and wait until the current line has passed
    through the pipeline, which takes less than two line times (164 us).
 #. Write 1 to BIST bit 0. The start is refused, with STATUS.BIST_REFUSED,
-   unless the receiver issues no line (lines being discarded do not count), the
-   pipeline has drained, no table write is pending and INIT_BUSY and BIST_BUSY
-   are 0. A refused start changes nothing else.
+   unless RX_ENABLE is 0, the receiver issues no line (lines being discarded do
+   not count), the pipeline has drained, no table write is pending and
+   INIT_BUSY and BIST_BUSY are 0. A refused start changes nothing else. An
+   accepted start begins the run in the second cycle after the cycle in which
+   the write is taken. From then on BIST_BUSY reads 1 and BIST.DONE 0, and the
+   valves are 0 from the next load edge.
 #. Wait for STATUS.BIST_DONE (``spi_irq`` if enabled). A run ends within 12,000
    core cycles. BIST.FAIL and BIST[15:8] give the result, which stays until the
    next accepted start.
@@ -488,7 +501,9 @@ The host runs the memory BIST as follows:
    empties the run lists, frees every object and clears the timeline
    (section 3.1).
 
-The valves stay at 0 from the start until the end of the clear that follows.
+The valves stay at 0 until the end of the clear that follows. PIPE_RESET set
+during a run does not stop it. The timeline clear starts once the run has
+ended and PIPE_RESET is 0, and INIT_DONE comes once.
 
 7. Camera interface
 ===================
@@ -517,7 +532,8 @@ The camera port accepts no sample while ``rst_n`` is low or CONTROL.RX_RESET is
 set. After either ends, the first line accepted is the first one whose
 ``cam_lval`` rises after the camera side has seen ``cam_lval`` low, at least
 two ``cam_clk`` edges after the release. Lines that start while the receiver is
-disabled (RX_ENABLE = 0, INIT_BUSY or BIST_BUSY) are discarded whole.
+disabled (RX_ENABLE = 0, INIT_BUSY or BIST_BUSY) are discarded whole and set
+no flag, whatever their length.
 
 8. Valve outputs
 ================
@@ -634,9 +650,13 @@ fill and correction reads              Each word as a single write. A line in pr
                                        new words, word by word, and pixel 0 of a line that starts
                                        during a fill uses the old word 0.
 weight write and projection            Committed only between lines. A write posted in a line lands
-                                       after that line.
+                                       after the line's end event (section 5.1).
 coefficient write and scorer           Committed in a free scorer cycle. For each term a pixel uses the
                                        old or the new word, and which pixel first sees it is free.
+THRESHOLD write and scorer             Each pixel is decided with the old or the new value, old before
+                                       new. Which pixel first takes the new one is free.
+REJECT write and object closes         Each close takes the old or the new value of each field. Which
+                                       close first takes it is free.
 post while a post is pending           Refused, with WRITE_REFUSED.
 TABLE_ADDR or TABLE_DATA_HI write      Refused while a post is pending, with WRITE_REFUSED, and the
                                        register is unchanged.
@@ -650,12 +670,18 @@ W1C write and status event             The event wins and the bit stays set. Thi
                                        and the fall of INIT_BUSY as for bits 1 to 11 (section 3.1).
 ENC_REVERSE write and encoder inputs   One ENC_ERROR and no step where the synchronized inputs differ,
                                        nothing where they are equal (section 9).
+ENC_PITCH write and encoder steps      A step whose input change comes within 10 core cycles of the
+                                       write takes the old or the new pitch.
 read and status event or counter       The value before or after (the order is free). Nothing is lost.
-RECIPE or RX_ENABLE write and a line   Takes effect at the next line start after the write. A line that
-                                       starts in the same cycle may see either value.
+RECIPE or RX_ENABLE write and a line   The line takes both from CONTROL as it stands in cycle s - 1, s
+                                       being the cycle in which section 7 issues its sample 0. A write
+                                       taken in s - 2 or earlier reaches the line, one taken in s - 1
+                                       may or may not, and one taken in s or later does not.
 two SPI frames                         In order. A read after a write returns the written value.
 SPI frame and ``rst_n``                As given in section 2.3.
 new reject and full queue              Dropped, with REJECT_DROPPED.
+VALVE_DISTANCE write and reject queue  Each reject takes the old or the new value for both its late
+                                       check and its targets. Which reject first takes it is free.
 VALVE_MASK write and a valve load      A load edge at the edge where the write is taken uses the old
                                        mask, every later one the new mask (section 8).
 =====================================  ================================================================

@@ -104,15 +104,17 @@ least three words, or an end word. From then on it issues one word every two
 core cycles, exactly. Samples get a band counter (0 to 31) and a pixel counter
 (0 to 127). The first sample issued has ``rx_first`` = 1. The end word is
 issued as the event ``rx_last`` = 1 with no sample, and LINE_COUNT increments.
-The receiver enable (CONTROL.RX_ENABLE and not INIT_BUSY and not BIST_BUSY) is
-sampled when a line starts. A line that starts while the receiver is disabled
-is discarded whole. Its words are popped, nothing is issued and LINE_COUNT does
-not change.
+The receiver enable (CONTROL.RX_ENABLE and not INIT_BUSY and not BIST_BUSY)
+and the line's recipe (CONTROL.RECIPE) are sampled when a line starts, as they
+stand in the cycle before its first sample is issued. The outcome of a CONTROL
+write near that cycle is given in the interface specification, section 11. A
+line that starts while the receiver is disabled is discarded whole. Its words
+are popped, nothing is issued and LINE_COUNT does not change.
 
-The line's recipe (CONTROL.RECIPE) and slot (the scheduler's current slot, 10
-bits) are taken when the first sample is issued. They are carried unchanged
-with every sample and pixel of that line, so a recipe change takes effect at
-the next line.
+The line's slot (the scheduler's current slot, 10 bits) is taken when the
+first sample is issued. The recipe and slot are carried unchanged with every
+sample and pixel of that line, so a recipe change takes effect at the next
+line.
 
 Short and long lines are handled as follows:
 
@@ -122,6 +124,8 @@ Short and long lines are handled as follows:
   background in object merge, and the line ends normally with its end event.
 * If the FIFO runs empty inside a line, STATUS.LINE_ERROR is set and the
   cadence waits for the next word.
+
+A discarded line sets no flag, whatever its length.
 
 After any reset of the camera side it accepts no word until it has seen
 ``cam_lval`` low, so a line that is in progress when the reset ends is ignored
@@ -270,8 +274,10 @@ issues its line end event ``pj_last``.
 The weight port is busy in every cycle of a line. Weight writes are therefore
 committed only while projection is idle, between a line's last weight read and
 the next line's first (at least two cycles at the shortest blanking), or while
-the camera is stopped. A weight write posted in the middle of a line lands
-after that line, so every line uses one complete set of weights.
+no line is in flight (``cam_lval`` low), with ``cam_clk`` running or held low
+between lines. A weight write posted in a line, the tail of a long line
+included, lands after the line's end event, so every line uses one complete
+set of weights.
 
 6. Class scoring
 ================
@@ -370,10 +376,12 @@ Macro       Bits           Field
 ----------------------
 
 At the line end event ``lb_last`` three steps run in order. First, every
-current-line run id is rewritten through the remap table. Second, every object
-referenced by a previous-line run (after remapping) that no current-line run
-references is closed, once, in previous-run order. Third, the remap table is
-cleared and the banks swap.
+current-line run that joined previous-line runs takes the id that their object
+holds after the merges. A run that opened a new object keeps its id, even one
+that a merge of the same line freed. Second, every object referenced by a
+previous-line run (after remapping) that no current-line run references is
+closed, once, in previous-run order. Third, the remap table is cleared and the
+banks swap.
 
 A close takes class* = the class with the most votes (lowest on a tie).
 OBJECT_COUNT increments on every close. The object becomes a reject when bit
@@ -443,15 +451,16 @@ clear or during BIST only advances the slot number.
 8.3 Reject queue
 ----------------
 
-The queue holds four rejects. The scheduler takes the head and computes elapsed
-= (current slot - reject slot) mod 1024. If elapsed >= VALVE_DISTANCE the
-reject is late, so it is dropped and STATUS.REJECT_LATE is set. Otherwise
-REJECT_COUNT increments, and for k = 0 to length - 1 the slot target = (reject
-slot + VALVE_DISTANCE + k) mod 1024 receives ``timeline[target] |= mask`` by
-read-modify-write, one target at a time in at most four core cycles each. A
-target equal to the current slot has already been read out and is skipped. For
-a target one slot ahead, the order of its read-modify-write and the next tick
-is free, and the target fires in that slot or is skipped.
+The queue holds four rejects besides the one whose targets are being written.
+The scheduler takes the head and computes elapsed = (current slot - reject
+slot) mod 1024. If elapsed >= VALVE_DISTANCE the reject is late, so it is
+dropped and STATUS.REJECT_LATE is set. Otherwise REJECT_COUNT increments, and
+for k = 0 to length - 1 the slot target = (reject slot + VALVE_DISTANCE + k)
+mod 1024 receives ``timeline[target] |= mask`` by read-modify-write, one target
+at a time in at most four core cycles each. A target equal to the current slot
+has already been read out and is skipped. For a target one slot ahead, the
+order of its read-modify-write and the next tick is free, and the target fires
+in that slot or is skipped.
 
 8.4 Valve register
 ------------------
@@ -884,8 +893,10 @@ While BIST runs, BIST_BUSY is 1 and the valves are held at 0. ``A_MEN`` and
 cycles with BIST.DONE, STATUS.BIST_DONE, and STATUS.BIST_FAIL if any collar saw
 a mismatch. The end of a run resets the pipeline state as PIPE_RESET does (run
 lists emptied, all object ids free, reject queue empty) and clears the timeline
-(INIT_BUSY). Every table then holds zeros and must be loaded again. The
-register view is given in the interface specification, section 6.
+(INIT_BUSY). Every table then holds zeros and must be loaded again. PIPE_RESET
+set during a run does not stop it. The timeline clear starts once the run has
+ended and PIPE_RESET is 0, and INIT_DONE comes once. The register view is given
+in the interface specification, section 6.
 
 13. Floorplan
 =============
