@@ -149,13 +149,6 @@ from   = ["cam_data"]
 modes  = ["shift"]
 reason = "in shift each cam_data pin is the scan input of its chain, timed against that chain's group clock, and the camera input register loads its own scan input, so the pins that feed chains of other groups are not captured there"
 
-[[crossing]]
-scheme = "other"
-from   = ["cam_data"]
-to     = ["u_core/u_receiver/input_data"]
-modes  = ["func"]
-reason = "the camera data are synchronous to cam_clk, with an input delay of 0 to 9 ns against it; the functional constraints cut only their paths to the chain heads' scan data pins, which functional mode never loads, and that cut is what marks the pins asynchronous here"
-
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
