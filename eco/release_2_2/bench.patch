@@ -96,7 +96,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def init_after_bist(scenario):
      """INIT_DONE after BIST, whose spi_irq rise follows that of BIST_DONE by the clear."""
      scenario.write(hm.CONTROL, hm.VALVE_ENABLE)
-@@ -2018,11 +2068,265 @@
+@@ -2018,11 +2068,268 @@
  
  
  # -----------------------------------------------------------------------------
@@ -259,21 +259,24 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    samples, _ = label_samples([(0, 127, 1)])
 +
 +    # PIPE_RESET taken in the cycle before one that ends with a load edge,
-+    # with all 16 valves firing: the valves are 0 from that load edge. The
-+    # zero tables label every pixel 1 at a threshold of 0 and none at 1.
++    # with all 16 valves firing: the valves are 0 from that load edge. Taken
++    # in a cycle that ends with a load edge, that edge still loads the word.
++    # The zero tables label every pixel 1 at a threshold of 0 and none at 1.
 +    scenario.write(hm.CONTROL, running)
-+    check_labels(scenario, scenario.line(samples, steps=1, spacing=200), [1] * hm.PIXELS, "zero tables")
-+    scenario.drain()
-+    scenario.write(hm.THRESHOLD, 1)
-+    scenario.line(samples, steps=1, spacing=200)
-+    scenario.drain()
-+    scenario.step(2, spacing=60)
-+    if model.slot_word() != 0xFFFF:
-+        raise SystemExit("bist_start: slot word %04x, not all valves" % model.slot_word())
-+    scenario.edge_write(hm.CONTROL, running | hm.PIPE_RESET, BEFORE_LOAD_EDGE, after=0)
-+    scenario.write(hm.CONTROL, running)
-+    scenario.wait_init()
-+    scenario.read(hm.REJECT_COUNT)
++    for position in (BEFORE_LOAD_EDGE, ON_LOAD_EDGE):
++        scenario.write(hm.THRESHOLD, 0)
++        check_labels(scenario, scenario.line(samples, steps=1, spacing=200), [1] * hm.PIXELS, "zero tables")
++        scenario.drain()
++        scenario.write(hm.THRESHOLD, 1)
++        scenario.line(samples, steps=1, spacing=200)
++        scenario.drain()
++        scenario.step(2, spacing=60)
++        if model.slot_word() != 0xFFFF:
++            raise SystemExit("bist_start: slot word %04x, not all valves" % model.slot_word())
++        scenario.edge_write(hm.CONTROL, running | hm.PIPE_RESET, position, after=0)
++        scenario.write(hm.CONTROL, running)
++        scenario.wait_init()
++        scenario.read(hm.REJECT_COUNT)
 +
 +    # PIPE_RESET taken two cycles before a line's sample 0: the line is discarded
 +    scenario.timed_registers(lines=[(0, samples, 0)], writes=[(-2, hm.CONTROL, running | hm.PIPE_RESET)])

@@ -35,7 +35,7 @@ r22-bench-test: $(R21_DIR)/design.json $(R22_DIR)/design.json
 	@grep -q "register 02 read 00000800, expected 00002000 (mask 00002800)" $(R22_TEST_DIR)/bist_start.log
 	@grep -q "register 02 read 00005000, expected 00001000 (mask 00005000)" $(R22_TEST_DIR)/capture.log
 	@grep -Eq "after rst_n release: valve ffff on edge [0-9]+, expected 0000" $(R22_TEST_DIR)/bist_start.log
-	@grep -q "op 30: register 0e read 00000003, expected 00000002" $(R22_TEST_DIR)/bist_start.log
+	@grep -q "op 43: register 0e read 00000005, expected 00000004" $(R22_TEST_DIR)/bist_start.log
 	@test "$$(grep -c "$(R22_ASSERT)" $(R22_TEST_DIR)/test_reset.log)" -eq 2
 	@grep -q "rst_n high from the state that the simulator gives" $(R22_TEST_DIR)/power_up/test_reset.log
 	@test "$$(grep -c "$(R22_ASSERT)" $(R22_TEST_DIR)/power_up/test_reset.log)" -eq 3
