@@ -351,7 +351,8 @@ r21-equiv: $(R21_FLOW)/$(TOP).v $(R21_SYN)/$(TOP).v tools/equiv_r21.yaml $(R21_E
 
 # The copy of release 2.2 takes every patch of release 2.1 and then its own,
 # and its cases are generated again. Its design description names the copy,
-# so the path prefix of release 2.1 is rewritten before the patches of 2.2.
+# and so does the testbench's folder of cases, so the path prefix of release
+# 2.1 is rewritten in both before the patches of 2.2.
 R22_DIR      := $(BUILD)/r22
 R22_ECO      := eco/release_2_2
 R22_PATCHES  := $(R22_ECO)/rtl.patch $(wildcard $(R22_ECO)/bench.patch) $(wildcard $(R22_ECO)/checks.patch)
@@ -374,7 +375,7 @@ $(R22_DIR)/design.json: $(R22_DIR)/copy.stamp
 	@for patch in $(R21_PATCHES); do \
 	    patch -p1 -s -d $(R22_DIR) < $$patch || { echo "r22-copy: $$patch does not apply"; exit 1; }; \
 	done
-	@sed -i 's#build/r21/#build/r22/#g' $(R22_DIR)/design.json
+	@sed -i 's#build/r21/#build/r22/#g' $(R22_DIR)/design.json $(R22_DIR)/tb/hre_tb.sv
 	@for patch in $(R22_PATCHES); do \
 	    patch -p1 -s -d $(R22_DIR) < $$patch || { echo "r22-copy: $$patch does not apply"; exit 1; }; \
 	done
@@ -387,6 +388,9 @@ $(R22_SYN)/$(TOP).v: private SYN_DIR := $(R22_SYN)
 $(R22_SYN)/$(TOP).v: private RTL_FILES := $(R22_RTL)
 $(R22_SYN)/$(TOP).v: $(R22_SYN)/inputs.stamp
 	$(call run_synth)
+
+# the bench cases of release 2.2 on the RTL of release 2.1
+include $(R22_ECO)/bench_test.mk
 
 # The connection script takes free spares of release 2.1 and routes the
 # nets whose pins changed on every layer, on the final database of release

@@ -182,7 +182,7 @@ diff -ruN a/rtl/valve_scheduler.sv b/rtl/valve_scheduler.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -295,8 +295,12 @@
+@@ -295,8 +295,13 @@
      end
    end
  
@@ -190,13 +190,14 @@ diff -ruN a/rtl/valve_scheduler.sv b/rtl/valve_scheduler.sv
 +  // Two-cycle proof for the valve pads. In test mode the group clock gives no
 +  // edge during a reset, so the history of the first two edges after it still
 +  // holds values from before the reset. The check starts once the clear has
-+  // counted two edges, where both past values are taken after the reset.
++  // counted two edges, where both past values are taken after the reset, and
++  // runs while PIPE_RESET or BIST holds the clear at its start.
    valve_stable_two_cycles : assert property (@(posedge clk) disable iff (!rst_n)
-+    (init_busy_q && (sweep_addr_q < 10'd2)) ||
++    (init_busy_q && !hold_sweep && (sweep_addr_q < 10'd2)) ||
      (valve_q == $past(valve_q)) || ($past(valve_q) == $past(valve_q, 2)));
  
    // ---------------------------------------------------------------------------
-@@ -304,7 +308,9 @@
+@@ -304,7 +309,9 @@
    // ---------------------------------------------------------------------------
  
    assign cur_slot = slot_q;
