@@ -1,18 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -77,7 +77,10 @@
-       "+test=encoder",
-       "+test=valve_phase",
-       "+test=scenes",
--      "+test=capture"
-+      "+test=capture",
-+      "+test=stopped_lines",
-+      "+test=bist_start",
-+      "+test=test_reset"
-     ]
-   },
-   "spec": "doc/spec.rst",
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
@@ -25,6 +10,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
  PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "hre_pkg.sv")
+@@ -36,7 +36,7 @@
+ WRITE_FRAME_CYCLES = 410
+ READ_FRAME_CYCLES = 490
+ LINE_CYCLES = 8194
+-CYCLE_LIMIT = 200000
++CYCLE_LIMIT = 420000
+ 
+ # idle fill search range, and the fill time of release 1.1 it must also fit
+ FILL_SEARCH_LOW = 1024
 @@ -154,6 +154,10 @@
          if op[0] == OP_IRQ_TIME:
              watch = op[4] if op[4] else op[5]
@@ -36,7 +30,28 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return cycles
  
  
-@@ -1355,6 +1359,8 @@
+@@ -1068,8 +1072,9 @@
+     scenario.read(hm.OBJECT_COUNT)
+     scenario.read(hm.REJECT_COUNT)
+     scenario.read(hm.LINE_COUNT)
++    note = stopped_lines(scenario)
+     scenario.end()
+-    return scenario, ""
++    return scenario, note
+ 
+ 
+ # -----------------------------------------------------------------------------
+@@ -1319,7 +1324,8 @@
+ # -----------------------------------------------------------------------------
+ 
+ def capture():
+-    scenario = Scenario("capture", cam_phase_ps=2700)
++    scenario = Scenario("capture", cam_phase_ps=2700, test_power_up=True)
++    test_reset(scenario)
+     scenario.mode(1, 0)
+ 
+     # The scan enable pulse falls between turnaround pulses 10 and 11 and
+@@ -1355,6 +1361,8 @@
  
      mirrored_belt(scenario, rng)
      init_after_pipe_reset(scenario)
@@ -45,7 +60,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      init_after_bist(scenario)
      scenario.end()
      return scenario, "%d test rounds; single writes %s" % (len(plan), " ".join(outcomes))
-@@ -1436,6 +1442,50 @@
+@@ -1436,6 +1444,50 @@
      scenario.write(hm.STATUS, hm.INIT_DONE)
  
  
@@ -96,10 +111,18 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def init_after_bist(scenario):
      """INIT_DONE after BIST, whose spi_irq rise follows that of BIST_DONE by the clear."""
      scenario.write(hm.CONTROL, hm.VALVE_ENABLE)
-@@ -2018,11 +2068,268 @@
- 
- 
- # -----------------------------------------------------------------------------
+@@ -2013,8 +2065,259 @@
+     scenario.drain(300)
+     scenario.read(hm.OBJECT_COUNT)
+     scenario.read(hm.LINE_COUNT)
++    note = "objects closed %d" % scenario.model.object_count
++    bist_start(scenario)
+     scenario.end()
+-    return scenario, "objects closed %d" % scenario.model.object_count
++    return scenario, note
++
++
++# -----------------------------------------------------------------------------
 +# label recipe
 +# -----------------------------------------------------------------------------
 +
@@ -149,7 +172,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +# -----------------------------------------------------------------------------
-+# run: stopped_lines
++# stopped lines, cases of the resets run
 +# -----------------------------------------------------------------------------
 +
 +# two objects, one of each label, that a one-sample line must close
@@ -165,9 +188,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +WEIGHT_ROW = [(4, 12, 1), (36, 44, 2), (68, 76, 1), (100, 108, 2)]
 +
 +
-+def stopped_lines():
++def stopped_lines(scenario):
 +    rng = random.Random(1303)
-+    scenario = Scenario("stopped_lines", cam_phase_ps=5700)
 +    model = scenario.model
 +    start(scenario, valve_distance=4, reject=LABEL_REJECT, threshold=0)
 +    bist_clear(scenario)
@@ -234,13 +256,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    scenario.read(hm.OBJECT_COUNT)
 +    scenario.read(hm.REJECT_COUNT)
 +    scenario.read(hm.STATUS, mask=hm.STICKY & ~hm.INIT_DONE)
-+    scenario.end()
 +    notes.append("weight post %d closes" % (model.object_count - before))
-+    return scenario, "; ".join(notes)
++    return "; ".join(notes)
 +
 +
 +# -----------------------------------------------------------------------------
-+# run: bist_start
++# BIST start conditions, cases of the scenes run
 +# -----------------------------------------------------------------------------
 +
 +IDLE_WAIT = 20000
@@ -250,8 +271,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +HELD_WAIT = 1600
 +
 +
-+def bist_start():
-+    scenario = Scenario("bist_start", cam_phase_ps=3900)
++def bist_start(scenario):
 +    model = scenario.model
 +    start(scenario, valve_distance=4, reject=LABEL_REJECT, threshold=0)
 +    bist_clear(scenario)
@@ -307,14 +327,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    bist_taken(scenario)
 +    scenario.read(hm.OBJECT_COUNT)
 +    scenario.read(hm.LINE_COUNT)
-+    scenario.end()
 +    if model.object_count != before:
 +        raise SystemExit("bist_start: the stopped line closes objects")
-+    return scenario, ""
 +
 +
 +# -----------------------------------------------------------------------------
-+# run: test_reset
++# resets in test mode, cases that open the capture run
 +# -----------------------------------------------------------------------------
 +
 +# Object lines whose rejects fire in consecutive slots after a background
@@ -324,8 +342,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +POWER_UP_CYCLES = 4
 +
 +
-+def test_reset():
-+    scenario = Scenario("test_reset", cam_phase_ps=4300, test_power_up=True)
++def test_reset(scenario):
 +    model = scenario.model
 +
 +    # two rounds out of power-up, then rst_n released at 2, 4 and 6 ns
@@ -352,20 +369,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        scenario.test_pulse(4000)
 +        scenario.mode(0, 0)
 +        start(scenario, valve_distance=ENTRY_DISTANCE, reject=LABEL_REJECT, threshold=0)
-+    scenario.end()
-+    return scenario, ""
-+
-+
-+# -----------------------------------------------------------------------------
- # main
+ 
+ 
  # -----------------------------------------------------------------------------
- 
- RUNS = [workload, shift, spi, resets, bist, correction, recipe, objects, encoder, valve_phase,
--        scenes, capture]
-+        scenes, capture, stopped_lines, bist_start, test_reset]
- 
- 
- def main():
 diff -ruN a/model/hre_model.py b/model/hre_model.py
 --- a/model/hre_model.py
 +++ b/model/hre_model.py
@@ -599,6 +605,15 @@ diff -ruN a/model/scenario.py b/model/scenario.py
 diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 --- a/tb/hre_tb.sv
 +++ b/tb/hre_tb.sv
+@@ -7,7 +7,7 @@
+ module hre_tb;
+ 
+   localparam int SCRIPT_DEPTH = 8192;
+-  localparam int SAMPLE_DEPTH = 98304;
++  localparam int SAMPLE_DEPTH = 131072;
+   localparam int VALVE_DEPTH = 8192;
+   localparam int SETTLE = 40;
+   localparam int MAX_ERRORS = 20;
 @@ -50,6 +50,8 @@
    localparam logic [7:0] OP_TIMED_GO = 8'h19;
    localparam logic [7:0] OP_FILL_SEARCH = 8'h1A;
@@ -627,6 +642,15 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
          cam_skip--;
          #(2.0 * period_ns);
        end else begin
+@@ -189,7 +195,7 @@
+   // watchdog
+   initial begin
+     wait (clocks_on);
+-    #(period_ns * 210000.0);
++    #(period_ns * 450000.0);
+     fail("watchdog: the run did not end");
+     finish_run();
+   end
 @@ -1019,6 +1025,120 @@
      end
    endtask
