@@ -400,7 +400,8 @@ Table            Owner       Wait while streaming  Commit
 ===============  ==========  ====================  =============================================
 
 A weight write posted in a line, the tail of a long line included, lands after
-the line's end event. While lines stream at full rate, the weights therefore
+the line's end event. One posted in a line stopped by RX_RESET lands once the
+line's samples have passed correction. While lines stream at full rate, the weights therefore
 load at one word per line (12,204 words/s, 21 ms for all 256 words), and the
 other tables at the rate of the SPI frames (two frames, about 9 us per word at
 10 MHz). The host polls WRITE_PENDING, or checks WRITE_REFUSED, before each

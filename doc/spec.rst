@@ -269,7 +269,9 @@ saturate    16 bits signed            x_k = min(32767, max(-32768, rounded value
 
 A pixel is output when its band 31 has been added. A pixel that misses bands at
 the end of a short line is dropped. After the last pixel of a line projection
-issues its line end event ``pj_last``.
+issues its line end event ``pj_last``. A first sample that arrives while a
+line is still open (a line stopped by RX_RESET) makes projection issue the
+open line's end event first, so that every line end reaches object merge.
 
 The weight port is busy in every cycle of a line. Weight writes are therefore
 committed only while projection is idle, between a line's last weight read and
@@ -277,7 +279,9 @@ the next line's first (at least two cycles at the shortest blanking), or while
 no line is in flight (``cam_lval`` low), with ``cam_clk`` running or held low
 between lines. A weight write posted in a line, the tail of a long line
 included, lands after the line's end event, so every line uses one complete
-set of weights.
+set of weights. A line stopped by RX_RESET has no end event in correction,
+so a write posted in it lands once the line's samples have passed
+correction.
 
 6. Class scoring
 ================
@@ -399,8 +403,9 @@ a stream close when the next line ends.
 A label with ``lb_first`` set that arrives while a line is open (at least one
 label taken since the last line end) ends the open line first. The pixels that
 were not delivered count as background, the three line end steps run as for
-``lb_last``, and the label then starts the new line as pixel 0. This ends a
-line that lost its end event, such as a line stopped by RX_RESET.
+``lb_last``, and the label then starts the new line as pixel 0. A line
+stopped by RX_RESET gets its end event from projection (section 5), ahead of
+the next line's first label.
 
 Every line end reaches object merge, in order with the labels, including
 those of short lines that hold no complete pixel. The scorer sends a line end
@@ -1041,27 +1046,30 @@ group 1, where the class 0 MAC has its leaves, although most scorer flops are
 in group 3, because two clusters in group 3 would put its chains outside 1%
 of the mean.
 
-Release 2.1 takes its change from these spares (section 19.2). Each spare is
-chosen by the access to its pins on the layout of release 2.0, so the change
-spreads over three clusters. The table below gives the spares that release
-2.1 uses and leaves, for each cluster and kind.
+Releases 2.1 and 2.2 take their changes from these spares (sections 19.2 and
+20.2). Release 2.1 chose each spare by the access to its pins on the layout
+of release 2.0, and release 2.2 takes the nearest free spare of each kind.
+The table below gives the spares in use and left after release 2.2, for each
+cluster and kind, counted from its final netlist. Release 2.2 adds 6 gates
+in the registers cluster, 7 in the correction cluster and 1 in the valves
+cluster to those of release 2.1.
 
 ==========  ==========  ==========  ==========  ==========
 Kind        registers   correction  scorer      valves
             used, left  used, left  used, left  used, left
 ==========  ==========  ==========  ==========  ==========
 scan flop   4, 2        0, 6        0, 6        0, 6
-NAND2       3, 1        1, 3        0, 4        2, 2
-NOR2        0, 4        1, 3        0, 4        0, 4
-AND2        0, 3        1, 2        0, 3        0, 3
-OR2         2, 1        0, 3        0, 3        1, 2
+NAND2       4, 0        3, 1        0, 4        3, 1
+NOR2        2, 2        4, 0        0, 4        0, 4
+AND2        2, 1        1, 2        0, 3        0, 3
+OR2         3, 0        1, 2        0, 3        1, 2
 XOR2        0, 2        0, 2        0, 2        0, 2
 inverter    2, 2        2, 2        0, 4        0, 4
-2:1 mux     2, 1        1, 2        0, 3        0, 3
+2:1 mux     2, 1        2, 1        0, 3        0, 3
 AOI21       0, 2        1, 1        0, 2        0, 2
 OAI21       0, 2        0, 2        0, 2        1, 1
 buffer      0, 3        0, 3        0, 3        0, 3
-gates       9, 21       7, 23       0, 30       4, 26
+gates       15, 15      14, 16      0, 30       5, 25
 ==========  ==========  ==========  ==========  ==========
 
 14. Power grid and IR budget
@@ -2065,3 +2073,157 @@ TopVia1, TopMetal1, TopVia2 and TopMetal2 as frozen layers. Its goals hold
 the cells added, removed, moved and resized to 0. The own checks of section
 15 and ``make r21-gds-compare``, ``make r21-equiv`` and the proof of the
 read flags run in ``make signoff``.
+
+20. Release 2.2
+===============
+
+20.1 Change
+-----------
+
+Release 2.2 mends five faults of release 2.1, each shown at the chip's ports
+against this specification and the interface specification. It adds no
+function, and ID still reads 0x48524534. The mends are made in the metal
+layers alone, on the spares of section 13.4 that release 2.1 left free.
+
+==================================  =====================================  ==========================================
+Fault in release 2.1                Cause                                  Mend
+==================================  =====================================  ==========================================
+weight and coefficient posts        projection and the scorer took a       correction's ``running`` (0 in the
+commit while PIPE_RESET holds       write in any cycle without a read,     pipeline reset and the cycle after it)
+their unit                          and a unit in reset reads nothing      qualifies both units' table writes
+a BIST start is refused while the   the receiver counted as idle only in   the receiver is idle unless it issues a
+receiver discards a line            its idle state with an empty FIFO      line
+a line stopped by RX_RESET loses    projection sent a line end only        projection ends an open line when a
+its end, and a weight post waits    after ``cr_last``, which a stopped     first sample arrives, and a weight write
+for another line                    line never sends                       waits only while correction holds the line
+                                                                           or its samples
+a BIST start is refused after a     object merge counted the stopped       the open run is no work for the BIST start
+stopped line                        line's open run as work in flight      condition, and BIST's clear empties it
+INIT_BUSY rises one cycle after     INIT_BUSY was the clear register,      INIT_BUSY is that register OR PIPE_RESET
+PIPE_RESET                          which takes PIPE_RESET a cycle late    OR BIST_BUSY, for STATUS, INIT_DONE, the
+                                                                           receiver, the valves and the BIST start
+``valve_stable_two_cycles`` fails   in test mode the group clock gives     the check starts once the clear has
+in test mode after ``rst_n``        no edge during reset, so ``$past``     counted two edges after the reset
+                                    holds values from before it
+==================================  =====================================  ==========================================
+
+The clock root's two ``$past`` assertions sample the ungated ``clk``, which
+runs through every reset, so their history holds reset values and they keep
+their form. The change is the patch ``eco/release_2_2/rtl.patch`` to the copy
+of release 2.1, which make writes to ``build/r22`` with every patch of
+release 2.1 first, and ``make signoff`` builds releases 2.0 and 2.1 and then
+the change on the final database of release 2.1.
+
+20.2 Spare mapping
+------------------
+
+The change is a minimal edit of the final netlist of release 2.1
+(``eco/release_2_2/eco.tcl``). Every gate that it moves is found from the
+registers around it, and the script stops where the netlist does not have the
+expected shape. The BIST start condition is one AND tree in the register
+block over the idle terms of every unit, so the receiver's state bits, its
+FIFO count and the merge's open run are changed where they enter that tree.
+The edit uses 14 spare gates and three spare tie-low nets, moves 12 pins and
+adds no register. Each gate is the nearest free spare of its kind to the
+logic it serves, between 55 and 486 um away.
+
+========================  ===================================================
+Function                  Spare gates
+========================  ===================================================
+posts and reset           NAND2 of ``word_valid_q`` and ``running``, into the
+                          write gates of projection and the scorer
+correction holds a line   three NOR2, two NAND2 and one NOR2 over ``in_line``,
+                          the valid and line end flags of correction's stages
+projection write and end  AND2 of a first sample, AND2 of ``in_line`` and the
+                          above, OR2 of both into the write gate, OR2 of
+                          ``cr_last`` and a first sample into the line end
+receiver state            2:1 mux for state LINE; state bit 1 and the FIFO
+                          count leave the BIST tree for tie-low nets
+merge run and INIT_BUSY   PIPE_RESET takes the merge run's place in the BIST
+                          tree; NAND2 and NOR2 give NOT INIT_BUSY to the
+                          buffer that feeds the register block and the
+                          receiver, and to the valve load gate
+========================  ===================================================
+
+A fresh synthesis of the patched RTL (``make r22-synth``) is the reference
+for equivalence, and ``make r22-equiv`` proves the final netlist equal to it
+register by register, with the spare flops of release 2.1 named as in
+``eco/release_2_1/registers.txt``. The same proof refuses the final netlist
+of release 2.1 (``make r22-equiv-test``).
+
+20.3 Routing and masks
+----------------------
+
+The global router follows the edit incrementally, the wires of the 47 nets
+whose pins changed are removed, and the detailed router routes them again on
+every signal layer. Every other net keeps its wiring. No step that creates
+cells runs. The GDS is drawn and filled again from the final DEF, and ``make
+r22-gds-compare`` compares it with the GDS of release 2.1 layer by layer and
+datatype by datatype: only Metal1 to Metal5 and Via1 to Via4 may differ, fill
+included, so every base-layer mask of release 2.1 is reused.
+
+20.4 Tests of the change
+------------------------
+
+The testbench of release 2.2 keeps every check of release 2.1 and adds one
+directed case for each fault, written from this specification and the
+interface specification and checked at the chip's ports. The model counts
+INIT_BUSY as 1 while PIPE_RESET is held, ends the receiver's issue at
+RX_RESET, drops a stopped line at BIST and accepts timed register writes.
+The sign-off command allows twelve runs, so the cases join the end of the
+resets and scenes runs and the start of the capture run, as listed below
+with the generator's estimate of each run's cycles. The watchdog of every
+run moves from 210,000 to 450,000 cycles, the generator's limit from 200,000
+to 420,000 and the bench's sample memory from 98,304 to 131,072 samples. The
+other runs generate the same cases as in release 2.1.
+
+=======  ==========  ==========  =====================================================================
+Run      2.1 cycles  2.2 cycles  Added checks
+=======  ==========  ==========  =====================================================================
+capture  140,868     231,578     from a power-up with ``rst_n`` high, ``rst_n`` released 2, 4 and 6 ns
+                                 after a ``clk`` edge in test mode, also after the valve register
+                                 changed, with its two-cycle assertion watched; weight and coefficient
+                                 posts made about 200 cycles into PIPE_RESET stay pending with
+                                 TABLE_ADDR unchanged, read about 90 and 2,600 cycles after the post,
+                                 and commit after PIPE_RESET clears; PIPE_RESET set in the last busy
+                                 cycle of a clear gives no INIT_DONE until the restarted clear ends
+resets   197,325     358,512     a line stopped past pixel 110 and a one-sample line after it give 4
+                                 object closes; lines stopped in the cycle of their sample 0 and 40
+                                 cycles after it still end, each closing the objects of the line
+                                 before it; a weight post made in a stopped line commits while the
+                                 camera is idle, and the next line takes the new weight
+scenes   174,009     325,940     a start 3,000 cycles into a discarded line is taken; a start after a
+                                 line stopped by RX_RESET is taken; PIPE_RESET taken one cycle before
+                                 a load edge holds the valves at 0 from that edge; PIPE_RESET taken two
+                                 cycles before a line's sample 0 discards the line
+=======  ==========  ==========  =====================================================================
+
+``make r22-bench-test`` runs these three runs on the RTL of release 2.1,
+where each case must fail with its own message, and the capture run a
+second time from a random two-state power-up (seed 11), where the assertion
+fails at the first release as well. Each part of the mend, taken out of a
+copy of release 2.2 on its own, was caught by its case when the cases stood
+in runs of their own.
+
+The following are known weaknesses of these tests. The assertion fault from
+power-up shows only from a random two-state start (4 of 40 seeds in the
+four-state simulator, 3 of 30 in Verilator), and the check uses one seed.
+The RTL has no scan path, so the case with a loaded valve register enters
+test mode with ``rst_n`` low, 1 ns after a ``clk`` edge, which the
+integration notes do not allow. In the stopped-line cases the camera sends
+the stopped line's tail, which RX_RESET drops, rather than going idle at
+once. Lines are stopped 0 and 40 cycles after sample 0 only, and the posts
+in PIPE_RESET are read at two times. One expected message names a fixed
+operation number of the generated cases.
+
+20.5 Sign-off
+-------------
+
+Release 2.2 is signed off by ``signoff/hre_chip_r22.toml`` in both power
+cases, with the locked limits, on the patched copy and its layout. Its frozen
+table starts from the final DEF of release 2.1 built in the same tree and
+keeps the base layers (the same cells in the same places), ports, pins, pin
+order, outline and clock tree. Its goals hold the cells added, removed,
+moved and resized to 0. The own checks of section 15 run on the copy and
+layout of release 2.2, with ``make r22-gds-compare``, ``make r22-equiv`` and
+the proof of the read flags, in ``make signoff``.
