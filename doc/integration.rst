@@ -194,6 +194,15 @@ PIPE_RESET now waits for its end even while lines stream, the line after one
 stopped by RX_RESET is corrected with its own entries, and a short line that
 follows a line within about 51 core cycles no longer loses its end event.
 
+Release 2.2 reads ID 0x48524534, as release 2.1 does, and mends five faults
+of release 2.1 that a host can see. Weight and coefficient posts made during
+PIPE_RESET wait for its end, as correction posts already did. A BIST start
+is taken while the receiver discards a line and after a line stopped by
+RX_RESET. A stopped line ends when the next line starts, so its objects
+close as for any short line, and a weight post made in it commits once its
+samples have passed. INIT_BUSY reads 1 from the cycle in which PIPE_RESET
+is set. A host written for release 2.1 needs no change.
+
 3.5 Encoder
 -----------
 
