@@ -1050,18 +1050,18 @@ Releases 2.1 and 2.2 take their changes from these spares (sections 19.2 and
 20.2). Release 2.1 chose each spare by the access to its pins on the layout
 of release 2.0, and release 2.2 takes the nearest free spare of each kind.
 The table below gives the spares in use and left after release 2.2, for each
-cluster and kind, counted from its final netlist. Release 2.2 adds 6 gates
-in the registers cluster, 7 in the correction cluster and 1 in the valves
-cluster to those of release 2.1.
+cluster and kind, counted from its final netlist. Release 2.2 adds 8 gates
+in the registers cluster and 7 in the correction cluster to those of release
+2.1.
 
 ==========  ==========  ==========  ==========  ==========
 Kind        registers   correction  scorer      valves
             used, left  used, left  used, left  used, left
 ==========  ==========  ==========  ==========  ==========
 scan flop   4, 2        0, 6        0, 6        0, 6
-NAND2       4, 0        3, 1        0, 4        3, 1
-NOR2        2, 2        4, 0        0, 4        0, 4
-AND2        2, 1        1, 2        0, 3        0, 3
+NAND2       4, 0        3, 1        0, 4        2, 2
+NOR2        3, 1        4, 0        0, 4        0, 4
+AND2        3, 0        1, 2        0, 3        0, 3
 OR2         3, 0        1, 2        0, 3        1, 2
 XOR2        0, 2        0, 2        0, 2        0, 2
 inverter    2, 2        2, 2        0, 4        0, 4
@@ -1069,7 +1069,7 @@ inverter    2, 2        2, 2        0, 4        0, 4
 AOI21       0, 2        1, 1        0, 2        0, 2
 OAI21       0, 2        0, 2        0, 2        1, 1
 buffer      0, 3        0, 3        0, 3        0, 3
-gates       15, 15      14, 16      0, 30       5, 25
+gates       17, 13      14, 16      0, 30       4, 26
 ==========  ==========  ==========  ==========  ==========
 
 14. Power grid and IR budget
@@ -2123,9 +2123,12 @@ registers around it, and the script stops where the netlist does not have the
 expected shape. The BIST start condition is one AND tree in the register
 block over the idle terms of every unit, so the receiver's state bits, its
 FIFO count and the merge's open run are changed where they enter that tree.
-The edit uses 14 spare gates and three spare tie-low nets, moves 12 pins and
+The edit uses 15 spare gates and three spare tie-low nets, moves 12 pins and
 adds no register. Each gate is the nearest free spare of its kind to the
-logic it serves, between 55 and 486 um away.
+point it serves, between 17 and 297 um away. Where a term has several loads
+far apart, each group of loads takes its own gate beside it, because a
+single gate far from the BIST idle term's loads cost that path in shift 1.3
+ns of wire and 0.59 ns more with fill (run record 31).
 
 ========================  ===================================================
 Function                  Spare gates
@@ -2140,9 +2143,10 @@ projection write and end  AND2 of a first sample, AND2 of ``in_line`` and the
 receiver state            2:1 mux for state LINE; state bit 1 and the FIFO
                           count leave the BIST tree for tie-low nets
 merge run and INIT_BUSY   PIPE_RESET takes the merge run's place in the BIST
-                          tree; NAND2 and NOR2 give NOT INIT_BUSY to the
-                          buffer that feeds the register block and the
-                          receiver, and to the valve load gate
+                          tree; NOR2 and AND2 beside the buffer that feeds
+                          the register block and the receiver give it NOT
+                          INIT_BUSY; a NOR2 beside the valve load gate gives
+                          it NOT (init_busy_q OR PIPE_RESET)
 ========================  ===================================================
 
 A fresh synthesis of the patched RTL (``make r22-synth``) is the reference
@@ -2154,7 +2158,7 @@ of release 2.1 (``make r22-equiv-test``).
 20.3 Routing and masks
 ----------------------
 
-The global router follows the edit incrementally, the wires of the 47 nets
+The global router follows the edit incrementally, the wires of the 48 nets
 whose pins changed are removed, and the detailed router routes them again on
 every signal layer. Every other net keeps its wiring. No step that creates
 cells runs. The GDS is drawn and filled again from the final DEF, and ``make

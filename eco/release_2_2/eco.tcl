@@ -400,13 +400,19 @@ move_pin $merge_gate $merge_pin $pipe_reset
 # =============================================================================
 
 # NOT INIT_BUSY is NOT (init_busy_q OR PIPE_RESET OR BIST_BUSY) for the
-# register block, the receiver and the valve load. The scheduler's own
-# gates keep the register.
-set near [midpoint [list $busy_buffer $valve_gate]]
-set free_n [use_gate nand2 [list A $idle_n B $bist_idle] Y clear_or_bist $near]
-set busy_n [use_gate nor2 [list A $pipe_reset B $free_n] Y init_idle $near]
+# register block and the receiver, through gates beside the buffer that
+# feeds them, so that the BIST idle term keeps a short path into the
+# receiver, which in shift is a path of one slot from group 3 to group 0.
+# The valve load gate takes NOT BIST_BUSY already and needs only the first
+# two terms, from a gate beside it. The scheduler's own gates keep the
+# register.
+set busy_pos [pin_net [lindex [load_with $idle_n sg13g2_inv_1 {} "the INIT_BUSY inverter"] 0] Y]
+set near [centre $busy_buffer]
+set clear_n [use_gate nor2 [list A $busy_pos B $pipe_reset] Y clear_idle $near]
+set busy_n  [use_gate and2 [list A $clear_n B $bist_idle] X init_idle $near]
 move_pin $busy_buffer A $busy_n
-move_pin $valve_gate $valve_pin $busy_n
+set valve_n [use_gate nor2 [list A $busy_pos B $pipe_reset] Y valve_clear_idle [centre $valve_gate]]
+move_pin $valve_gate $valve_pin $valve_n
 
 puts "release 2.2 logic: [llength $used_spares] spares"
 
