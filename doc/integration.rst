@@ -29,8 +29,9 @@ records.
 Release 2.1 reads ID 0x48524534 and keeps the pins and the timing at the pins
 of release 2.0. It adds CONTROL.ENC_REVERSE for a mirrored encoder
 (section 3.5) and STATUS.INIT_DONE with its interrupt enable, IRQ_ENABLE bit
-14, for the end of a timeline clear (sections 4 and 5). The figures of power,
-drop and slack in these notes are those of release 2.0.
+14, for the end of a timeline clear (sections 4 and 5). Release 2.2 keeps the
+pins and registers of release 2.1 (section 3.4). The figures of power, drop
+and slack in these notes are those of release 2.0.
 
 2. Supplies
 ===========

@@ -237,12 +237,14 @@ which the write is taken (section 2.1). The register map is listed below.
 |         |                  |           |            | 0                                                            |
 +---------+------------------+-----------+------------+--------------------------------------------------------------+
 
-This is release 2.1 of the chip. Release 2.0 reads ID 0x48524533 ("HRE3") and
-has the function of release 1.2, which reads the same ID. Neither has
-CONTROL.ENC_REVERSE, STATUS.INIT_DONE or IRQ_ENABLE bit 14, which read 0 there
-and ignore writes, so a mirrored encoder counts backward on them and the end of
-a timeline clear is seen only in INIT_BUSY. Release 2.1 differs from them in
-these three bits and the ID alone.
+This is release 2.2 of the chip. It has the registers of release 2.1 and reads
+the same ID, and it mends five faults of release 2.1 (specification, section
+20), so the register map above holds for both. Release 2.0 reads ID 0x48524533
+("HRE3") and has the function of release 1.2, which reads the same ID. Neither
+has CONTROL.ENC_REVERSE, STATUS.INIT_DONE or IRQ_ENABLE bit 14, which read 0
+there and ignore writes, so a mirrored encoder counts backward on them and the
+end of a timeline clear is seen only in INIT_BUSY. Release 2.1 differs from
+them in these three bits and the ID alone.
 
 Release 1.1 reads ID 0x48524532 ("HRE2") and differs from release 1.2 in the
 timing of correction table commits: an idle fill takes about 4,096 cycles

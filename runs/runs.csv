@@ -89,3 +89,11 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 87,30_release_2_1_signoff,GDS,895ff53,,,,,,,"slot-power in the record build: busiest slot 1.09 times the mean core power, capture window 62.89 mW of core power and 2.50 mV of VSS drop"
 88,30_release_2_1_signoff,GDS,dbcd843,0.492,0.00,0.076,0,0,543269,"release run, make signoff SIGNOFF_FLAGS=--release and make handoff from a clean clone beside the lock: SIGNOFF PASS hre_chip_r21-func and -shift (33 passed each, record 24 of 24), every own check passed, DEF, netlists, chains and views byte-identical to the record build, 132 minutes"
 89,30_release_2_1_signoff,placement,a7072f3,,,,,,,"ci22c, .ci/run in a clean clone of the tree after the release run with an empty home directory: pass in 673 s"
+90,31_release_2_2,GDS,4c00f58,0.330,0.00,0.078,,0,543269,"make r22, first edit: 14 spares, 47 nets routed on every layer, 0 router markers; r22-equiv EQUIVALENT, r22-equiv-test NOT-EQUIVALENT on the 2.1 netlist, r22-gds-compare: only Metal1 to Metal5 and Via1 to Via4 differ"
+91,31_release_2_2,GDS,8d26001,,,,,,,"r22_partial1, crossings, frozen and equiv of hre_chip_r22-func on the first edit: 21 of 21 (without the functional cam_data waiver), 6 of 6, 6 of 6"
+92,31_release_2_2,GDS,8d26001,,,,,,,"r22_partial2, size, structure, antenna, electrical, slack, clocks, routing and rtl of hre_chip_r22-func on the first edit: all pass (slack 57 of 57, electrical 28 of 28)"
+93,31_release_2_2,RTL,a96cf46,,,,,,,"ci_r22_bench with the new cases in three runs of their own: design fails, 15 runs (at most 12); bench 20 of 20, coverage and mutants pass"
+94,31_release_2_2,RTL,ba5ee26,,,,,,,"ci_r22_bench, cases in the resets, scenes and capture runs: design 14 of 14, bench 17 of 17, coverage pass, mutants 27 of 30 and 17 of 20 (survivors 7, 15, 16, 98, 103, 112); r22-bench-test: every case fails on release 2.1"
+95,31_release_2_2,placement,68aa951,,,,,,,"ci22d, .ci/run in a clean clone with an empty home directory: pass in 516 s"
+96,31_release_2_2,GDS,68aa951,-0.392,,0.079,,,,"make fill-timing on the first edit: BIST idle term into the receiver +0.199 ns without fill, -0.392 ns with fill (shift, slow), through a NAND2 486 um away"
+97,31_release_2_2,GDS,9b4aaee,0.428,0.00,0.079,,0,543269,"make r22 and fill-timing on the final edit: 15 spares, 48 nets, 0 router markers, worst setup with fill +0.428 ns (shift, slow), fill costs at most 189 ps; r22-equiv and r22-gds-compare pass"
