@@ -861,11 +861,6 @@ endif
 doc/layout.png: $(R22_FLOW)/routed.png
 	convert $< -resize 640x640 $@
 
-# the README's picture of the change, reduced from the picture of the changed
-# nets
-doc/change.png: $(R21_FLOW)/change.png
-	convert $< -resize 600x600 $@
-
 # =============================================================================
 # Continuous integration
 # =============================================================================

@@ -173,3 +173,47 @@ hre_chip_r21-shift,setup_slack_ns,0.491891
 hre_chip_r21-shift,synth_cells,31312
 hre_chip_r21-shift,timed_endpoints,39903
 hre_chip_r21-shift,wire_length_um,2.02099e+06
+hre_chip_r22-func,bench_busy_line_end_ns,1.52982e+06
+hre_chip_r22-func,bench_busy_line_start_ns,1.44788e+06
+hre_chip_r22-func,bench_cycles,191655
+hre_chip_r22-func,bench_fill_time_idle,2049
+hre_chip_r22-func,bench_lines_per_s,12204.1
+hre_chip_r22-func,bench_load_end_ns,1.11562e+06
+hre_chip_r22-func,bench_shift_end_ns,79680
+hre_chip_r22-func,bench_shift_start_ns,32480
+hre_chip_r22-func,cell_area_um2,543269
+hre_chip_r22-func,core_area_um2,2.85566e+06
+hre_chip_r22-func,die_area_um2,6.1009e+06
+hre_chip_r22-func,excepted_endpoints,14767
+hre_chip_r22-func,exceptions,30
+hre_chip_r22-func,hold_slack_ns,0.076434
+hre_chip_r22-func,max_delays_ns,10
+hre_chip_r22-func,multicycles,10
+hre_chip_r22-func,period_ns,10
+hre_chip_r22-func,power_mw,40.4358
+hre_chip_r22-func,setup_slack_ns,0.491401
+hre_chip_r22-func,synth_cells,31389
+hre_chip_r22-func,timed_endpoints,39903
+hre_chip_r22-func,wire_length_um,2.02579e+06
+hre_chip_r22-shift,bench_busy_line_end_ns,1.52982e+06
+hre_chip_r22-shift,bench_busy_line_start_ns,1.44788e+06
+hre_chip_r22-shift,bench_cycles,160696
+hre_chip_r22-shift,bench_fill_time_idle,2049
+hre_chip_r22-shift,bench_lines_per_s,12204.1
+hre_chip_r22-shift,bench_load_end_ns,1.11562e+06
+hre_chip_r22-shift,bench_shift_end_ns,79680
+hre_chip_r22-shift,bench_shift_start_ns,32480
+hre_chip_r22-shift,cell_area_um2,543269
+hre_chip_r22-shift,core_area_um2,2.85566e+06
+hre_chip_r22-shift,die_area_um2,6.1009e+06
+hre_chip_r22-shift,excepted_endpoints,14767
+hre_chip_r22-shift,exceptions,30
+hre_chip_r22-shift,hold_slack_ns,0.076434
+hre_chip_r22-shift,max_delays_ns,10
+hre_chip_r22-shift,multicycles,10
+hre_chip_r22-shift,period_ns,10
+hre_chip_r22-shift,power_mw,32.5685
+hre_chip_r22-shift,setup_slack_ns,0.491401
+hre_chip_r22-shift,synth_cells,31389
+hre_chip_r22-shift,timed_endpoints,39903
+hre_chip_r22-shift,wire_length_um,2.02579e+06
