@@ -69,6 +69,26 @@ The own checks of that build printed::
 release 2.2 in ``build/r22/handoff/``. Its pin table and chain order equal
 ``doc/release_2_2/``.
 
+Release run
+===========
+
+The release commit 140a963 adds the record figures of the run above to
+``runs/signoff.csv`` and documents only. It was cloned into an empty folder
+beside the lock and built with ``make signoff SIGNOFF_FLAGS=--release``,
+followed by ``make handoff``::
+
+    SIGNOFF PASS hre_chip_r22-func: 33 passed; not applicable: levels
+    SIGNOFF PASS hre_chip_r22-shift: 33 passed; not applicable: levels
+
+The record check passed 24 of 24 items in each case, and every own check of
+``make signoff`` passed. Its final DEF, both netlists, chain list,
+LEF, SPEF, Liberty models and pin tables are byte-identical to those of the
+record build. The GDS differs only in its header dates, and the layer
+comparison finds no difference.
+
+CI (``.ci/run`` from a clean clone of 140a963, with an empty home directory)
+passed in 586 s (run ``ci22e``).
+
 Not run
 =======
 

@@ -98,3 +98,5 @@ P1,,placement,f3fd871,0.00,0.00,,,,435763,"without scan; slow corner, ideal cloc
 96,31_release_2_2,GDS,68aa951,-0.392,,0.079,,,,"make fill-timing on the first edit: BIST idle term into the receiver +0.199 ns without fill, -0.392 ns with fill (shift, slow), through a NAND2 486 um away"
 97,31_release_2_2,GDS,9b4aaee,0.428,0.00,0.079,,0,543269,"make r22 and fill-timing on the final edit: 15 spares, 48 nets, 0 router markers, worst setup with fill +0.428 ns (shift, slow), fill costs at most 189 ps; r22-equiv and r22-gds-compare pass"
 98,32_release_2_2_signoff,GDS,9b4aaee,0.491,0.00,0.076,0,0,543269,"record run, make signoff SIGNOFF_FLAGS=--record from a clean clone beside the lock: SIGNOFF PASS hre_chip_r22-func and -shift (32 passed each), every own check passed, 88 minutes; make handoff in the same build"
+99,32_release_2_2_signoff,placement,140a963,,,,,,,"ci22e, .ci/run in a clean clone of the release commit with an empty home directory: pass in 586 s"
+100,32_release_2_2_signoff,GDS,140a963,0.491,0.00,0.076,0,0,543269,"release run, make signoff SIGNOFF_FLAGS=--release and make handoff from a clean clone beside the lock: SIGNOFF PASS hre_chip_r22-func and -shift (33 passed each, record 24 of 24), every own check passed, DEF, netlists, chains and views byte-identical to the record build, GDS layers equal"
