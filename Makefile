@@ -474,7 +474,7 @@ r22-equiv-test: $(R21_FLOW)/$(TOP).v $(R22_SYN)/$(TOP).v tools/equiv_r21.yaml $(
         scripts/eco_proof_copy.py
 	@! $(MAKE) --no-print-directory r22-equiv-run EQUIV_RUN_NETLIST=$(R21_FLOW)/$(TOP).v \
 	    EQUIV_RUN_DIR=$(EQUIV_DIR)/r22_eco_test > $(EQUIV_DIR)/r22_eco_test.log 2>&1
-	@grep -h "Verdict" $(EQUIV_DIR)/r22_eco_test/eqcheck.log | cut -c1-160
+	@grep -h "Verdict" $(EQUIV_DIR)/r22_eco_test.log | cut -c1-160
 	@echo "r22-equiv-test: the proof refuses the netlist of release 2.1, as it must"
 
 .PHONY: r22-equiv-run
